@@ -1,0 +1,163 @@
+##########################
+TXG Integration Notes
+##########################
+
+===========
+1 Block
+===========
+
+TXG is the virtio-net transmit gather engine of one 400 Gb/s port. It takes
+fragment requests from the ring engine and host read completions from the
+PCIe controller, and sends packets to the segmentation block. The chip has
+two copies, which share one netlist and one set of views, because the
+register ring addresses each copy by its place on the chain and the block has
+no strap pin. The core is about 204 x 306 um, taller than wide, and holds 20
+SRAM macros. The ports and registers are specified in *TXG Interface
+Specification*.
+
+======================
+2 Clocks and resets
+======================
+
+The block takes the clocks listed below. Both must run while either reset is
+asserted, because every flop inside has a synchronous reset.
+
+============  ==================  ===========  =======================
+Port          Source              Frequency    Relation
+============  ==================  ===========  =======================
+``clk``       port reference x 9  1.40625 GHz  none to ``ring_clk``
+``ring_clk``  register ring       100 MHz      asynchronous to ``clk``
+============  ==================  ===========  =======================
+
+Each reset is active low and may be asserted asynchronously, in any order,
+and the two may overlap. Inside, each is synchronized on both edges by two
+flops of its own clock. The resets are shared as listed below, and every block
+that shares a reset must see the whole pulse.
+
+==============  ===============================  ===============  =====================
+Port            Shared with                      Not shared with  Minimum length
+==============  ===============================  ===============  =====================
+``rst_n``       ring engine, segmentation block  PCIe controller  8 ``clk`` cycles
+``ring_rst_n``  ring master, other ring nodes                     4 ``ring_clk`` cycles
+==============  ===============================  ===============  =====================
+
+The PCIe controller shares no reset with the block, so its reads survive
+both resets. The block tracks them with outstanding bits that no reset clears
+(*TXG Interface Specification*, section 8).
+
+======================
+3 Start-up sequence
+======================
+
+Firmware brings each copy up in the order below.
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum lengths
+   with both clocks running, then release them in either order.
+2. Read ``ID`` (index 0) of each copy over the ring and check 0x54584701.
+3. With no host read in flight, write 1 to ``CONTROL`` (index 1) of each copy.
+4. Read ``CONTROL`` until bit 0 reads 0, then ``STATUS`` (index 4) until
+   bit 0 reads 0.
+5. Start the ring engine. It begins with no credits and gains one for every
+   slot that the block returns on ``tag_free_*``, 128 for each copy.
+
+The outstanding bits are unknown after power-up, and step 3 clears them and
+returns the slots that they held. After a core reset alone no FLUSH is
+needed, as long as the ring engine has sent the host read of every tag it
+received. After any event that loses reads for issued tags, such as a reset
+of the PCIe controller, firmware waits until the host has no read in flight
+and writes FLUSH again. FLUSH must never be written while reads are in
+flight.
+
+===================
+4 Ring addressing
+===================
+
+A ring frame carries a hop count, and each node decrements it as the frame
+passes. The node that sees a count of 0 serves the frame, so a frame sent
+with count h is served by the node h places down the chain. Each node adds
+one ``ring_clk`` cycle, and a chain holds at most 16 nodes. A frame returns to
+the ring master with count h - N (mod 16), where N is the number of nodes.
+With the two copies as the only nodes the counts are as below.
+
+=================  ==============  ==================
+Node on the chain  Hop count sent  Hop count returned
+=================  ==============  ==================
+first copy         0               14
+second copy        1               15
+=================  ==============  ==================
+
+Which copy serves which port follows only from the order of the chain, which
+the chip's ring wiring fixes.
+
+=================
+5 Hand-off views
+=================
+
+The Makefile builds the views below from the final routed database. Timing
+views rest on the typical SRAM and regfile models with a 10% derate, so their
+macro figures are estimates.
+
++---------+--------------------------------------------+------------------------------+
+| View    | Content                                    | Corners and modes            |
++=========+============================================+==============================+
+| GDS     | layout merged with the kit's cells and the | one                          |
+|         | macro layouts                              |                              |
++---------+--------------------------------------------+------------------------------+
+| LEF     | abstract with pins, M1 to M7 obstructions  | one                          |
+|         | and the M9 supply straps                   |                              |
++---------+--------------------------------------------+------------------------------+
+| Liberty | timing model of the boundary               | SS, TT and FF, mode ``func`` |
++---------+--------------------------------------------+------------------------------+
+| Netlist | Verilog of the routed block, scan stitched | one                          |
++---------+--------------------------------------------+------------------------------+
+| SPEF    | extracted parasitics                       | SS, TT and FF                |
++---------+--------------------------------------------+------------------------------+
+| SDC     | clocks, port budgets and modes             | ``func`` and ``shift``       |
++---------+--------------------------------------------+------------------------------+
+
+=========
+6 Power
+=========
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
+vertically over the whole block. The chip's grid must connect to every strap
+along its length. M8 and M9 carry only power, and signals use M1 to M7.
+
+The block keeps its static IR drop within 3% per rail, measured from its M9
+pins, with 2.5 mW for each of the 16 RAMs and 0.4 mW for each of the 4
+regfiles. The drop in the chip's grid above the pins adds to this, so the
+chip's budget must leave room for both. The cells draw an estimated 50 mW at
+the workload run's activity, and the macros 41.6 mW.
+
+=====================
+7 Pins and timing
+=====================
+
+The pins stand on three edges as listed below. West and east pins lie within
+the band between the two RAM rows, and no pin is placed on the south edge.
+
+=====  ============================================================  ======
+Edge   Ports                                                         Layers
+=====  ============================================================  ======
+west   ``cpl_*``, ``req_*``, ``tag_*``                               M4, M6
+east   ``pkt_*``                                                     M4, M6
+north  clocks, resets, ``ring_in_*``, ``ring_out_*``, scan and test  M5, M7
+=====  ============================================================  ======
+
+Every port is registered directly at the boundary. The port budgets count
+from the mean clock arrival at the block's registers and assume a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. They are 355 ps for
+``cpl_*``, 285 ps in and 320 ps out for ``req_*``, 320 ps for ``tag_*``,
+285 ps for ``pkt_*`` and 4 ns for the ring, in mode ``func``. The chip must
+deliver each input and take each output within the rest of the period.
+
+=========
+8 Test
+=========
+
+The block has 16 scan chains. Chains 0 to 14 run on ``clk`` and chain 15 on
+``ring_clk``, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i.
+Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
+200 MHz. ``test_mode`` opens every clock gate. The chains invert at every
+flop, so a pattern leaves each chain inverted if the chain has an odd number
+of flops. In functional use ``scan_en`` and ``test_mode`` are tied to 0.

@@ -1,0 +1,450 @@
+#################################
+TXG Interface Specification
+#################################
+
+===========
+1 Overview
+===========
+
+TXG takes fragment requests from the ring engine and answers each with a tag.
+The host answers each tag with the read completions of its fragment, and TXG
+sends the packets that the fragments form, in request order for each queue,
+to the segmentation block. It checks each packet's virtio-net header, drops
+malformed packets and adds the offload fields and a partial checksum.
+Firmware reaches its registers over a daisy-chained register ring.
+
+Every port on ``clk`` is sampled and driven at the rising edge of ``clk``,
+and every port on ``ring_clk`` at the rising edge of ``ring_clk``. A transfer
+on a valid and ready pair takes place in a cycle in which both are high.
+``tag_*`` and ``tag_free_*`` have no ready and must be taken in every cycle.
+In the text below a cycle is a ``clk`` cycle unless it says otherwise.
+
+=========
+2 Ports
+=========
+
+The block has the ports listed below. Widths are in bits, and a bus is
+numbered from its width less one down to 0.
+
+==================  =====  ===  ========  ===================================
+Port                Width  Dir  Clock     Meaning
+==================  =====  ===  ========  ===================================
+``clk``             1      in             core clock, 1.40625 GHz
+``rst_n``           1      in   async     core reset, active low
+``ring_clk``        1      in             ring clock, 100 MHz
+``ring_rst_n``      1      in   async     ring reset, active low
+``cpl_tvalid``      1      in   clk       completion beat valid
+``cpl_tready``      1      out  clk       completion beat accepted when high
+                                          with ``cpl_tvalid``
+``cpl_tdata``       512    in   clk       byte i is the host byte whose
+                                          address is i mod 64
+``cpl_tkeep``       64     in   clk       bytes of the requested fragment,
+                                          at least one
+``cpl_tuser``       7      in   clk       tag, ``{queue[4:0], slot[1:0]}``
+``cpl_tlast``       1      in   clk       last beat of the tag
+``req_valid``       1      in   clk       fragment request valid
+``req_ready``       1      out  clk       low only while the core is in reset
+``req_queue``       5      in   clk       queue
+``req_addr``        9      in   clk       byte offset in a 512-byte aligned
+                                          host window
+``req_len``         10     in   clk       length, 1 to 512, with
+                                          ``req_addr + req_len`` <= 512
+``req_first``       1      in   clk       first fragment of a packet
+``req_last``        1      in   clk       last fragment of a packet
+``req_pkt_len``     16     in   clk       packet length with the 12-byte
+                                          header, read with ``req_first``
+``tag_valid``       1      out  clk       tag issued for the request
+                                          accepted in the cycle before
+``tag_id``          7      out  clk       issued tag, ``{queue, slot}``
+``tag_free_valid``  1      out  clk       a slot is returned
+``tag_free_id``     7      out  clk       returned tag, one credit
+``pkt_tvalid``      1      out  clk       packet beat valid
+``pkt_tready``      1      in   clk       segmentation block takes the beat
+``pkt_tdata``       512    out  clk       byte i is payload byte 64j + i
+                                          of beat j
+``pkt_tkeep``       64     out  clk       contiguous from byte 0, all ones
+                                          but on the last beat
+``pkt_tlast``       1      out  clk       last beat of the packet
+``pkt_tuser``       103    out  clk       offload fields, queue, error and
+                                          checksum (section 5.2)
+``ring_in_valid``   1      in   ring_clk  frame valid
+``ring_in_hop``     4      in   ring_clk  hop count
+``ring_in_write``   1      in   ring_clk  write (1) or read (0)
+``ring_in_addr``    6      in   ring_clk  register index
+``ring_in_data``    32     in   ring_clk  write data, or any value on a read
+``ring_out_valid``  1      out  ring_clk  frame valid
+``ring_out_hop``    4      out  ring_clk  hop count
+``ring_out_write``  1      out  ring_clk  write (1) or read (0)
+``ring_out_addr``   6      out  ring_clk  register index
+``ring_out_data``   32     out  ring_clk  write data or read result
+``scan_en``         1      in   static    scan shift enable
+``test_mode``       1      in   static    test mode, opens every clock gate
+``scan_in``         16     in   both      chain inputs, 0 to 14 on ``clk``,
+                                          15 on ``ring_clk``
+``scan_out``        16     out  both      chain outputs, as ``scan_in``
+==================  =====  ===  ========  ===================================
+
+``scan_en`` and ``test_mode`` are held at 0 in functional operation. The
+design of the scan chains is given in *TXG Transmit Gather Engine
+Specification*, section 11.
+
+===============
+3 Completions
+===============
+
+Each completion beat carries bytes of one 64-byte aligned host line, in
+place, so byte i of ``cpl_tdata`` is the byte whose host address ends in i
+(mod 64). ``cpl_tuser`` holds the tag. The beats of a tag are the lines that
+its fragment touches, one beat for each line in address order, and
+``cpl_tlast`` marks the last. A fragment at ``addr`` with length ``len`` has
+((``addr`` + ``len`` - 1) >> 6) - (``addr`` >> 6) + 1 beats. ``cpl_tkeep``
+marks exactly the bytes of the fragment that lie in the line, so every beat
+keeps at least one byte.
+
+Beats of different tags may interleave in any pattern. ``cpl_tready`` can be
+low for a few cycles while the write buffer waits for its RAMs, and it is low
+in every cycle in which the core is in reset. What happens to an accepted beat
+depends on the state of its tag, as listed below. A slot is allocated from the
+acceptance of its request until its fragment is consumed or a core reset
+clears it.
+
++-----------------+-----------------+-------------------------------------+
+| Slot of the tag | Outstanding bit | Outcome                             |
++=================+=================+=====================================+
+| allocated       | set or clear    | words written, fragment done after  |
+|                 |                 | its last beat                       |
++-----------------+-----------------+-------------------------------------+
+| not allocated   | set             | beat discarded, slot returned after |
+|                 |                 | the last beat                       |
++-----------------+-----------------+-------------------------------------+
+| not allocated   | clear           | beat discarded, no other effect     |
++-----------------+-----------------+-------------------------------------+
+
+===============================
+4 Requests, tags and credits
+===============================
+
+4.1 Requests
+------------
+
+A request names a queue and one fragment of host memory inside one 512-byte
+aligned window (``req_addr`` + ``req_len`` <= 512, ``req_len`` from 1 to
+512). The ring engine splits fragments at these boundaries. A packet is the
+run of fragments of one queue from a request with ``req_first`` to the next
+request with ``req_last``, in request order, and a fragment with both bits is
+a packet by itself. ``req_pkt_len`` is read only with ``req_first`` and holds
+the packet length including its 12-byte virtio-net header. Requests for the
+next packet of a queue may follow before the current packet has left.
+
+4.2 Tags
+--------
+
+For a request accepted in cycle t, ``tag_valid`` is high in cycle t + 1 with
+``tag_id`` = ``{req_queue, slot}``. The slot is the lowest-numbered free slot
+of the queue. Every accepted request gets exactly one tag. If a core reset
+begins in cycle t + 1, no tag is shown and the request is lost with its slot.
+A tag is issued in the cycle in which it is shown on ``tag_*``.
+
+4.3 Credits and returned tags
+-----------------------------
+
+Each queue has four slots. A slot is free from the cycle in which its tag is
+shown on ``tag_free_*`` until a request takes it, so a credit can be spent
+in the cycle in which it is returned. The ring engine holds one
+credit for each free slot, gains one for every tag of the queue returned on
+``tag_free_*`` and spends one for every accepted request. It presents a
+request only for a queue with a credit. ``req_ready`` is low only while the
+core is in reset, so a full queue never holds up another. The outcome of a
+request without a credit is not defined.
+
+A slot is returned once its fragment has been consumed, which happens when
+its last byte has been read into the output pipeline or its packet has been
+dropped. A return can therefore come before the packet's last beat leaves on
+``pkt_*``. A slot held by a read from before a core reset is returned when
+its outstanding bit clears (section 8). Returns leave one per cycle, in any
+order.
+
+After a core reset the ring engine starts with no credits. The block returns
+every slot whose tag is not outstanding, one per cycle, from no later than the
+fourth cycle after the reset. An idle block has returned all of them within
+132 cycles of the end of the reset.
+
+============
+5 Packets
+============
+
+5.1 Beats
+---------
+
+The packet is the bytes of its fragments in request order. Bytes 0 to 11 are
+the virtio-net header and the rest is the payload, P bytes long, where P is
+the sum of the fragment lengths less 12. The packet leaves as ceil(P / 64)
+beats, and byte i of beat j is payload byte 64j + i. ``pkt_tkeep`` is all
+ones on every beat but the last, which keeps its lowest P - 64(ceil(P / 64) -
+1) bytes. ``pkt_tlast`` marks the last beat.
+
+Once ``pkt_tvalid`` is high it stays high, and the beat stays unchanged, until
+``pkt_tready`` takes it. ``pkt_tvalid`` may fall between the beats of a
+packet, but the beats of two packets never interleave. Packets of one queue
+leave in request order. The order between queues is not fixed.
+
+5.2 Sideband fields
+-------------------
+
+``pkt_tuser`` carries the fields below. Header fields of two bytes are
+little-endian. Fields marked for the last beat are 0 on every other beat, and
+header bytes 10 and 11 (``num_buffers``) are ignored.
+
+========  ===============  ==========  ==============================
+Bits      Field            Valid on    Meaning
+========  ===============  ==========  ==============================
+[7:0]     ``flags``        every beat  header byte 0
+[15:8]    ``gso_type``     every beat  header byte 1
+[31:16]   ``hdr_len``      every beat  header bytes 2 and 3
+[47:32]   ``gso_size``     every beat  header bytes 4 and 5
+[63:48]   ``csum_start``   every beat  header bytes 6 and 7
+[79:64]   ``csum_offset``  every beat  header bytes 8 and 9
+[84:80]   ``queue``        every beat  queue of the packet
+[85]      ``error``        last beat   fragment lengths differ from
+                                       ``req_pkt_len``
+[101:86]  ``csum``         last beat   partial checksum (section 5.4)
+[102]     ``csum_valid``   last beat   ``flags`` bit 0 (NEEDS_CSUM)
+========  ===============  ==========  ==============================
+
+5.3 Header check
+----------------
+
+With payload_len = ``req_pkt_len`` - 12, a packet is dropped when any of
+these holds:
+
+1. ``req_pkt_len`` is 12 or less, or its fragments hold 12 bytes or fewer.
+2. ``flags`` has a bit set other than bit 0 (NEEDS_CSUM) and bit 1
+   (DATA_VALID).
+3. NEEDS_CSUM is set and ``csum_start`` + ``csum_offset`` + 2 exceeds
+   payload_len.
+4. ``gso_type`` with bit 7 (ECN) cleared is not 0 (NONE), 1 (TCPV4), 3 (UDP),
+   4 (TCPV6) or 5 (UDP_L4).
+5. ECN is set and ``gso_type`` is otherwise NONE.
+6. ``gso_type`` is not NONE, and ``gso_size`` is 0, NEEDS_CSUM is clear or
+   ``hdr_len`` exceeds payload_len.
+
+A dropped packet sends no beat on ``pkt_*``, adds one to ``DROPPED``, and its
+slots are returned as usual. A packet that is sent while the sum of its
+fragment lengths differs from ``req_pkt_len`` has the error bit set on its
+last beat and adds one to ``LEN_ERRORS``. The packet always ends at its
+``req_last`` fragment, whatever ``req_pkt_len`` says. A dropped packet never
+counts in ``LEN_ERRORS``.
+
+5.4 Partial checksum
+--------------------
+
+``csum`` is the 16-bit ones-complement sum, folded and not inverted, of the
+payload bytes from ``csum_start`` to the end of the packet. The bytes are
+taken as big-endian 16-bit words counted from ``csum_start``, and an odd last
+byte is the high byte of a word whose low byte is 0. The words are added as
+integers and the sum is folded (the bits above 15 are added back to bits 15
+to 0) until it fits in 16 bits. A range with no byte gives 0. The sum is
+formed whatever NEEDS_CSUM says, and ``csum_valid`` tells whether the
+segmentation block uses it.
+
+For example, take a payload of seven bytes 00 11 12 34 AB CD FF (hex). With
+``csum_start`` = 2 the words are 0x1234, 0xABCD and 0xFF00. Their sum is
+0x1BD01, which folds to 0xBD01 + 0x1 = 0xBD02. With ``csum_start`` = 1 the
+words are 0x1112, 0x34AB and 0xCDFF, the sum is 0x113BC, and ``csum`` is
+0x13BD. With ``csum_start`` = 7 ``csum`` is 0.
+
+==================
+6 Register ring
+==================
+
+A ring frame has the fields ``valid``, ``hop``, ``write``, ``addr`` and
+``data``. The node registers every frame for one ``ring_clk`` cycle, so a
+frame on ``ring_in_*`` in one cycle leaves on ``ring_out_*`` in the next. A
+valid frame that arrives with ``hop`` = 0 is addressed to this node. A write
+then writes the register and leaves with its data unchanged, and a read leaves
+with ``data`` replaced by the register's value. Every valid frame leaves with
+``hop`` less one (mod 16) and its other fields as described. An invalid frame
+leaves invalid with every other field 0. A frame sent with ``hop`` = h
+therefore reaches the node h places down the chain, and a chain can hold at
+most 16 nodes.
+
+The registers are listed below. Other indices read 0 and ignore writes, and
+writes to read-only registers are ignored.
+
+=====  ==============  ======  ==========  ========================================
+Index  Name            Access  Reset       Meaning
+=====  ==============  ======  ==========  ========================================
+0      ``ID``          RO      0x54584701  block identifier
+1      ``CONTROL``     RW      0           bit 0 ``FLUSH``, write 1 to clear every
+                                           outstanding bit, reads 1 until the core
+                                           has done so, other bits read 0
+2      ``DROPPED``     RO      0           bits [15:0] count packets dropped by the
+                                           header check since the core reset, and
+                                           wrap
+3      ``LEN_ERRORS``  RO      0           bits [15:0] count packets sent with the
+                                           error bit since the core reset, and wrap
+4      ``STATUS``      RO      0           bit 0 is set while some tag is
+                                           outstanding
+=====  ==============  ======  ==========  ========================================
+
+The read-only registers are mirrors of the core's state. A read returns a
+value that the core held at most 16 ``ring_clk`` cycles earlier, except
+during a core reset, when the mirrors keep the values taken before it. A write of
+``CONTROL`` with bit 0 set starts a flush, unless one is already running,
+and a write with bit 0 clear has no effect. While the core is out of reset,
+the outstanding bits are cleared and bit 0 reads 0 again within 8
+``ring_clk`` cycles of the write.
+
+===========
+7 Resets
+===========
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low and may be asserted at any time, in any order, and may overlap. The table
+below gives what each clears.
+
++----------------------+------------------------------------------+----------------------------------+
+| Reset                | Cleared                                  | Kept                             |
++======================+==========================================+==================================+
+| ``rst_n`` alone      | datapath, slots, queues, word pointers,  | outstanding bits, ring node and  |
+|                      | pending returns, ``DROPPED`` and         | its registers                    |
+|                      | ``LEN_ERRORS`` counts                    |                                  |
++----------------------+------------------------------------------+----------------------------------+
+| ``ring_rst_n`` alone | ring node, frame registers, ``CONTROL``, | all core state, outstanding bits |
+|                      | register mirrors                         |                                  |
++----------------------+------------------------------------------+----------------------------------+
+| both                 | all of the above                         | outstanding bits                 |
++----------------------+------------------------------------------+----------------------------------+
+
+``rst_n`` must be low for at least 8 ``clk`` cycles and ``ring_rst_n`` for
+at least 4 ``ring_clk`` cycles. The derivation of both lengths is given in
+*TXG Transmit Gather Engine Specification*, section 2.3. Each reset reaches
+the logic two or three edges of its clock after the port falls, and leaves it
+two or three edges after the port rises. Transfers in the cycles before the
+logic enters reset are ordinary transfers.
+
+While the core is in reset, ``cpl_tready``, ``req_ready``, ``pkt_tvalid``,
+``tag_valid`` and ``tag_free_valid`` are low, from the first cycle in which
+the logic is in reset, so no transfer is accepted. The data outputs of
+``pkt_*``, ``tag_*`` and ``tag_free_*`` carry no meaning while their valid is
+low. The ring keeps serving frames, as section 9 describes. While the ring
+node is in reset, ``ring_out_valid`` and every other ``ring_out_*`` bit are
+low, frames on ``ring_in_*`` are dropped, and the core runs on.
+
+The first cycle after a core reset is the first cycle in which ``req_ready``
+is high. ``cpl_tready`` is high in that cycle too, and a completion beat or a
+request presented then is accepted. Returns of free slots begin as section 4.3
+gives, and ``pkt_tvalid`` stays low until a packet is ready. After a ring
+reset, a frame presented in the first ``ring_clk`` cycle is served.
+``CONTROL`` reads 0, and the read-only registers read 0 until their first
+refresh, at most 16 ``ring_clk`` cycles after the reset.
+
+===============================
+8 Outstanding tags and FLUSH
+===============================
+
+Each of the 128 tags has an outstanding bit, which tells that a host read for
+it may still be in flight. The bit is set from the cycle after the tag is
+issued on ``tag_*``. It is cleared from the cycle after the last beat of the
+tag is accepted on ``cpl_*``, and every bit is cleared by a FLUSH. No reset
+clears it, alone or together with the other, because the PCIe controller
+shares neither reset and its reads survive both. After power-up the bits are
+unknown, and ``STATUS`` bit 0 shows whether any is set.
+
+After a core reset a slot whose tag is outstanding is held by the stale read.
+It is neither allocated nor free. Beats of that tag are accepted and
+discarded, and when the bit clears the slot is returned on ``tag_free_*``.
+The stale read can thus never write into a fragment requested after the reset.
+
+FLUSH clears every bit at once and returns the slots that they held. It must
+be written only when the host has no read for the block in flight. A bit that
+FLUSH clears while its read is still in flight no longer protects that read
+against a later core reset.
+
+=================================
+9 Requests that meet
+=================================
+
+The outcome, or the freedom of order, is given below for each case in which
+two requests meet on one address or resource.
+
++-------------------------------------+-------------------------------------------------+
+| Case                                | Outcome                                         |
++=====================================+=================================================+
+| Beats of two tags interleaved on    | Allowed beat by beat. Each beat goes to its own |
+| ``cpl_*``                           | tag's words, and each fragment is done after    |
+|                                     | its own last beat, so the outcome does not      |
+|                                     | depend on the interleaving.                     |
++-------------------------------------+-------------------------------------------------+
+| A request and the consumption of a  | The consumed slot is not free until its tag     |
+| slot of its queue in one cycle      | is shown on ``tag_free_*``, so the request      |
+|                                     | takes another free slot with its credit.        |
++-------------------------------------+-------------------------------------------------+
+| A read and a write on one RAM in    | The read goes first and the write waits. A      |
+| one cycle                           | full write buffer holds the reads for one       |
+|                                     | cycle. Only timing can be seen at the ports,    |
+|                                     | because a word is read only after its fragment  |
+|                                     | is done and rewritten only after it is          |
+|                                     | consumed.                                       |
++-------------------------------------+-------------------------------------------------+
+| Several slots returned at once      | They leave one per cycle in any order.          |
++-------------------------------------+-------------------------------------------------+
+| A return and a tag of one queue in  | Both count, each to the credits of its          |
+| one cycle                           | queue.                                          |
++-------------------------------------+-------------------------------------------------+
+| A ring access during a core reset   | The frame is served as usual. Read-only         |
+|                                     | registers return their mirrors, which keep      |
+|                                     | the last values taken before the reset until    |
+|                                     | the first refresh after it. A FLUSH written     |
+|                                     | then may be lost, and ``CONTROL`` bit 0 reads   |
+|                                     | 0 afterwards either way.                        |
++-------------------------------------+-------------------------------------------------+
+| A FLUSH and a tag issue in one      | The issue wins, and the issued tag stays        |
+| cycle                               | outstanding.                                    |
++-------------------------------------+-------------------------------------------------+
+| A FLUSH and the last beat of a tag  | The bit is clear.                               |
+| in one cycle                        |                                                 |
++-------------------------------------+-------------------------------------------------+
+| A stale beat and a new request on   | They cannot meet. The stale tag's slot is not   |
+| the same slot                       | free until its last beat has been accepted      |
+|                                     | and its tag is shown on ``tag_free_*``. A       |
+|                                     | request in the cycle of that last beat takes    |
+|                                     | another slot.                                   |
++-------------------------------------+-------------------------------------------------+
+| A core reset in the cycle after the | The bit was cleared by the accepted beat, and   |
+| last beat of a tag                  | the slot is returned after the reset.           |
++-------------------------------------+-------------------------------------------------+
+| A core reset during a FLUSH         | The bits are cleared before the reset or not    |
+|                                     | at all, and ``CONTROL`` bit 0 reads 0 once      |
+|                                     | the reset has ended.                            |
++-------------------------------------+-------------------------------------------------+
+| A ring reset during a FLUSH         | The bits are cleared or not, and ``CONTROL``    |
+|                                     | bit 0 reads 0.                                  |
++-------------------------------------+-------------------------------------------------+
+| ``pkt_tready`` low                  | The beat stays on ``pkt_*`` unchanged and the   |
+|                                     | read pipeline stalls.                           |
++-------------------------------------+-------------------------------------------------+
+
+==============================
+10 Integration obligations
+==============================
+
+The ring engine must meet these rules:
+
+* It presents a request only for a queue with a credit, and keeps its
+  credits as section 4.3 gives.
+* It presents only legal requests, as section 4.1 gives.
+* It takes every tag and every returned tag in the cycle in which it is
+  shown.
+* It sends the host read of every tag it has received, even across a core
+  reset, so that the last beat of every tag arrives.
+
+Firmware must write FLUSH after power-up, once the host has no reads in
+flight and before the ring engine sends requests. It must write FLUSH again,
+once the host's reads have ended, after any event that cancels reads for
+issued tags, such as a reset of the ring engine that drops tags or a reset of
+the PCIe controller. It must never write FLUSH while reads are in flight.
+
+The host must send completions only for issued tags, as section 3 gives. The
+segmentation block shares ``rst_n`` with the block and may hold ``pkt_tready``
+low for any number of cycles.

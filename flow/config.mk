@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# config.mk : flow settings of the txg block by stage
+# ----------------------------------------------------------------------
+
+FLOW_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_KIT     := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PLATFORM             = asap7
+export DESIGN_NAME          = txg
+export FLOW_SDC            ?= $(FLOW_ROOT)/constraints/txg_func.sdc
+export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
+export SDC_FILE             = $(FLOW_SDC)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+FLOW_LIB_DIR  ?= $(FLOW_ROOT)/build/libs
+
+FLOW_VTS       = RVT LVT SLVT
+FLOW_CELL_LIBS = $(sort $(foreach vt,$(FLOW_VTS),$(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib)))
+FLOW_MACROS    = fakeram_256x128 fakeregfile_32x46
+FLOW_MACRO_LIB = $(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/lib/NLDM/$(macro).lib)
+
+ifeq ($(strip $(call FLOW_CELL_LIBS,SS)),)
+$(error no slow-corner Liberty files in $(FLOW_LIB_DIR); run make libs first)
+endif
+
+export ASAP7_USE_VT         = RVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export WC_NLDM_LIB_FILES    = $(call FLOW_CELL_LIBS,SS)
+export BC_NLDM_LIB_FILES    = $(call FLOW_CELL_LIBS,FF)
+export ADDITIONAL_LIBS      = $(FLOW_MACRO_LIB)
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(FLOW_MACRO_LIB)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(FLOW_MACRO_LIB)
+export ADDITIONAL_LEFS      = $(FLOW_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                              $(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                              $(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/lef/$(macro).lef)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The stock outline from these values is replaced by the one that
+# floorplan.tcl derives, which counts the macros into the utilization.
+export CORE_UTILIZATION    ?= 58
+export CORE_ASPECT_RATIO    = 1.5
+export CORE_MARGIN          = 2.16
+
+export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_ROOT)/flow/pins.tcl
+
+# Rows stop 1.5 um beside and four rows above and below each macro, room
+# for the M4 pin escapes and the macro supply vias.
+export MACRO_ROWS_HALO_X    = 1.5
+export MACRO_ROWS_HALO_Y    = 1.08
+
+export PDN_TCL              = $(FLOW_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------
+# pins.tcl : port placement by edge
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc ports {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+set die    [$block getDieArea]
+set die_x0 [um [$die xMin]]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# ----------------------------------------------------------------------
+# Band between the RAM rows
+# ----------------------------------------------------------------------
+
+set band_y0 [um [$die yMin]]
+set band_y1 $die_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[um [$box yMin]] > ($band_y0 + $band_y1) / 2.0} {
+    set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
+  } else {
+    set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
+  }
+}
+
+# West and east pins keep clear of the RAM corners, where the pin
+# channels and the supply straps crowd.
+set band_margin 4.0
+set band_y0     [expr {$band_y0 + $band_margin}]
+set band_y1     [expr {$band_y1 - $band_margin}]
+set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+
+# ----------------------------------------------------------------------
+# West edge
+# ----------------------------------------------------------------------
+
+# completions over the band, requests and tags level with the regfiles
+set_io_pin_constraint -pin_names [ports cpl_*] -region left:$band_y0-$band_y1
+set_io_pin_constraint -pin_names [concat [ports req_*] [ports tag_*]] \
+  -region left:[expr {$band_middle - 12}]-[expr {$band_middle + 12}]
+
+set_io_pin_constraint -pin_names [ports cpl_tdata*] -group -order
+set_io_pin_constraint -pin_names [ports cpl_tkeep*] -group -order
+
+# ----------------------------------------------------------------------
+# East edge
+# ----------------------------------------------------------------------
+
+set_io_pin_constraint -pin_names [ports pkt_*] -region right:$band_y0-$band_y1
+
+set_io_pin_constraint -pin_names [ports pkt_tdata*] -group -order
+set_io_pin_constraint -pin_names [ports pkt_tkeep*] -group -order
+set_io_pin_constraint -pin_names [ports pkt_tuser*] -group -order
+
+# ----------------------------------------------------------------------
+# North edge
+# ----------------------------------------------------------------------
+
+# The core clock enters at the middle of the edge.
+set north_middle [expr {($die_x0 + $die_x1) / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list $north_middle $die_y1] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names {rst_n ring_clk ring_rst_n scan_en test_mode} \
+  -region top:[expr {$north_middle - 6}]-[expr {$north_middle + 6}]
+set_io_pin_constraint -pin_names [concat [ports ring_in_*] [ports ring_out_*] scan_in\[15\] scan_out\[15\]] \
+  -region top:[expr {$north_middle + 6}]-[expr {$north_middle + 30}]
+
+# Core chains stitch within 15 strips of equal flop count, so each
+# chain's ports stand at the top of its strip.
+set strip_width [expr {($die_x1 - $die_x0) / 15.0}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set x [expr {$die_x0 + ($chain + 0.5) * $strip_width}]
+  place_pin -pin_name scan_in\[$chain\]  -layer M7 -location [list [expr {$x - 0.5}] $die_y1] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer M7 -location [list [expr {$x + 0.5}] $die_y1] -force_to_die_boundary
+}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# The placement step runs the pin placer again, which keeps only locked
+# ports where they are.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus LOCKED
+  }
+}

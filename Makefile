@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# Makefile : build, checks and sign-off of the txg block
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON      ?= python3
+
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+TOP         := txg
+DESIGN_JSON := design.json
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+CONSTRAINTS := constraints/txg_func.sdc constraints/txg_shift.sdc constraints/txg_common.sdc
+
+# ----------------------------------------------------------------------
+# Restricted libraries
+# ----------------------------------------------------------------------
+
+LIB_DIR     := build/libs
+LIB_STAMP   := $(LIB_DIR)/approved_cells.txt
+
+.PHONY: libs
+libs: $(LIB_STAMP)
+
+$(LIB_STAMP): scripts/make_libs.py
+	$(PYTHON) scripts/make_libs.py --out $(LIB_DIR)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(LIB_STAMP) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(SYNTH_CMD) $(SYNTH_DIR) constraints/txg_func.sdc $(TOP) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	test -s $@
+
+# ----------------------------------------------------------------------
+# Cell list check
+# ----------------------------------------------------------------------
+
+# Synthesis, every netlist that the layout flow writes, and each ECO.
+CHECK_NETLISTS += $(wildcard $(SYNTH_NETLIST))
+CHECK_NETLISTS += $(if $(FLOW_RESULTS),$(wildcard $(FLOW_RESULTS)/*.v))
+CHECK_NETLISTS += $(wildcard build/eco/*/*.v)
+
+.PHONY: check-cells check-cells-selftest
+check-cells: $(LIB_STAMP)
+	@test -n "$(strip $(CHECK_NETLISTS))" || { echo "check-cells: no netlist under build/"; exit 1; }
+	$(PYTHON) scripts/check_cells.py --top $(TOP) --report build/check_cells/report.txt $(CHECK_NETLISTS)
+
+# The bad netlist must fail on both of its cells and on its SLVT share.
+check-cells-selftest: $(LIB_STAMP)
+	mkdir -p build/check_cells
+	$(PYTHON) scripts/check_cells.py tests/cases/bad_netlist.v > build/check_cells/selftest.txt; \
+	status=$$?; cat build/check_cells/selftest.txt; \
+	test $$status -eq 1 \
+	  && grep -q 'refused NAND2xp33_ASAP7_75t_R' build/check_cells/selftest.txt \
+	  && grep -q 'refused DFFHQNx1_ASAP7_75t_SL' build/check_cells/selftest.txt \
+	  && grep -q 'FAIL SLVT share' build/check_cells/selftest.txt \
+	  && echo "check-cells-selftest: failed as expected"
+
+# ----------------------------------------------------------------------
+# Lint and testbench
+# ----------------------------------------------------------------------
+
+.PHONY: lint bench
+lint:
+	mkdir -p build/lint
+	echo 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' > $(LINT_CELLS)
+	$(LINT_CMD) --top $(TOP) $(RTL_FILES) 2>&1 | tee build/lint/lint.log
+	verilator --lint-only -Wno-SPECIFYIGN --top-module $(TOP) \
+	  $(LINT_MODELS) $(RTL_FILES) 2>&1 | tee build/lint/verilator.log
+
+# Kit cells in the RTL take the kit's models. Macro models come from
+# tb/txg_tb.f, because the kit's SRAM model ORs a write into the old word.
+BENCH_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Each run of design.json, with the core period added as sign-off adds it.
+bench:
+	mkdir -p build/bench
+	@test -f tb/txg_tb.f || { echo "bench: tb/txg_tb.f is missing"; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=build/bench/$$(echo $${run#+} | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	  $(SIM_CMD) -f tb/txg_tb.f $(BENCH_MODELS) --top txg_tb $${run//,/ } +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "bench $$run: pass"; \
+	  else \
+	    echo "bench $$run: FAIL (exit $$status, $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The layout flow points EARLY_DATABASE at its placed DEF once it has one.
+EARLY_DATABASE ?= $(SYNTH_NETLIST)
+
+.PHONY: early signoff-ci
+early: $(EARLY_DATABASE)
+	signoff run signoff/txg.toml --early $(EARLY_DATABASE) --out build/signoff/txg.early
+
+signoff-ci:
+	signoff run signoff/txg.toml --only lock,design,bench --out build/signoff/txg.ci
+
+-include flow/flow.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them. A step that cannot run fails.
+CI_STEPS := check-cells-selftest synth check-cells signoff-ci place flow-check early
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "ci $$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci $$step: FAIL"; tail -n 30 build/ci/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

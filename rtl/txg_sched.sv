@@ -1,0 +1,1051 @@
+// ----------------------------------------------------------------------
+// txg_sched.sv : read scheduler, packet walk and lane control
+// ----------------------------------------------------------------------
+
+module txg_sched #(
+  parameter int LANES = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         test_mode,
+
+  input  logic                         pick_valid,
+  input  logic [4:0]                   pick_queue,
+  input  logic [1:0]                   pick_slot,
+  output logic                         pick_ready,
+
+  input  logic [127:0]                 slot_valid,
+  input  logic [127:0]                 slot_done,
+
+  output logic                         consume_valid,
+  output logic [4:0]                   consume_queue,
+  output logic [3:0]                   consume_mask,
+  output logic                         consume_pkt_end,
+
+  output logic                         ctx_rd_en,
+  output logic [4:0]                   ctx_rd_queue,
+  input  logic [3:0][45:0]             ctx_rd_data,
+
+  output logic [15:0]                  rd_en,
+  output logic [15:0][7:0]             rd_row,
+  input  logic                         wr_urgent,
+
+  input  logic                         pipe_stop,
+  input  logic                         pipe_hold,
+
+  output logic [LANES-1:0]             lane_load,
+  output logic [LANES-1:0][3:0]        lane_coarse,
+  output logic [LANES-1:0][3:0]        lane_fine,
+  output logic [LANES-1:0][6:0]        lane_start,
+  output logic [LANES-1:0][6:0]        lane_end,
+  output logic [LANES-1:0]             lane_valid,
+
+  output logic                         grp_valid,
+  output logic                         grp_beat_start,
+  output logic                         grp_beat_end,
+  output logic                         grp_pkt_first,
+  output logic                         grp_pkt_last,
+  output logic [4:0]                   grp_queue,
+  output logic [16:0]                  grp_pay_len,
+  output logic                         grp_error
+);
+
+  localparam int NEXT_DEPTH = 4;
+
+  // Row of RAM m for a 16-word read starting at word number first
+  function automatic logic [2:0] row_of(input logic [6:0] first, input logic [3:0] m);
+    row_of = first[6:4] + 3'(m < first[3:0]);
+  endfunction
+
+  // RAMs holding words first..last, modulo 16
+  function automatic logic [15:0] span_of(input logic [3:0] first, input logic [3:0] last);
+    logic [3:0] length;
+    length = last - first;
+    for (int m = 0; m < 16; m++) begin
+      span_of[m] = (4'(m) - first) <= length;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Cursor and window state
+  // --------------------------------------------------------------------
+
+  // The window holds the contexts of the current queue by sequence
+  // number, so consuming a fragment never moves an entry.
+  logic        active;
+  logic [4:0]  queue;
+  logic [1:0]  head;
+  logic [9:0]  beat;
+  logic        beat_zero;
+  logic        cont;
+  logic        fresh;
+  logic [15:0] pkt_len;
+  logic [16:0] pay_len;
+  logic [1:0]  epoch;
+  logic [3:0]  held;
+  logic        late_busy;
+
+  logic [3:0]       win_loaded;
+  logic [3:0]       win_ready;
+  logic [3:0][1:0]  win_slot;
+  logic [3:0]       win_last;
+  logic [3:0][7:0]  win_align;
+  logic [3:0][6:0]  win_base;
+  logic [3:0][6:0]  win_cont_word;
+  logic [3:0][6:0]  win_edge_word;
+  logic [3:0][6:0]  win_last_word;
+  logic [3:0][9:0]  win_end_beat;
+  logic [3:0]       win_at_edge;
+  logic [3:0]       win_ends_here;
+  logic [3:0][6:0]  win_lo;
+  logic [3:0][6:0]  win_hi;
+  logic [3:0]       win_error;
+
+  // --------------------------------------------------------------------
+  // Slots of the current queue
+  // --------------------------------------------------------------------
+
+  logic [3:0] cur_valid;
+  logic [3:0] cur_done;
+  logic [3:0] fresh_slots;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      cur_valid[s] = slot_valid[{queue, 2'(s)}];
+      cur_done[s] = slot_done[{queue, 2'(s)}];
+    end
+  end
+
+  // Contexts are read as soon as a slot is allocated; done is tracked
+  // live, so a completion needs no second context read.
+  assign fresh_slots = cur_valid & ~held;
+
+  // The packet needs no further context once its last fragment is in
+  // the window behind an unbroken run from the head.
+  logic [3:0] run_loaded;
+  logic [3:0] run_ready;
+  logic [3:0] run_last;
+  logic       have_last;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      run_loaded[j] = win_loaded[2'(head + 2'(j))];
+      run_ready[j] = win_ready[2'(head + 2'(j))];
+      run_last[j] = win_last[2'(head + 2'(j))];
+    end
+  end
+
+  assign have_last = (run_loaded[0] & run_last[0])
+                   | (&run_loaded[1:0] & run_last[1])
+                   | (&run_loaded[2:0] & run_last[2])
+                   | (&run_loaded[3:0] & run_last[3]);
+
+  // --------------------------------------------------------------------
+  // Context reads
+  // --------------------------------------------------------------------
+
+  logic       reread;
+  logic [3:0] reread_mask;
+  logic [4:0] reread_queue;
+  logic [1:0] reread_epoch;
+  logic       reread_next;
+
+  assign reread_next = active & ~have_last & (|fresh_slots);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reread <= 1'b0;
+      reread_mask <= '0;
+      reread_queue <= '0;
+      reread_epoch <= '0;
+    end else begin
+      reread <= reread_next;
+      reread_mask <= fresh_slots;
+      reread_queue <= queue;
+      reread_epoch <= epoch;
+    end
+  end
+
+  // Picks in flight or waiting, counted from flops only
+  logic                  request_valid;
+  logic                  request_pick;
+  logic [4:0]            request_queue;
+  logic [1:0]            request_slot;
+  logic [3:0]            request_mask;
+  logic [3:0]            request_done;
+  logic [1:0]            request_epoch;
+  logic                  raw_valid;
+  logic                  raw_pick;
+  logic [4:0]            raw_queue;
+  logic [1:0]            raw_slot;
+  logic [3:0]            raw_mask;
+  logic [3:0]            raw_done;
+  logic [1:0]            raw_epoch;
+  logic [3:0][45:0]      raw_ctx;
+  logic [2:0]            next_count;
+  logic [2:0]            pending;
+  logic                  pick_take;
+  logic [3:0]            pick_mask;
+  logic [3:0]            pick_done;
+
+  assign pending = next_count + 3'(request_valid & request_pick) + 3'(raw_valid & raw_pick);
+  assign pick_ready = ~reread & (pending < 3'(NEXT_DEPTH));
+  assign pick_take = pick_valid & pick_ready;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      pick_mask[s] = slot_valid[{pick_queue, 2'(s)}];
+      pick_done[s] = slot_done[{pick_queue, 2'(s)}];
+    end
+  end
+
+  assign ctx_rd_en = reread | pick_take;
+  assign ctx_rd_queue = reread ? reread_queue : pick_queue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_pick <= 1'b0;
+    end else begin
+      request_valid <= ctx_rd_en;
+      request_pick <= pick_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reread) begin
+      request_queue <= reread_queue;
+      request_mask <= reread_mask;
+      request_done <= '0;
+      request_epoch <= reread_epoch;
+    end else begin
+      request_queue <= pick_queue;
+      request_mask <= pick_mask;
+      request_done <= pick_done;
+      request_epoch <= epoch;
+    end
+    request_slot <= pick_slot;
+  end
+
+  // Raw contexts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      raw_valid <= 1'b0;
+      raw_pick <= 1'b0;
+    end else begin
+      raw_valid <= request_valid;
+      raw_pick <= request_valid & request_pick;
+    end
+  end
+
+  logic raw_clk;
+
+  txg_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (test_mode),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_queue <= request_queue;
+    raw_slot <= request_slot;
+    raw_mask <= request_mask;
+    raw_done <= request_done;
+    raw_epoch <= request_epoch;
+    raw_ctx <= ctx_rd_data;
+  end
+
+  // --------------------------------------------------------------------
+  // Context fields
+  // --------------------------------------------------------------------
+
+  // align is the fragment's start in its queue's byte ring less its
+  // packet position, so a lane rotates it by align + 64 * beat. A first
+  // fragment's position field holds req_pkt_len; its position is 0.
+  logic [3:0][1:0]  new_seq;
+  logic [3:0]       new_last;
+  logic [3:0][7:0]  new_align;
+  logic [3:0][6:0]  new_base;
+  logic [3:0][6:0]  new_cont_word;
+  logic [3:0][6:0]  new_edge_word;
+  logic [3:0][6:0]  new_last_word;
+  logic [3:0][9:0]  new_end_beat;
+  logic [3:0]       new_at_edge;
+  logic [3:0][6:0]  new_lo;
+  logic [3:0][6:0]  new_hi;
+  logic [3:0]       new_error;
+  logic [15:0]      new_pkt_len;
+  logic [1:0]       new_head;
+
+  assign new_pkt_len = raw_pick ? raw_ctx[raw_slot][36:21] : pkt_len;
+  assign new_head = raw_ctx[raw_slot][45:44];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [3:0]  addr;
+      logic [9:0]  len;
+      logic [15:0] pos;
+      logic [6:0]  base;
+      logic [10:0] align;
+      logic [10:0] cont_byte;
+      logic [10:0] edge_byte;
+      logic [9:0]  last_offset;
+      logic [17:0] last_rel;
+      logic [15:0] end_pos;
+
+      addr = raw_ctx[s][3:0];
+      len = raw_ctx[s][18:9];
+      pos = raw_ctx[s][19] ? 16'd0 : raw_ctx[s][36:21];
+      base = raw_ctx[s][43:37];
+
+      align = {base, addr} - pos[10:0];
+      cont_byte = align + 11'd12;
+      edge_byte = align + 11'd75;
+      last_offset = 10'(addr) + len - 10'd1;
+      last_rel = 18'(pos) + 18'(len) - 18'd13;
+      end_pos = pos + 16'(len);
+
+      new_seq[s] = raw_ctx[s][45:44];
+      new_last[s] = raw_ctx[s][20];
+      new_align[s] = align[7:0];
+      new_base[s] = base;
+      new_cont_word[s] = cont_byte[10:4];
+      new_edge_word[s] = edge_byte[10:4];
+      new_last_word[s] = base + 7'(last_offset[9:4]);
+      new_end_beat[s] = last_rel[17] ? 10'd0 : last_rel[15:6];
+      new_at_edge[s] = ~last_rel[17] & (&last_rel[5:0]);
+      new_lo[s] = pos[6:0];
+      new_hi[s] = pos[6:0] + len[6:0] - 7'd1;
+      new_error[s] = raw_ctx[s][20] & (end_pos != new_pkt_len);
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Next-packet buffer and re-read register
+  // --------------------------------------------------------------------
+
+  logic [NEXT_DEPTH-1:0][4:0]        next_queue;
+  logic [NEXT_DEPTH-1:0][1:0]        next_head;
+  logic [NEXT_DEPTH-1:0][15:0]       next_pkt_len;
+  logic [NEXT_DEPTH-1:0][3:0]        next_mask;
+  logic [NEXT_DEPTH-1:0][3:0]        next_done;
+  logic [NEXT_DEPTH-1:0][3:0][1:0]   next_seq;
+  logic [NEXT_DEPTH-1:0][3:0]        next_last;
+  logic [NEXT_DEPTH-1:0][3:0][7:0]   next_align;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_base;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_cont_word;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_edge_word;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_last_word;
+  logic [NEXT_DEPTH-1:0][3:0][9:0]   next_end_beat;
+  logic [NEXT_DEPTH-1:0][3:0]        next_at_edge;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_lo;
+  logic [NEXT_DEPTH-1:0][3:0][6:0]   next_hi;
+  logic [NEXT_DEPTH-1:0][3:0]        next_error;
+  logic [1:0]                        next_read;
+  logic [1:0]                        next_write;
+  logic                              next_push;
+  logic                              next_pop;
+
+  assign next_push = raw_valid & raw_pick;
+
+  for (genvar i = 0; i < NEXT_DEPTH; i++) begin : g_next
+    logic             entry_clk;
+    logic [4:0]       entry_queue;
+    logic [1:0]       entry_head;
+    logic [15:0]      entry_pkt_len;
+    logic [3:0]       entry_mask;
+    logic [3:0][1:0]  entry_seq;
+    logic [3:0]       entry_last;
+    logic [3:0][7:0]  entry_align;
+    logic [3:0][6:0]  entry_base;
+    logic [3:0][6:0]  entry_cont_word;
+    logic [3:0][6:0]  entry_edge_word;
+    logic [3:0][6:0]  entry_last_word;
+    logic [3:0][9:0]  entry_end_beat;
+    logic [3:0]       entry_at_edge;
+    logic [3:0][6:0]  entry_lo;
+    logic [3:0][6:0]  entry_hi;
+    logic [3:0]       entry_error;
+
+    txg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_push & (next_write == 2'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_queue <= raw_queue;
+      entry_head <= new_head;
+      entry_pkt_len <= new_pkt_len;
+      entry_mask <= raw_mask;
+      entry_seq <= new_seq;
+      entry_last <= new_last;
+      entry_align <= new_align;
+      entry_base <= new_base;
+      entry_cont_word <= new_cont_word;
+      entry_edge_word <= new_edge_word;
+      entry_last_word <= new_last_word;
+      entry_end_beat <= new_end_beat;
+      entry_at_edge <= new_at_edge;
+      entry_lo <= new_lo;
+      entry_hi <= new_hi;
+      entry_error <= new_error;
+    end
+
+    assign next_queue[i] = entry_queue;
+    assign next_head[i] = entry_head;
+    assign next_pkt_len[i] = entry_pkt_len;
+    assign next_mask[i] = entry_mask;
+    assign next_seq[i] = entry_seq;
+    assign next_last[i] = entry_last;
+    assign next_align[i] = entry_align;
+    assign next_base[i] = entry_base;
+    assign next_cont_word[i] = entry_cont_word;
+    assign next_edge_word[i] = entry_edge_word;
+    assign next_last_word[i] = entry_last_word;
+    assign next_end_beat[i] = entry_end_beat;
+    assign next_at_edge[i] = entry_at_edge;
+    assign next_lo[i] = entry_lo;
+    assign next_hi[i] = entry_hi;
+    assign next_error[i] = entry_error;
+  end
+
+  // Done bits of a waiting packet follow the tracker
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NEXT_DEPTH; i++) begin
+      if (next_push & (next_write == 2'(i))) begin
+        next_done[i] <= raw_done;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          next_done[i][s] <= next_done[i][s] | slot_done[{next_queue[i], 2'(s)}];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_read <= '0;
+      next_write <= '0;
+      next_count <= '0;
+    end else begin
+      if (next_push) begin
+        next_write <= next_write + 2'd1;
+      end
+      if (next_pop) begin
+        next_read <= next_read + 2'd1;
+      end
+      next_count <= next_count + 3'(next_push) - 3'(next_pop);
+    end
+  end
+
+  // Re-read contexts for the current packet
+  logic             extra_valid;
+  logic [3:0]       extra_mask;
+  logic [1:0]       extra_epoch;
+  logic [3:0][1:0]  extra_seq;
+  logic [3:0]       extra_last;
+  logic [3:0][7:0]  extra_align;
+  logic [3:0][6:0]  extra_base;
+  logic [3:0][6:0]  extra_cont_word;
+  logic [3:0][6:0]  extra_edge_word;
+  logic [3:0][6:0]  extra_last_word;
+  logic [3:0][9:0]  extra_end_beat;
+  logic [3:0]       extra_at_edge;
+  logic [3:0][6:0]  extra_lo;
+  logic [3:0][6:0]  extra_hi;
+  logic [3:0]       extra_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      extra_valid <= 1'b0;
+    end else begin
+      extra_valid <= raw_valid & ~raw_pick;
+    end
+  end
+
+  logic extra_clk;
+
+  txg_clock_gate u_extra_gate (
+    .clk         (clk),
+    .enable      (raw_valid & ~raw_pick),
+    .test_enable (test_mode),
+    .gated_clk   (extra_clk)
+  );
+
+  always_ff @(posedge extra_clk) begin
+    extra_mask <= raw_mask;
+    extra_epoch <= raw_epoch;
+    extra_seq <= new_seq;
+    extra_last <= new_last;
+    extra_align <= new_align;
+    extra_base <= new_base;
+    extra_cont_word <= new_cont_word;
+    extra_edge_word <= new_edge_word;
+    extra_last_word <= new_last_word;
+    extra_end_beat <= new_end_beat;
+    extra_at_edge <= new_at_edge;
+    extra_lo <= new_lo;
+    extra_hi <= new_hi;
+    extra_error <= new_error;
+  end
+
+  // --------------------------------------------------------------------
+  // Packet walk
+  // --------------------------------------------------------------------
+
+  // Window entries in walk order from the head
+  logic [3:0]       run_ends_here;
+  logic [3:0]       run_at_edge;
+  logic [3:0]       run_stop;
+  logic [3:0]       served;
+  logic [3:0]       tail;
+  logic [3:0]       consumed;
+  logic             complete;
+  logic             pkt_done;
+  logic             advance;
+  logic             cont_next;
+  logic [1:0]       consumed_count;
+  logic             issue_ok;
+  logic             walk;
+  logic             late_walk;
+  logic             step;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      run_ends_here[j] = win_ends_here[2'(head + 2'(j))];
+      run_at_edge[j] = win_at_edge[2'(head + 2'(j))];
+    end
+  end
+
+  // A piece is the last of its beat when its fragment runs past the beat,
+  // ends exactly on the beat's last byte, or ends the packet.
+  assign run_stop = ~run_ends_here | run_at_edge | run_last;
+
+  always_comb begin
+    logic chain;
+    chain = run_ready[0];
+    served[0] = chain;
+    for (int j = 1; j < 4; j++) begin
+      chain = (j < LANES) & chain & ~run_stop[j - 1] & run_ready[j];
+      served[j] = chain;
+    end
+  end
+
+  assign tail = served & ~{1'b0, served[3:1]};
+
+  assign consumed = served & run_ends_here;
+  assign complete = |(tail & run_stop);
+  assign pkt_done = |(tail & run_last & run_ends_here);
+  assign advance = complete & ~pkt_done;
+  assign cont_next = |(tail & ~run_ends_here);
+
+  // Modulo 4, like the sequence numbers
+  assign consumed_count = 2'(consumed[0]) + 2'(consumed[1]) + 2'(consumed[2]) + 2'(consumed[3]);
+
+  // Normal groups read in the cycle they are planned. A late group was
+  // read straight from the context data while its window was still
+  // loading, and is planned when its data reaches the lane register.
+  logic       c2_valid;
+  logic       c2_late;
+
+  assign issue_ok = ~pipe_stop & ~wr_urgent;
+  assign walk = active & ~late_busy & issue_ok & served[0];
+  assign late_walk = c2_valid & c2_late & ~pipe_hold;
+  assign step = walk | late_walk;
+
+  // --------------------------------------------------------------------
+  // Group control
+  // --------------------------------------------------------------------
+
+  logic [3:0][7:0]  rotate;
+  logic [3:0][6:0]  piece_start;
+  logic [3:0][6:0]  piece_end;
+  logic [3:0][7:0]  run_align;
+  logic [3:0][6:0]  run_lo;
+  logic [3:0][6:0]  run_hi;
+  logic [3:0][1:0]  run_slot;
+  logic [3:0]       run_error;
+  logic             group_error;
+  logic [3:0]       consumed_slots;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      run_align[j] = win_align[2'(head + 2'(j))];
+      run_lo[j] = win_lo[2'(head + 2'(j))];
+      run_hi[j] = win_hi[2'(head + 2'(j))];
+      run_slot[j] = win_slot[2'(head + 2'(j))];
+      run_error[j] = win_error[2'(head + 2'(j))];
+    end
+    for (int j = 0; j < 4; j++) begin
+      rotate[j] = run_align[j] + {beat[1:0], 6'd0};
+      if ((j == 0) & cont) begin
+        piece_start[j] = 7'd12;
+      end else begin
+        piece_start[j] = {run_lo[j][6] ^ beat[0], run_lo[j][5:0]};
+      end
+      if (run_ends_here[j]) begin
+        piece_end[j] = {run_hi[j][6] ^ beat[0], run_hi[j][5:0]};
+      end else begin
+        piece_end[j] = 7'd75;
+      end
+    end
+    consumed_slots = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (consumed[j]) begin
+        consumed_slots[run_slot[j]] = 1'b1;
+      end
+    end
+  end
+
+  assign group_error = |(tail & run_last & run_ends_here & run_error);
+
+  // --------------------------------------------------------------------
+  // RAM reads
+  // --------------------------------------------------------------------
+
+  // Words of a normal group run from its first byte to the last byte of
+  // its last piece; each candidate end is decoded ahead of the walk.
+  logic [6:0]       first_word;
+  logic [3:0][15:0] span;
+
+  assign first_word = cont ? win_cont_word[head] : win_base[head];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] entry;
+      logic [3:0] last_word;
+      entry = 2'(head + 2'(j));
+      last_word = win_ends_here[entry] ? win_last_word[entry][3:0] : win_edge_word[entry][3:0];
+      span[j] = span_of(first_word[3:0], last_word);
+    end
+  end
+
+  // A packet picked while the scheduler is idle is read straight from
+  // its context data, all sixteen RAMs from its first word, two cycles
+  // before its window is loaded.
+  logic       late_issue;
+  logic [6:0] late_word;
+
+  assign late_issue = request_valid & request_pick & ~active & (next_count == 3'd0) & ~(raw_valid & raw_pick)
+                    & issue_ok & ~late_busy;
+  assign late_word = ctx_rd_data[request_slot][43:37];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_en <= '0;
+    end else if (late_issue) begin
+      rd_en <= '1;
+    end else if (walk) begin
+      rd_en <= (tail[0] ? span[0] : 16'd0)
+             | (tail[1] ? span[1] : 16'd0)
+             | (tail[2] ? span[2] : 16'd0)
+             | (tail[3] ? span[3] : 16'd0);
+    end else begin
+      rd_en <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_issue) begin
+      for (int m = 0; m < 16; m++) begin
+        rd_row[m] <= {request_queue, row_of(late_word, 4'(m))};
+      end
+    end else if (walk) begin
+      for (int m = 0; m < 16; m++) begin
+        rd_row[m] <= {queue, row_of(first_word, 4'(m))};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Consume report
+  // --------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consume_valid <= 1'b0;
+      consume_queue <= '0;
+      consume_mask <= '0;
+      consume_pkt_end <= 1'b0;
+    end else begin
+      consume_valid <= step & (|consumed);
+      consume_queue <= queue;
+      consume_mask <= consumed_slots;
+      consume_pkt_end <= step & pkt_done;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Window loads
+  // --------------------------------------------------------------------
+
+  logic       switch_now;
+  logic       extra_load;
+  logic [9:0] beat_plus;
+
+  assign switch_now = (next_count != 3'd0) & (~active | (step & pkt_done));
+  assign next_pop = switch_now;
+  assign extra_load = extra_valid & (extra_epoch == epoch) & active;
+  assign beat_plus = beat + 10'd1;
+
+  // Entry e of the window from a slot holding sequence number e
+  logic [3:0][3:0]  next_pick_hit;
+  logic [3:0][3:0]  extra_hit;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int s = 0; s < 4; s++) begin
+        next_pick_hit[e][s] = next_mask[next_read][s] & (next_seq[next_read][s] == 2'(e));
+        extra_hit[e][s] = extra_mask[s] & (extra_seq[s] == 2'(e));
+      end
+    end
+  end
+
+  // Lane rotate for a late group. Its packet enters the window from the
+  // next-packet buffer in the cycle its data enters the read register.
+  logic [3:0][3:0] late_coarse;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] entry;
+      entry = 2'(next_head[next_read] + 2'(j));
+      late_coarse[j] = '0;
+      for (int s = 0; s < 4; s++) begin
+        late_coarse[j] = late_coarse[j] | (next_pick_hit[entry][s] ? next_align[next_read][s][7:4] : 4'd0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Cursor update
+  // --------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      queue <= '0;
+      head <= '0;
+      beat <= '0;
+      beat_zero <= 1'b0;
+      cont <= 1'b0;
+      fresh <= 1'b0;
+      pkt_len <= '0;
+      pay_len <= '0;
+      epoch <= '0;
+      held <= '0;
+      late_busy <= 1'b0;
+    end else begin
+      if (switch_now) begin
+        active <= 1'b1;
+        queue <= next_queue[next_read];
+        head <= next_head[next_read];
+        beat <= '0;
+        beat_zero <= 1'b1;
+        cont <= 1'b0;
+        fresh <= 1'b1;
+        pkt_len <= next_pkt_len[next_read];
+        pay_len <= 17'(next_pkt_len[next_read]) - 17'd12;
+        epoch <= epoch + 2'd1;
+        held <= next_mask[next_read];
+      end else begin
+        if (step & pkt_done) begin
+          active <= 1'b0;
+        end
+        if (step) begin
+          head <= head + consumed_count;
+          cont <= cont_next;
+          fresh <= complete;
+        end
+        if (step & advance) begin
+          beat <= beat_plus;
+          beat_zero <= 1'b0;
+        end
+        held <= (held & cur_valid) | (reread_next ? fresh_slots : 4'd0);
+      end
+      if (late_issue) begin
+        late_busy <= 1'b1;
+      end else if (late_walk) begin
+        late_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Window entries
+  logic [9:0] load_beat;
+
+  assign load_beat = (step & advance) ? beat_plus : beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_ready <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (switch_now) begin
+          win_ready[e] <= |(next_pick_hit[e] & next_done[next_read]);
+        end else if (step & pkt_done) begin
+          win_ready[e] <= 1'b0;
+        end else if (extra_load & (|extra_hit[e])) begin
+          win_ready[e] <= |(extra_hit[e] & cur_done);
+        end else if (step & consumed[2'(2'(e) - head)]) begin
+          win_ready[e] <= 1'b0;
+        end else begin
+          win_ready[e] <= win_loaded[e] & cur_done[win_slot[e]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_loaded <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (switch_now) begin
+          win_loaded[e] <= |next_pick_hit[e];
+        end else if (step & pkt_done) begin
+          win_loaded[e] <= 1'b0;
+        end else if (extra_load & (|extra_hit[e])) begin
+          win_loaded[e] <= 1'b1;
+        end else if (step & consumed[2'(2'(e) - head)]) begin
+          win_loaded[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (switch_now) begin
+        for (int s = 0; s < 4; s++) begin
+          if (next_pick_hit[e][s]) begin
+            win_slot[e] <= 2'(s);
+            win_last[e] <= next_last[next_read][s];
+            win_align[e] <= next_align[next_read][s];
+            win_base[e] <= next_base[next_read][s];
+            win_cont_word[e] <= next_cont_word[next_read][s];
+            win_edge_word[e] <= next_edge_word[next_read][s];
+            win_last_word[e] <= next_last_word[next_read][s];
+            win_end_beat[e] <= next_end_beat[next_read][s];
+            win_at_edge[e] <= next_at_edge[next_read][s];
+            win_ends_here[e] <= next_end_beat[next_read][s] == 10'd0;
+            win_lo[e] <= next_lo[next_read][s];
+            win_hi[e] <= next_hi[next_read][s];
+            win_error[e] <= next_error[next_read][s];
+          end
+        end
+      end else if (extra_load & (|extra_hit[e])) begin
+        for (int s = 0; s < 4; s++) begin
+          if (extra_hit[e][s]) begin
+            win_slot[e] <= 2'(s);
+            win_last[e] <= extra_last[s];
+            win_align[e] <= extra_align[s];
+            win_base[e] <= extra_base[s];
+            win_cont_word[e] <= extra_cont_word[s] + {load_beat[4:0], 2'b00};
+            win_edge_word[e] <= extra_edge_word[s] + {load_beat[4:0], 2'b00};
+            win_last_word[e] <= extra_last_word[s];
+            win_end_beat[e] <= extra_end_beat[s];
+            win_at_edge[e] <= extra_at_edge[s];
+            win_ends_here[e] <= extra_end_beat[s] == load_beat;
+            win_lo[e] <= extra_lo[s];
+            win_hi[e] <= extra_hi[s];
+            win_error[e] <= extra_error[s];
+          end
+        end
+      end else if (step & advance) begin
+        win_cont_word[e] <= win_cont_word[e] + 7'd4;
+        win_edge_word[e] <= win_edge_word[e] + 7'd4;
+        win_ends_here[e] <= win_end_beat[e] == beat_plus;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Control pipeline to the lanes and the merge
+  // --------------------------------------------------------------------
+
+  // Stage 1 and 2 follow the read through the RAM, stage 3 sits beside
+  // the read register and stage 4 beside the lane registers.
+  logic                   c1_valid;
+  logic                   c1_late;
+  logic [LANES-1:0]       c1_use;
+  logic [LANES-1:0][7:0]  c1_rotate;
+  logic [LANES-1:0][6:0]  c1_start;
+  logic [LANES-1:0][6:0]  c1_end;
+  logic                   c1_beat_start;
+  logic                   c1_beat_end;
+  logic                   c1_pkt_first;
+  logic                   c1_pkt_last;
+  logic [4:0]             c1_queue;
+  logic [16:0]            c1_pay_len;
+  logic                   c1_error;
+
+  logic                   b1_valid;
+  logic                   b1_late;
+  logic [LANES-1:0]       b1_use;
+  logic [LANES-1:0][7:0]  b1_rotate;
+  logic [LANES-1:0][6:0]  b1_start;
+  logic [LANES-1:0][6:0]  b1_end;
+  logic                   b1_beat_start;
+  logic                   b1_beat_end;
+  logic                   b1_pkt_first;
+  logic                   b1_pkt_last;
+  logic [4:0]             b1_queue;
+  logic [16:0]            b1_pay_len;
+  logic                   b1_error;
+
+  logic [LANES-1:0]       c2_use;
+  logic [LANES-1:0][7:0]  c2_rotate;
+  logic [LANES-1:0][6:0]  c2_start;
+  logic [LANES-1:0][6:0]  c2_end;
+  logic                   c2_beat_start;
+  logic                   c2_beat_end;
+  logic                   c2_pkt_first;
+  logic                   c2_pkt_last;
+  logic [4:0]             c2_queue;
+  logic [16:0]            c2_pay_len;
+  logic                   c2_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c1_valid <= 1'b0;
+      c1_late <= 1'b0;
+      b1_valid <= 1'b0;
+      b1_late <= 1'b0;
+    end else begin
+      c1_valid <= walk | late_issue;
+      c1_late <= late_issue;
+      b1_valid <= c1_valid;
+      b1_late <= c1_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      c1_use[j] <= served[j];
+      c1_rotate[j] <= rotate[j];
+      c1_start[j] <= piece_start[j];
+      c1_end[j] <= piece_end[j];
+    end
+    c1_beat_start <= fresh;
+    c1_beat_end <= complete;
+    c1_pkt_first <= beat_zero;
+    c1_pkt_last <= pkt_done;
+    c1_queue <= queue;
+    c1_pay_len <= pay_len;
+    c1_error <= group_error;
+    b1_use <= c1_use;
+    b1_rotate <= c1_rotate;
+    b1_start <= c1_start;
+    b1_end <= c1_end;
+    b1_beat_start <= c1_beat_start;
+    b1_beat_end <= c1_beat_end;
+    b1_pkt_first <= c1_pkt_first;
+    b1_pkt_last <= c1_pkt_last;
+    b1_queue <= c1_queue;
+    b1_pay_len <= c1_pay_len;
+    b1_error <= c1_error;
+  end
+
+  // Stage 3 takes a read in the cycle its data enters the read register,
+  // which is never a held cycle.
+  read_lands_unheld: assert property (@(posedge clk) disable iff (rst) !(b1_valid && pipe_hold));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c2_valid <= 1'b0;
+      c2_late <= 1'b0;
+    end else if (b1_valid) begin
+      c2_valid <= 1'b1;
+      c2_late <= b1_late;
+    end else if (~pipe_hold) begin
+      c2_valid <= 1'b0;
+      c2_late <= 1'b0;
+    end
+  end
+
+  logic c2_clk;
+
+  txg_clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (b1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      c2_use[j] <= b1_late | b1_use[j];
+      c2_rotate[j] <= b1_late ? {late_coarse[j], 4'd0} : b1_rotate[j];
+    end
+    c2_start <= b1_start;
+    c2_end <= b1_end;
+    c2_beat_start <= b1_beat_start;
+    c2_beat_end <= b1_beat_end;
+    c2_pkt_first <= b1_pkt_first;
+    c2_pkt_last <= b1_pkt_last;
+    c2_queue <= b1_queue;
+    c2_pay_len <= b1_pay_len;
+    c2_error <= b1_error;
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_load[j] = c2_valid & c2_use[j] & ~pipe_hold;
+      lane_coarse[j] = c2_rotate[j][7:4];
+    end
+  end
+
+  // Stage 4 moves with the lane registers; a late group takes its plan
+  // from this cycle's walk.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grp_valid <= 1'b0;
+    end else if (~pipe_hold) begin
+      grp_valid <= c2_valid;
+    end
+  end
+
+  logic c3_clk;
+
+  txg_clock_gate u_c3_gate (
+    .clk         (clk),
+    .enable      (c2_valid & ~pipe_hold),
+    .test_enable (test_mode),
+    .gated_clk   (c3_clk)
+  );
+
+  always_ff @(posedge c3_clk) begin
+    if (c2_late) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane_fine[j] <= rotate[j][3:0];
+        lane_start[j] <= piece_start[j];
+        lane_end[j] <= piece_end[j];
+        lane_valid[j] <= served[j];
+      end
+      grp_beat_start <= fresh;
+      grp_beat_end <= complete;
+      grp_pkt_first <= beat_zero;
+      grp_pkt_last <= pkt_done;
+      grp_queue <= queue;
+      grp_pay_len <= pay_len;
+      grp_error <= group_error;
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        lane_fine[j] <= c2_rotate[j][3:0];
+        lane_start[j] <= c2_start[j];
+        lane_end[j] <= c2_end[j];
+        lane_valid[j] <= c2_use[j];
+      end
+      grp_beat_start <= c2_beat_start;
+      grp_beat_end <= c2_beat_end;
+      grp_pkt_first <= c2_pkt_first;
+      grp_pkt_last <= c2_pkt_last;
+      grp_queue <= c2_queue;
+      grp_pay_len <= c2_pay_len;
+      grp_error <= c2_error;
+    end
+  end
+
+endmodule

@@ -75,14 +75,14 @@ module txg_csum (
   end
 
   // --------------------------------------------------------------------
-  // Stage 1: 32 big-endian words to 7 vectors
+  // Stage 1: 32 big-endian words to 15 vectors
   // --------------------------------------------------------------------
 
+  // Only two carry-save levels fit behind the byte mask in this cycle; the
+  // rest of the tree runs in stage 2.
   logic [31:0][15:0] words;
   logic [21:0][15:0] level1;
   logic [14:0][15:0] level2;
-  logic [9:0][15:0]  level3;
-  logic [6:0][15:0]  level4;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
@@ -97,19 +97,12 @@ module txg_csum (
       level2[2*g +: 2] = compress(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
     end
     level2[14] = level1[21];
-    for (int g = 0; g < 5; g++) begin
-      level3[2*g +: 2] = compress(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
-    end
-    for (int g = 0; g < 3; g++) begin
-      level4[2*g +: 2] = compress(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
-    end
-    level4[6] = level3[9];
   end
 
   logic              part_valid;
   logic              part_first;
   logic              part_swap;
-  logic [6:0][15:0]  part;
+  logic [14:0][15:0] part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,7 +115,7 @@ module txg_csum (
       if (beat_valid) begin
         part_first <= beat_first;
         part_swap <= beat_first ? start_new[0] : swap_packet;
-        part <= level4;
+        part <= level2;
       end
     end
   end
@@ -134,34 +127,44 @@ module txg_csum (
   // An odd csum_start shifts every word by one byte. Rotating a word by
   // 8 bits multiplies it by 2^8 modulo 2^16 - 1, so each packet's words
   // are turned here and the sum comes out already swapped.
-  logic [8:0][15:0]  level5;
-  logic [5:0][15:0]  level6;
-  logic [3:0][15:0]  level7;
-  logic [2:0][15:0]  level8;
-  logic [1:0][15:0]  level9;
+  logic [16:0][15:0] level5;
+  logic [11:0][15:0] level6;
+  logic [7:0][15:0]  level7;
+  logic [5:0][15:0]  level8;
+  logic [3:0][15:0]  level9;
+  logic [2:0][15:0]  level10;
+  logic [1:0][15:0]  level11;
   logic [1:0][15:0]  total;
 
   always_comb begin
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 15; k++) begin
       level5[k] = part_swap ? {part[k][7:0], part[k][15:8]} : part[k];
     end
-    level5[8:7] = part_first ? '0 : total;
-    for (int g = 0; g < 3; g++) begin
+    level5[16:15] = part_first ? '0 : total;
+    for (int g = 0; g < 5; g++) begin
       level6[2*g +: 2] = compress(level5[3*g], level5[3*g + 1], level5[3*g + 2]);
     end
-    for (int g = 0; g < 2; g++) begin
+    level6[11:10] = level5[16:15];
+    for (int g = 0; g < 4; g++) begin
       level7[2*g +: 2] = compress(level6[3*g], level6[3*g + 1], level6[3*g + 2]);
     end
-    level8[1:0] = compress(level7[0], level7[1], level7[2]);
-    level8[2] = level7[3];
-    level9 = compress(level8[0], level8[1], level8[2]);
+    for (int g = 0; g < 2; g++) begin
+      level8[2*g +: 2] = compress(level7[3*g], level7[3*g + 1], level7[3*g + 2]);
+    end
+    level8[5:4] = level7[7:6];
+    for (int g = 0; g < 2; g++) begin
+      level9[2*g +: 2] = compress(level8[3*g], level8[3*g + 1], level8[3*g + 2]);
+    end
+    level10[1:0] = compress(level9[0], level9[1], level9[2]);
+    level10[2] = level9[3];
+    level11 = compress(level10[0], level10[1], level10[2]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       total <= '0;
     end else if (part_valid & ~pipe_hold) begin
-      total <= level9;
+      total <= level11;
     end
   end
 

@@ -176,7 +176,8 @@ module txg_req_in (
   logic [7:0]        group_above;
   logic [7:0]        group_masked;
   logic [7:0]        group_pick;
-  logic [7:0][15:0]  member_above;
+  logic [3:0]        member_turn;
+  logic [15:0]       member_above;
   logic [7:0][15:0]  member_masked;
   logic [7:0][15:0]  member_pick;
   logic [2:0]        group_index;
@@ -184,11 +185,13 @@ module txg_req_in (
 
   assign pending_add = consume_clear | (stale & discard_hit) | (stale & {128{flush_pulse}});
 
-  // Round robin over eight groups of sixteen tags, and inside each group
+  // Round robin over eight groups of sixteen tags. Inside a group the
+  // preferred position turns every cycle on its own, because a pointer
+  // moved by each pick would not close in one cycle; any order is allowed.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |pending[16*g +: 16];
-      member_masked[g] = pending[16*g +: 16] & member_above[g];
+      member_masked[g] = pending[16*g +: 16] & member_above;
       if (|member_masked[g]) begin
         member_pick[g] = member_masked[g] & ~below16(member_masked[g][14:0]);
       end else begin
@@ -226,7 +229,8 @@ module txg_req_in (
     if (rst) begin
       pending <= ~outstanding_next;
       group_above <= '0;
-      member_above <= '0;
+      member_turn <= '0;
+      member_above <= '1;
       tag_returned <= 1'b0;
       tag_free_id <= '0;
     end else begin
@@ -234,10 +238,9 @@ module txg_req_in (
       if (|group_any) begin
         group_above <= below8(group_pick[6:0]);
       end
-      for (int g = 0; g < 8; g++) begin
-        if (group_pick[g]) begin
-          member_above[g] <= below16(member_pick[g][14:0]);
-        end
+      member_turn <= member_turn + 4'd1;
+      for (int i = 0; i < 16; i++) begin
+        member_above[i] <= 4'(i) >= member_turn + 4'd1;
       end
       tag_returned <= |group_any;
       tag_free_id <= {group_index, member_index};
@@ -259,17 +262,49 @@ module txg_req_in (
   logic        port_last;
   logic [15:0] port_pkt_len;
 
+  // The queue number arrives late from the port, so the free-slot choice
+  // of every queue is ready beforehand and the queue bits only steer a
+  // binary select tree.
+  logic [31:0][2:0] queue_choice;
+  logic [2:0]       port_choice;
+
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      queue_choice[q] = {queue_has_free[q], first_free_slot[q]};
+    end
+  end
+
+  always_comb begin
+    logic [15:0][2:0] level1;
+    logic [7:0][2:0]  level2;
+    logic [3:0][2:0]  level3;
+    logic [1:0][2:0]  level4;
+    for (int i = 0; i < 16; i++) begin
+      level1[i] = req_queue[0] ? queue_choice[2*i+1] : queue_choice[2*i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      level2[i] = req_queue[1] ? level1[2*i+1] : level1[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      level3[i] = req_queue[2] ? level2[2*i+1] : level2[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      level4[i] = req_queue[3] ? level3[2*i+1] : level3[2*i];
+    end
+    port_choice = req_queue[4] ? level4[1] : level4[0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= req_valid & req_ready & queue_has_free[req_queue];
+      port_valid <= req_valid & req_ready & port_choice[2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_valid) begin
-      port_tag <= {req_queue, first_free_slot[req_queue]};
+      port_tag <= {req_queue, port_choice[1:0]};
       port_addr <= req_addr;
       port_len <= req_len;
       port_first <= req_first;

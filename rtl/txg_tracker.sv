@@ -159,7 +159,8 @@ module txg_tracker (
   // --------------------------------------------------------------------
 
   // The offered queue is masked out: when it is taken, eligible still
-  // shows it for one more cycle.
+  // shows it for one more cycle. It is kept one-hot in its own register so
+  // that no decode of pick_queue sits in the pick loop.
   logic [31:0] offered;
   logic [31:0] candidate;
   logic [31:0] above;
@@ -168,12 +169,6 @@ module txg_tracker (
   logic        load;
   logic [4:0]  grant_queue;
   logic [1:0]  grant_slot;
-
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      offered[q] = pick_valid & (pick_queue == 5'(q));
-    end
-  end
 
   assign candidate = eligible & ~offered;
   assign masked = candidate & above;
@@ -217,20 +212,27 @@ module txg_tracker (
       pick_queue <= '0;
       pick_slot <= '0;
       above <= '0;
+      offered <= '0;
     end else if (load) begin
       pick_valid <= (|candidate) | direct;
+      offered <= '0;
       if (|candidate) begin
         pick_queue <= grant_queue;
         pick_slot <= grant_slot;
         above <= below32(grant[30:0]);
+        offered <= grant;
       end else if (direct) begin
         pick_queue <= done_tag[6:2];
         pick_slot <= done_tag[1:0];
         for (int q = 0; q < 32; q++) begin
           above[q] <= 5'(q) > done_tag[6:2];
+          offered[q] <= done_tag[6:2] == 5'(q);
         end
       end
     end
   end
+
+  // The one-hot copy always names the offered queue.
+  offered_matches_pick: assert property (@(posedge clk) disable iff (rst) offered == (pick_valid ? (32'd1 << pick_queue) : 32'd0));
 
 endmodule

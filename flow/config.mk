@@ -73,3 +73,59 @@ export MAX_ROUTING_LAYER    = M7
 
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tree step repairs nothing itself. post_cts.tcl joins the macro clock
+# pins to the tree, reads the constraints again so that the port budgets
+# follow the tree, and then repairs setup and hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# Both corners are repaired at every step, in ps. The hold margin covers
+# the fast corner's extracted wires and the typical-only macro views.
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# No -allow_congestion, so a route that ends with overflow stops the flow.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/post_route.tcl
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_ROOT)/flow/pre_detail_route.tcl
+
+# Every gap takes a filler of its neighbours' flavour, so all three are
+# given. The platform lists only the first.
+export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                                  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+
+# The kit has no density rules for metal fill, so the final step adds
+# filler cells only.
+export USE_FILL               = 0
+export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/final.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_ROOT)/flow/final_report.tcl
+
+# The platform streams only the first flavour's cells, and synthesis
+# uses all three.
+export ADDITIONAL_GDS         = $(FLOW_KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+                                $(FLOW_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds

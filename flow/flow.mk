@@ -13,6 +13,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_NETLIST  ?= $(or $(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/txg.v)
 FLOW_SDC      ?= $(FLOW_ROOT)/constraints/txg_func.sdc
 FLOW_OUT      ?= $(FLOW_ROOT)/build/flow
+override FLOW_OUT := $(abspath $(FLOW_OUT))
 FLOW_THREADS  ?= 8
 
 FLOW_RESULTS  := $(FLOW_OUT)/results/asap7/txg/base
@@ -45,12 +46,14 @@ FLOW_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_OUT) -f $(FLOW_HOME)/Mak
                    FLOW_SDC=$(abspath $(FLOW_SDC)) \
                    OPENROAD_EXE=$(FLOW_PNR) \
                    NUM_CORES=$(FLOW_THREADS) \
+                   FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
+                   CTS_ARGS='$(PNR_CTS_ARGS)' \
                    -o $(FLOW_RESULTS)/1_2_yosys.v \
                    -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place flow-check flow-clean
+.PHONY: floorplan place cts grt route final clock-report flow-check final-check flow-clean
 
 # ----------------------------------------------------------------------
 # Synthesis result
@@ -112,6 +115,105 @@ $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/flow/pictu
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v $(FLOW_REPORTS)/3_place.png
 
 # ----------------------------------------------------------------------
+# Layout views of a step
+# ----------------------------------------------------------------------
+
+# Each step leaves a DEF for the open tools and a netlist for the cell
+# list check.
+$(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(FLOW_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_RESULTS)/4_cts.v $(FLOW_RESULTS)/5_1_grt.v $(FLOW_RESULTS)/5_route.v: $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(FLOW_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Every later step follows the settings, the shared report script and the
+# tool settings with their hooks.
+FLOW_HOOKS    := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/stage_report.tcl \
+                 $(wildcard $(PNR_HOOKS)/tools.mk $(PNR_HOOKS)/hooks_*.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_HOOKS) \
+                           $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl
+	$(FLOW_MAKE) do-cts
+
+cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts.v
+
+# ----------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow, as
+# the tool settings judge it from the log, and with setup within this
+# slack (ps) at the slow corner.
+FLOW_ROUTE_FLOOR ?= -15
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS) \
+                             $(FLOW_ROOT)/flow/pre_route.tcl $(FLOW_ROOT)/flow/post_route.tcl
+	$(FLOW_MAKE) do-5_1_grt
+	$(call PNR_OVERFLOW_CHECK,$(FLOW_LOGS)/5_1_grt.log)
+	awk -v floor=$(FLOW_ROUTE_FLOOR) '$$1 == "slow" { found = 1; slack = $$2 } \
+	  END { if (!found) { print "route: no slow-corner row in $(FLOW_REPORTS)/5_1_grt.rpt"; exit 1 } \
+	        if (slack < floor) { print "route: setup slack " slack " ps at global route is under " floor; exit 1 } }' \
+	  $(FLOW_REPORTS)/5_1_grt.rpt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_detail_route.tcl
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.v
+
+route: $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/5_route.v
+
+# ----------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------
+
+# The final report writes the sign-off DEF, the netlist without physical
+# cells and the extracted parasitics.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_HOOKS) \
+                             $(FLOW_ROOT)/flow/final.tcl $(FLOW_ROOT)/flow/final_report.tcl
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.odb
+
+# The stream is merged by KLayout. The macros have no layout in the kit.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_LEFS)" FLOW_IMAGE_ROUTES=1 \
+	  $(FLOW_PICTURE) $(FLOW_ROOT)/flow/picture.tcl
+
+final: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v) \
+       $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png final-check
+
+# ----------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------
+
+# Skew, insertion delay and utilization of the last layout, one corner a
+# session as sign-off times it: the final one with its extracted wires,
+# else the tree step's on estimates.
+CLOCK_STAGE   ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.def),6_final,4_cts)
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MACROS   = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).def
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DEF=$< CLOCK_LEFS="$(FLOW_LEFS)" CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_CORNER=$$corner \
+	  CLOCK_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_$${corner}_nldm_*.lib) $(CLOCK_MACROS)" \
+	  CLOCK_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef,none) \
+	  CLOCK_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	  CLOCK_REPORT=$(FLOW_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/clock_report.tcl \
+	    > $(FLOW_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLOW_LOGS)/$(CLOCK_STAGE)_clock_$$corner.log; exit 1; }; \
+	  cat $(FLOW_REPORTS)/$(CLOCK_STAGE)_clock_$$corner.rpt; \
+	done
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -120,6 +222,12 @@ EARLY_DATABASE := $(FLOW_RESULTS)/3_place.def
 early: $(EARLY_DATABASE)
 
 flow-check: $(FLOW_RESULTS)/3_place.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) \
+	  --lef $(FLOW_LEFS)
+
+# The same targets hold for the final layout, whose signal wires must also
+# stay on M1 to M7.
+final-check: $(FLOW_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) \
 	  --lef $(FLOW_LEFS)
 

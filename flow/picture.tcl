@@ -33,6 +33,13 @@ proc draw {} {
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
 
+  # A routed layout shows its clock wires over the cells, without the
+  # fillers. Its signal wires would cover everything else.
+  if {[info exists ::env(FLOW_IMAGE_ROUTES)] && $::env(FLOW_IMAGE_ROUTES)} {
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+
   set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
   gui::fit
   save_image -resolution [expr {$die_height / 1000.0}] $::env(FLOW_IMAGE)

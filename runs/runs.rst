@@ -1,17 +1,29 @@
 Run table
 =========
 
-Every run that decided something is listed below, newest last. Slack is at
-the SS corner in the functional mode, in ps. Area is standard-cell area
-plus macros, in um2. A dash marks a figure that the stage does not give.
+Every run that decided something is listed below, newest last. Slack is in
+the functional mode, in ps: setup (WNS, TNS) at the SS corner, and from
+the clock tree on, hold at the FF corner. Area is standard-cell area plus
+macros, in um2. Overflow counts gcell edges without a free track, and the
+figure in brackets is the tracks used from the layer reserve. A dash marks
+a figure that the stage does not give.
 
-==========================  ===========  ======  =========  ======  ========  ===  ========  =====================
-Run                         Stage        WNS     TNS        Hold    Overflow  DRC  Area      Record
-==========================  ===========  ======  =========  ======  ========  ===  ========  =====================
-sizing L1                   placement    0       0          -       -         -    -         sizing.rst
-sizing L2                   placement    0       0          -       -         -    -         sizing.rst
-sizing L3                   placement    0       0          -       -         -    -         sizing.rst
-sizing L4                   placement    +23.2   0          +0.2    -         -    36,166    sizing.rst
-rtl1 L4 (fac9786)           placement    -114.8  -7,889     -       -         -    36,166    placement_timing.rst
-rtl2 L4 (51c4c3c)           placement    0.0     0          -       -         -    35,646    placement_timing.rst
-==========================  ===========  ======  =========  ======  ========  ===  ========  =====================
+=======================  ==============  ======  ======  ======  =========  ===  ======  ========================
+Run                      Stage           WNS     TNS     Hold    Overflow   DRC  Area    Record
+=======================  ==============  ======  ======  ======  =========  ===  ======  ========================
+sizing L1                placement       0       0       -       -          -    -       sizing.rst
+sizing L2                placement       0       0       -       -          -    -       sizing.rst
+sizing L3                placement       0       0       -       -          -    -       sizing.rst
+sizing L4                placement       +23.2   0       +0.2    -          -    36,166  sizing.rst
+rtl1 L4 (fac9786)        placement       -114.8  -7,889  -       -          -    36,166  placement_timing.rst
+rtl2 L4 (51c4c3c)        placement       0.0     0       -       -          -    35,646  placement_timing.rst
+tree leaf (sizing L4)    clock tree      -6.4    -284.7  -132.5  -          -    40,271  cts_macro_clocks.rst
+tree pair (sizing L4)    clock tree      +1.6    0       +10.0   -          -    39,591  cts_macro_clocks.rst
+tree pair (sizing L4)    global route    +10.3   0       +10.1   0 (1,879)  -    39,943  global_route_reserve.rst
+tree trial (sizing L4)   clock tree      +0.1    0       +10.0   -          -    39,610  cts_macro_clocks.rst
+tree tap (sizing L4)     clock tree      +0.4    0       +9.9    -          -    39,557  cts_macro_clocks.rst
+reserve low (sizing L4)  global route    +1.5    0       +10.9   0 (137)    -    39,894  global_route_reserve.rst
+route1 (sizing L4)       global route    +2.1    0       +10.6   0 (1,653)  -    39,892  route_final.rst
+route1 (sizing L4)       detailed route  -       -       -       -          0    39,892  route_final.rst
+route1 (sizing L4)       final           +4.2    0       +7.4    -          0    39,892  route_final.rst
+=======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -68,7 +68,7 @@ module txg_pkt_out (
   assign buffer_pop = out_free & ~buffer_empty;
   assign buffer_push = push & ~(out_free & buffer_empty);
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst) !(buffer_push && slot_full[tail]));
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && slot_full[tail]));
 
   always_ff @(posedge clk) begin
     if (rst) begin

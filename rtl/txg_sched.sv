@@ -951,7 +951,7 @@ module txg_sched #(
 
   // Stage 3 takes a read in the cycle its data enters the read register,
   // which is never a held cycle.
-  read_lands_unheld: assert property (@(posedge clk) disable iff (rst) !(b1_valid && pipe_hold));
+  read_lands_unheld: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(b1_valid && pipe_hold));
   always_ff @(posedge clk) begin
     if (rst) begin
       c2_valid <= 1'b0;

@@ -233,6 +233,6 @@ module txg_tracker (
   end
 
   // The one-hot copy always names the offered queue.
-  offered_matches_pick: assert property (@(posedge clk) disable iff (rst) offered == (pick_valid ? (32'd1 << pick_queue) : 32'd0));
+  offered_matches_pick: assert property (@(posedge clk) disable iff (rst !== 1'b0) offered == (pick_valid ? (32'd1 << pick_queue) : 32'd0));
 
 endmodule

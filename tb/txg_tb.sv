@@ -1,0 +1,1993 @@
+// ----------------------------------------------------------------------
+// txg_tb.sv : self-checking top-level testbench of txg
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module txg_tb;
+
+  import txg_ref_pkg::*;
+
+  localparam int REG_ID         = 0;
+  localparam int REG_CONTROL    = 1;
+  localparam int REG_DROPPED    = 2;
+  localparam int REG_LEN_ERRORS = 3;
+  localparam int REG_STATUS     = 4;
+  localparam int ID_VALUE       = 32'h5458_4701;
+
+  localparam int CORE_RESET_MIN = 8;
+  localparam int RING_RESET_MIN = 4;
+  localparam int RATE_WARMUP    = 16;
+
+  // ----------------------------------------------------------------------
+  // Ports of the block
+  // ----------------------------------------------------------------------
+
+  logic         clk            = 1'b0;
+  logic         ring_clk       = 1'b0;
+  logic         rst_n          = 1'b0;
+  logic         ring_rst_n     = 1'b0;
+
+  logic         cpl_tvalid     = 1'b0;
+  wire          cpl_tready;
+  logic [511:0] cpl_tdata      = '0;
+  logic [63:0]  cpl_tkeep      = '0;
+  logic [6:0]   cpl_tuser      = '0;
+  logic         cpl_tlast      = 1'b0;
+
+  logic         req_valid      = 1'b0;
+  wire          req_ready;
+  logic [4:0]   req_queue      = '0;
+  logic [8:0]   req_addr       = '0;
+  logic [9:0]   req_len        = '0;
+  logic         req_first      = 1'b0;
+  logic         req_last       = 1'b0;
+  logic [15:0]  req_pkt_len    = '0;
+
+  wire          tag_valid;
+  wire  [6:0]   tag_id;
+  wire          tag_free_valid;
+  wire  [6:0]   tag_free_id;
+
+  wire          pkt_tvalid;
+  logic         pkt_tready     = 1'b0;
+  wire  [511:0] pkt_tdata;
+  wire  [63:0]  pkt_tkeep;
+  wire          pkt_tlast;
+  wire  [102:0] pkt_tuser;
+
+  logic         ring_in_valid  = 1'b0;
+  logic [3:0]   ring_in_hop    = '0;
+  logic         ring_in_write  = 1'b0;
+  logic [5:0]   ring_in_addr   = '0;
+  logic [31:0]  ring_in_data   = '0;
+  wire          ring_out_valid;
+  wire  [3:0]   ring_out_hop;
+  wire          ring_out_write;
+  wire  [5:0]   ring_out_addr;
+  wire  [31:0]  ring_out_data;
+
+  logic         scan_en        = 1'b0;
+  logic         test_mode      = 1'b0;
+  logic [15:0]  scan_in        = '0;
+  wire  [15:0]  scan_out;
+
+  txg dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .cpl_tvalid     (cpl_tvalid),
+    .cpl_tready     (cpl_tready),
+    .cpl_tdata      (cpl_tdata),
+    .cpl_tkeep      (cpl_tkeep),
+    .cpl_tuser      (cpl_tuser),
+    .cpl_tlast      (cpl_tlast),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_queue      (req_queue),
+    .req_addr       (req_addr),
+    .req_len        (req_len),
+    .req_first      (req_first),
+    .req_last       (req_last),
+    .req_pkt_len    (req_pkt_len),
+    .tag_valid      (tag_valid),
+    .tag_id         (tag_id),
+    .tag_free_valid (tag_free_valid),
+    .tag_free_id    (tag_free_id),
+    .pkt_tvalid     (pkt_tvalid),
+    .pkt_tready     (pkt_tready),
+    .pkt_tdata      (pkt_tdata),
+    .pkt_tkeep      (pkt_tkeep),
+    .pkt_tlast      (pkt_tlast),
+    .pkt_tuser      (pkt_tuser),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_hop    (ring_in_hop),
+    .ring_in_write  (ring_in_write),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_hop   (ring_out_hop),
+    .ring_out_write (ring_out_write),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run selection and clocks
+  // ----------------------------------------------------------------------
+
+  string     test_name  = "workload";
+  int        seed       = 1;
+  real       period_ns  = 0.7111;
+  int        high_ps    = 356;
+  int        low_ps     = 355;
+  int        ring_phase = 3217;
+  txg_random rng        = new(1);
+  txg_ref    model      = new();
+
+  int        cycle      = 0;
+  int        ring_cycle = 0;
+  int        errors     = 0;
+  bit        finished   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng        = new(seed);
+    high_ps    = int'(period_ns * 500.0);
+    low_ps     = int'(period_ns * 1000.0) - high_ps;
+    ring_phase = 1000 + rng.range(0, 8000);
+  end
+
+  initial begin
+    #1ps;
+    forever begin
+      #(high_ps * 1ps) clk = 1'b1;
+      #(low_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at a seed-dependent phase, so its edges drift
+  // against the core clock differently in each run.
+  initial begin
+    #2ps;
+    #(ring_phase * 1ps);
+    forever begin
+      #5ns ring_clk = 1'b1;
+      #5ns ring_clk = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Bench state shared by the models and the sequences
+  // ----------------------------------------------------------------------
+
+  class host_read;
+    int           tag;
+    int           addr;
+    int           len;
+    int           line;
+    int           last_line;
+    int           ready_cycle;
+    bit           hold;
+    bit           lost;
+    bit           stale;
+    byte unsigned data[$];
+  endclass
+
+  class ring_frame;
+    bit        write;
+    bit [3:0]  hop;
+    bit [5:0]  addr;
+    bit [31:0] data;
+    bit [31:0] result;
+    bit        done;
+    bit        lost;
+    int        ring_reset_after;
+    int        core_reset_after;
+    int        drive_cycle;
+    int        ring_drive_cycle;
+  endclass
+
+  // core side
+  bit           core_active        = 1'b0;
+  bit           core_judge         = 1'b0;
+  bit           core_xjudge        = 1'b0;
+  bit [2:0]     core_hist          = 3'b000;
+  int           core_reset_left    = CORE_RESET_MIN;
+  int           core_release_edge  = 0;
+  bit           core_down          = 1'b1;
+  int           core_reset_request = 0;
+  int           core_reset_at      = -1;
+  int           core_resets        = 0;
+  bit           reset_on_last_beat = 1'b0;
+
+  // ring engine
+  txg_fragment  req_lists[QUEUES][$];
+  txg_fragment  req_order[$];
+  bit           req_ordered        = 1'b0;
+  int           req_idle_pct       = 0;
+  txg_fragment  req_current        = null;
+  txg_fragment  tag_due            = null;
+
+  // Other processes read these flags, never the handles: Verilator was seen
+  // to give a stale value of a module-level class handle to another process.
+  bit           req_busy           = 1'b0;
+  int           tag_due_queue      = -1;
+  bit           host_busy          = 1'b0;
+  bit           seg_busy           = 1'b0;
+  int           tag_due_slot       = -1;
+  int           tag_due_before     = -1;
+  int           tags_lost          = 0;
+  int           same_cycle_pct     = 0;
+  int           same_cycle_requests = 0;
+  int           core_assert_edge   = -100;
+  int           model_reset_cycle  = -1;
+  bit           return_tracking    = 1'b0;
+  bit           return_started     = 1'b1;
+  bit           return_seen        = 1'b0;
+  bit           return_set[TAGS];
+  int           return_first       = 0;
+  int           return_left        = 0;
+  int           return_extra       = 0;
+  int           requests_accepted  = 0;
+
+  // host
+  host_read     host_reads[$];
+  host_read     host_current       = null;
+  bit           host_hold          = 1'b0;
+  bit           host_lose          = 1'b0;
+  int           host_latency_min   = 2;
+  int           host_latency_max   = 20;
+  int           host_idle_pct      = 10;
+
+  // segmentation block
+  int           seg_ready_pct      = 100;
+  int           seg_stall_pct      = 0;
+  int           seg_stall_min      = 50;
+  int           seg_stall_max      = 400;
+  int           seg_stall_left     = 0;
+  txg_received  seg_current        = null;
+  bit           seg_was_stalled    = 1'b0;
+  bit [511:0]   seg_last_data      = '0;
+  bit [63:0]    seg_last_keep      = '0;
+  bit           seg_last_last      = 1'b0;
+  bit [102:0]   seg_last_user      = '0;
+
+  // measurements
+  bit           rate_armed         = 1'b0;
+  int           rate_batch         = -1;
+  int           rate_remaining     = 0;
+  int           rate_first         = -1;
+  int           rate_last          = -1;
+  int           rate_beats         = 0;
+  int           rate_steady_beats  = 0;
+  int           rate_previous      = 0;
+  int           rate_previous_queue = 0;
+  string        rate_gaps[$];
+  bit           latency_armed      = 1'b0;
+  int           latency_cpl        = -1;
+  int           latency_valid      = -1;
+
+  // ring side
+  ring_frame    ring_tx[$];
+  ring_frame    ring_d1            = null;
+  ring_frame    ring_d2            = null;
+  bit [2:0]     ring_hist          = 3'b000;
+  int           ring_reset_left    = RING_RESET_MIN;
+  int           ring_release_edge  = 0;
+  bit           ring_down          = 1'b1;
+  int           ring_reset_request = 0;
+  int           ring_reset_at      = -1;
+  bit           ring_junk          = 1'b1;
+
+  // ----------------------------------------------------------------------
+  // Errors and end of run
+  // ----------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR t=%0t cycle=%0d: %s", $time, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("summary test=%s seed=%0d packets=%0d beats=%0d requests=%0d same_cycle_credits=%0d tags_lost=%0d core_resets=%0d cycles=%0d errors=%0d",
+             test_name, seed, model.packets_sent, model.beats_sent, requests_accepted, same_cycle_requests, tags_lost,
+             core_resets, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish(0);
+  endtask
+
+  always @(posedge clk)
+    if (errors >= 20 && !finished)
+      finish_run();
+
+  // ----------------------------------------------------------------------
+  // Helpers
+  // ----------------------------------------------------------------------
+
+  function automatic int credit(int queue);
+    int count;
+    count = model.free_count(queue);
+    if (tag_due_queue == queue)
+      count--;
+    return count;
+  endfunction
+
+  function automatic bit [511:0] junk512();
+    bit [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = rng.next();
+    return value;
+  endfunction
+
+  function automatic int host_active_reads();
+    int count;
+    count = 0;
+    foreach (host_reads[i])
+      if (!host_reads[i].lost)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int pending_requests();
+    int count;
+    count = req_busy + (tag_due_queue >= 0);
+    for (int q = 0; q < QUEUES; q++)
+      count += req_lists[q].size();
+    return count;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Core clock models: ring engine, host, segmentation block
+  // ----------------------------------------------------------------------
+
+  always @(posedge clk) begin : core_models
+    bit        accepted;
+    bit        beat_done;
+    bit        in_reset;
+    int        lowest_before;
+    string     message;
+    host_read  read;
+
+    cycle++;
+    if (core_down && core_reset_left == 0 && cycle >= core_release_edge + 4)
+      core_down = 1'b0;
+    in_reset = cycle >= 3 && !core_hist[1];
+
+    // reset seen at the logic through the two-flop synchronizer
+    if (in_reset) begin
+      if (cpl_tready !== 1'b0)
+        fail("cpl_tready high while the core is in reset");
+      if (req_ready !== 1'b0)
+        fail("req_ready high while the core is in reset");
+      if (pkt_tvalid !== 1'b0)
+        fail("pkt_tvalid high while the core is in reset");
+      if (core_judge && tag_valid !== 1'b0)
+        fail("tag_valid high while the core is in reset");
+      if (core_judge && tag_free_valid !== 1'b0)
+        fail("tag_free_valid high while the core is in reset");
+    end
+    // The logic leaves a reset two or three edges after the port rises.
+    if (core_judge && core_hist == 3'b111 && rst_n && req_ready !== 1'b1)
+      fail("req_ready low outside reset");
+
+    // unknown outputs
+    if (core_xjudge) begin
+      if ($isunknown({cpl_tready, req_ready, tag_valid, tag_free_valid, pkt_tvalid, scan_out}))
+        fail("unknown value on a core control output");
+      if (tag_valid === 1'b1 && $isunknown(tag_id))
+        fail("unknown tag_id with tag_valid");
+      if (tag_free_valid === 1'b1 && $isunknown(tag_free_id))
+        fail("unknown tag_free_id with tag_free_valid");
+      if (pkt_tvalid === 1'b1 && $isunknown({pkt_tdata, pkt_tkeep, pkt_tlast, pkt_tuser}))
+        fail("unknown value on pkt_* with pkt_tvalid");
+    end
+
+    // tag one cycle after the request, unless the reset took the logic in between
+    if (tag_due != null && in_reset) begin
+      tags_lost++;
+      tag_due       = null;
+      tag_due_queue = -1;
+    end else if (tag_due != null) begin
+      int tag;
+      tag = tag_due_slot;
+      if (tag_valid !== 1'b1) begin
+        fail($sformatf("no tag for the request on queue %0d accepted in the previous cycle", tag_due.queue));
+      end else begin
+        tag = tag_id;
+        if (tag != tag_due_slot)
+          fail($sformatf("tag 0x%02h issued for queue %0d, expected the lowest free slot 0x%02h (0x%02h before returns of that cycle)",
+                         tag, tag_due.queue, tag_due_slot, tag_due_before));
+      end
+      message = model.accept(tag_due, tag);
+      if (message != "")
+        fail(message);
+      read             = new();
+      read.tag         = tag_due.tag;
+      read.addr        = tag_due.addr;
+      read.len         = tag_due.len;
+      read.line        = tag_due.addr / 64;
+      read.last_line   = (tag_due.addr + tag_due.len - 1) / 64;
+      read.ready_cycle = cycle + rng.range(host_latency_min, host_latency_max);
+      read.hold        = host_hold;
+      read.lost        = host_lose;
+      read.stale       = 1'b0;
+      read.data        = tag_due.data;
+      host_reads.push_back(read);
+      tag_due       = null;
+      tag_due_queue = -1;
+    end else if (core_judge && tag_valid === 1'b1) begin
+      fail($sformatf("tag 0x%02h issued without a request", tag_id));
+    end
+
+    // The model, the ring engine and the segmentation block take the reset
+    // once the last tag of an accepted request has had its cycle.
+    if (cycle == model_reset_cycle) begin
+      model.core_reset();
+      foreach (host_reads[i])
+        host_reads[i].stale = 1'b1;
+      seg_current     = null;
+      seg_busy        = 1'b0;
+      seg_was_stalled = 1'b0;
+      for (int q = 0; q < QUEUES; q++)
+        while (req_lists[q].size() > 0 && !req_lists[q][0].first)
+          void'(req_lists[q].pop_front());
+      req_order.delete();
+      req_ordered     = 1'b0;
+      return_tracking = 1'b0;
+      return_started  = 1'b0;
+    end
+
+    // Returns after a reset start by the fourth cycle, counted from the first
+    // cycle with req_ready high, and an idle block ends them within 132.
+    if (core_judge && core_down && core_reset_left == 0 && req_ready === 1'b1 && !return_started) begin
+      return_started  = 1'b1;
+      return_tracking = 1'b0;
+      return_first    = cycle;
+      return_left     = 0;
+      return_extra    = 0;
+      return_seen     = 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        return_set[t] = model.state[t] == TAG_RETURN && model.outstanding[t] == OUT_CLEAR;
+        return_left += return_set[t];
+      end
+      return_tracking = return_left > 0;
+    end
+
+    // returned tags; a slot is free in the cycle in which its tag is shown
+    lowest_before = (req_valid && req_busy) ? model.lowest_free(req_current.queue) : -1;
+    if (core_judge && tag_free_valid === 1'b1) begin
+      message = model.tag_free(tag_free_id);
+      if (message != "")
+        fail(message);
+      if (return_tracking) begin
+        return_seen = 1'b1;
+        if (return_set[tag_free_id]) begin
+          return_set[tag_free_id] = 1'b0;
+          return_left--;
+        end else begin
+          return_extra++;
+        end
+      end
+    end
+    if (return_tracking) begin
+      if (!return_seen && cycle >= return_first + 4)
+        fail("no free slot returned by the fourth cycle after a core reset");
+      if (return_left == 0) begin
+        return_tracking = 1'b0;
+      end else if (cycle >= return_first + 132 + return_extra) begin
+        fail($sformatf("%0d free slots not returned within 132 cycles of a core reset", return_left));
+        return_tracking = 1'b0;
+      end
+    end
+
+    // request handshake
+    accepted = req_valid && req_ready === 1'b1;
+    if (accepted) begin
+      if (!req_busy) begin
+        fail("request accepted with no request presented");
+      end else begin
+        if (credit(req_current.queue) <= 0)
+          fail("bench fault: request presented without credit");
+        tag_due        = req_current;
+        tag_due_queue  = req_current.queue;
+        tag_due_slot   = model.lowest_free(req_current.queue);
+        tag_due_before = lowest_before;
+        requests_accepted++;
+      end
+      req_current = null;
+      req_busy    = 1'b0;
+    end
+
+    // completion handshake
+    beat_done = cpl_tvalid && cpl_tready === 1'b1;
+    if (beat_done && host_busy) begin
+      read = host_current;
+      if (read.line == read.last_line) begin
+        model.last_beat(read.tag);
+        foreach (host_reads[i])
+          if (host_reads[i] == read) begin
+            host_reads.delete(i);
+            break;
+          end
+        if (latency_armed)
+          latency_cpl = cycle;
+        if (reset_on_last_beat && !read.stale && !core_down) begin
+          reset_on_last_beat = 1'b0;
+          core_reset_request = CORE_RESET_MIN;
+        end
+      end else begin
+        read.line++;
+      end
+      host_current = null;
+      host_busy    = 1'b0;
+    end
+
+    if (!host_busy) begin
+      int count;
+      int start;
+      read  = null;
+      count = host_reads.size();
+      if (count > 0 && !rng.chance(host_idle_pct)) begin
+        start = rng.range(0, count - 1);
+        for (int k = 0; k < count; k++) begin
+          host_read candidate;
+          candidate = host_reads[(start + k) % count];
+          if (!candidate.hold && !candidate.lost && cycle >= candidate.ready_cycle) begin
+            read = candidate;
+            break;
+          end
+        end
+      end
+      if (read != null) begin
+        bit [511:0] data;
+        bit [63:0]  keep;
+        data = junk512();
+        keep = '0;
+        for (int i = 0; i < 64; i++) begin
+          int address;
+          address = 64 * read.line + i;
+          if (address >= read.addr && address < read.addr + read.len) begin
+            keep[i]         = 1'b1;
+            data[8*i +: 8] = read.data[address - read.addr];
+          end
+        end
+        host_current = read;
+        host_busy    = 1'b1;
+        cpl_tvalid   <= 1'b1;
+        cpl_tdata    <= data;
+        cpl_tkeep    <= keep;
+        cpl_tuser    <= read.tag[6:0];
+        cpl_tlast    <= read.line == read.last_line;
+      end else begin
+        cpl_tvalid   <= 1'b0;
+        cpl_tkeep    <= rng.next();
+        cpl_tuser    <= rng.next();
+        cpl_tlast    <= rng.chance(50);
+      end
+    end
+
+    // output beats
+    if (core_judge) begin
+      if (seg_was_stalled && !in_reset && (pkt_tvalid !== 1'b1 || pkt_tdata !== seg_last_data || pkt_tkeep !== seg_last_keep ||
+                              pkt_tlast !== seg_last_last || pkt_tuser !== seg_last_user))
+        fail("pkt_* changed while pkt_tready was low");
+      if (latency_armed && latency_valid < 0 && latency_cpl >= 0 && pkt_tvalid === 1'b1)
+        latency_valid = cycle;
+      if (pkt_tvalid === 1'b1 && pkt_tready) begin
+        if (!seg_busy) begin
+          seg_current = new();
+          seg_busy    = 1'b1;
+        end else if (pkt_tuser[84:0] !== seg_current.user[0][84:0]) begin
+          fail("pkt_tuser fields changed inside a packet");
+        end
+        seg_current.data.push_back(pkt_tdata);
+        seg_current.keep.push_back(pkt_tkeep);
+        seg_current.user.push_back(pkt_tuser);
+        seg_current.last.push_back(pkt_tlast);
+        if (rate_armed) begin
+          if (rate_first < 0)
+            rate_first = cycle;
+          else if (cycle != rate_previous + 1 && rate_gaps.size() < 12)
+            rate_gaps.push_back($sformatf(" %0d+%0d(q%0d%sq%0d)", rate_previous + 1 - rate_first, cycle - rate_previous - 1,
+                                          rate_previous_queue, seg_current.data.size() == 1 ? ">" : "=", pkt_tuser[84:80]));
+          rate_previous_queue = pkt_tuser[84:80];
+          rate_previous = cycle;
+          rate_beats++;
+          if (cycle >= rate_first + RATE_WARMUP)
+            rate_steady_beats++;
+        end
+        if (pkt_tlast === 1'b1 || seg_current.data.size() > 80) begin
+          txg_packet matched;
+          message = model.compare(seg_current, matched);
+          if (message != "")
+            fail(message);
+          if (rate_armed && matched != null && matched.batch == rate_batch) begin
+            rate_remaining--;
+            if (rate_remaining == 0) begin
+              rate_last  = cycle;
+              rate_armed = 1'b0;
+            end
+          end
+          seg_current = null;
+          seg_busy    = 1'b0;
+        end
+      end
+      seg_was_stalled = pkt_tvalid === 1'b1 && !pkt_tready;
+      seg_last_data   = pkt_tdata;
+      seg_last_keep   = pkt_tkeep;
+      seg_last_last   = pkt_tlast;
+      seg_last_user   = pkt_tuser;
+    end else begin
+      seg_was_stalled = 1'b0;
+    end
+
+    if (seg_stall_left > 0) begin
+      seg_stall_left--;
+      pkt_tready <= 1'b0;
+    end else if (rng.chance(seg_stall_pct)) begin
+      seg_stall_left = rng.range(seg_stall_min, seg_stall_max);
+      pkt_tready <= 1'b0;
+    end else begin
+      pkt_tready <= rng.chance(seg_ready_pct);
+    end
+
+    // next request, only with credit for its queue
+    if (!req_busy) begin
+      txg_fragment next;
+      next = null;
+      // the ring engine sees the reset two cycles after the block's port
+      if (core_active && (!core_down || cycle < core_assert_edge + 2) && !rng.chance(req_idle_pct)) begin
+        if (req_ordered) begin
+          foreach (req_order[i]) begin
+            txg_fragment candidate;
+            candidate = req_order[i];
+            if (req_lists[candidate.queue].size() > 0 && req_lists[candidate.queue][0] == candidate &&
+                credit(candidate.queue) > 0) begin
+              next = candidate;
+              req_order.delete(i);
+              break;
+            end
+          end
+        end else begin
+          int start;
+          start = rng.range(0, QUEUES - 1);
+          for (int k = 0; k < QUEUES; k++) begin
+            int q;
+            q = (start + k) % QUEUES;
+            if (req_lists[q].size() > 0 && credit(q) > 0) begin
+              next = req_lists[q][0];
+              break;
+            end
+          end
+        end
+      end
+      if (next != null) begin
+        void'(req_lists[next.queue].pop_front());
+        req_current = next;
+        req_busy    = 1'b1;
+        req_valid   <= 1'b1;
+        req_queue   <= next.queue[4:0];
+        req_addr    <= next.addr[8:0];
+        req_len     <= next.len[9:0];
+        req_first   <= next.first;
+        req_last    <= next.last;
+        req_pkt_len <= next.first ? next.pkt_len[15:0] : rng.next();
+      end else begin
+        req_valid   <= 1'b0;
+        req_queue   <= rng.next();
+        req_addr    <= rng.next();
+        req_len     <= rng.next();
+        req_first   <= rng.chance(50);
+        req_last    <= rng.chance(50);
+        req_pkt_len <= rng.next();
+      end
+    end
+
+    // core reset, shared with the ring engine and the segmentation block
+    if (core_reset_request > 0 || core_reset_at == cycle) begin
+      core_reset_left    = core_reset_request > 0 ? core_reset_request : CORE_RESET_MIN;
+      core_reset_request = 0;
+      core_reset_at      = -1;
+      core_down          = 1'b1;
+      core_resets++;
+      core_assert_edge   = cycle;
+      return_tracking    = 1'b0;
+      if (core_judge)
+        model_reset_cycle = cycle + 3;
+      rst_n <= 1'b0;
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n             <= 1'b1;
+        core_release_edge = cycle;
+      end
+    end
+
+    core_hist <= {core_hist[1:0], rst_n};
+  end
+
+  // A credit can be spent in the cycle in which its tag is returned. The
+  // ring engine does so here, in the second half of the cycle that shows
+  // the return.
+  always @(negedge clk) begin : same_cycle_credit
+    bit ready;
+    int queue;
+    ready = same_cycle_pct > 0 && core_active && core_judge && !core_down && !req_ordered && rst_n && !finished;
+    if (req_busy || tag_free_valid !== 1'b1)
+      ready = 1'b0;
+    queue = tag_free_id[6:2];
+    if (ready && req_lists[queue].size() > 0 && credit(queue) == 0) begin
+      if (rng.chance(same_cycle_pct)) begin
+        txg_fragment next;
+        next        = req_lists[queue].pop_front();
+        req_current = next;
+        req_busy    = 1'b1;
+        req_valid   = 1'b1;
+        req_queue   = next.queue[4:0];
+        req_addr    = next.addr[8:0];
+        req_len     = next.len[9:0];
+        req_first   = next.first;
+        req_last    = next.last;
+        req_pkt_len = next.first ? next.pkt_len[15:0] : 16'h0;
+        same_cycle_requests++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Ring controller model
+  // ----------------------------------------------------------------------
+
+  always @(posedge ring_clk) begin : ring_model
+    ring_frame frame;
+    bit [3:0]  hop;
+
+    ring_cycle++;
+
+    // A frame driven from here is taken in the first cycle after the reset
+    // ends, which is three edges after the port rises at the latest.
+    if (ring_down && ring_reset_left == 0 && ring_cycle >= ring_release_edge + 3)
+      ring_down = 1'b0;
+
+    if (ring_cycle >= 4) begin
+      if ($isunknown({ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data}))
+        fail("unknown value on a ring output");
+      if (!ring_hist[2] || ring_d2 == null) begin
+        if ({ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data} !== '0)
+          fail($sformatf("ring output %b/%h/%b/%h/%h, expected an empty frame", ring_out_valid, ring_out_hop,
+                         ring_out_write, ring_out_addr, ring_out_data));
+        if (ring_d2 != null) begin
+          ring_d2.lost = 1'b1;
+          ring_d2.done = 1'b1;
+        end
+      end else begin
+        hop = ring_d2.hop - 4'd1;
+        if (ring_out_valid !== 1'b1 || ring_out_hop !== hop || ring_out_write !== ring_d2.write ||
+            ring_out_addr !== ring_d2.addr)
+          fail($sformatf("ring frame out %b/%h/%b/%h, expected 1/%h/%b/%h (frame taken %0d ring edges after ring_rst_n rose)",
+                         ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, hop, ring_d2.write, ring_d2.addr,
+                         ring_cycle - 1 - ring_release_edge));
+        if ((ring_d2.write || ring_d2.hop != 0) && ring_out_data !== ring_d2.data)
+          fail($sformatf("ring frame data %h, expected %h unchanged", ring_out_data, ring_d2.data));
+        ring_d2.result = ring_out_data;
+        ring_d2.done   = 1'b1;
+      end
+    end
+
+    ring_d2 = ring_d1;
+    ring_d1 = null;
+
+    if (!ring_down && ring_tx.size() > 0) begin
+      frame                  = ring_tx.pop_front();
+      frame.drive_cycle      = cycle;
+      frame.ring_drive_cycle = ring_cycle;
+      ring_d1                = frame;
+      ring_in_valid <= 1'b1;
+      ring_in_hop   <= frame.hop;
+      ring_in_write <= frame.write;
+      ring_in_addr  <= frame.addr;
+      ring_in_data  <= frame.data;
+      if (frame.ring_reset_after >= 0)
+        ring_reset_at = ring_cycle + frame.ring_reset_after;
+      if (frame.core_reset_after >= 0)
+        core_reset_at = cycle + frame.core_reset_after;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_hop   <= ring_junk ? rng.next() : 0;
+      ring_in_write <= ring_junk ? rng.chance(50) : 0;
+      ring_in_addr  <= ring_junk ? rng.next() : 0;
+      ring_in_data  <= ring_junk ? rng.next() : 0;
+    end
+
+    if (ring_reset_request > 0 || ring_reset_at == ring_cycle) begin
+      ring_reset_left    = ring_reset_request > 0 ? ring_reset_request : RING_RESET_MIN;
+      ring_reset_request = 0;
+      ring_reset_at      = -1;
+      ring_down          = 1'b1;
+      ring_rst_n <= 1'b0;
+    end else if (ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n        <= 1'b1;
+        ring_release_edge = ring_cycle;
+      end
+    end
+
+    ring_hist <= {ring_hist[1:0], ring_rst_n};
+  end
+
+  // ----------------------------------------------------------------------
+  // Sequence helpers
+  // ----------------------------------------------------------------------
+
+  task automatic tick(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ring_tick(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  function automatic ring_frame make_frame(int hop, bit write, int addr, bit [31:0] data);
+    ring_frame frame;
+    frame                  = new();
+    frame.hop              = hop[3:0];
+    frame.write            = write;
+    frame.addr             = addr[5:0];
+    frame.data             = data;
+    frame.done             = 1'b0;
+    frame.lost             = 1'b0;
+    frame.ring_reset_after = -1;
+    frame.core_reset_after = -1;
+    return frame;
+  endfunction
+
+  task automatic ring_wait(ring_frame frame);
+    int start;
+    start = ring_cycle;
+    while (!frame.done) begin
+      ring_tick(1);
+      if (ring_cycle - start > 200) begin
+        fail("ring frame never came back");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_access(int hop, bit write, int addr, bit [31:0] data, output bit [31:0] result);
+    ring_frame frame;
+    frame = make_frame(hop, write, addr, data);
+    ring_tx.push_back(frame);
+    ring_wait(frame);
+    if (frame.lost)
+      fail($sformatf("ring frame to index %0d lost outside reset", addr));
+    result = frame.result;
+  endtask
+
+  task automatic ring_write(int addr, bit [31:0] data);
+    bit [31:0] result;
+    ring_access(0, 1'b1, addr, data, result);
+  endtask
+
+  task automatic ring_read(int addr, output bit [31:0] data);
+    ring_access(0, 1'b0, addr, 0, data);
+  endtask
+
+  task automatic ring_expect(int addr, bit [31:0] value, string name);
+    bit [31:0] data;
+    ring_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, value));
+  endtask
+
+  // The mirrors follow the core a few ring cycles late.
+  task automatic check_counters();
+    ring_tick(17);
+    ring_expect(REG_DROPPED, model.dropped & 16'hffff, "DROPPED");
+    ring_expect(REG_LEN_ERRORS, model.len_errors & 16'hffff, "LEN_ERRORS");
+    ring_expect(REG_STATUS, model.outstanding_count() != 0, "STATUS");
+  endtask
+
+  // FLUSH with the read-back of the pending bit in the next frame
+  int flush_write_cycle = 0;
+
+  task automatic flush_start(int ring_reset_after, int core_reset_after, output bit [31:0] first_read);
+    ring_frame write_frame;
+    ring_frame read_frame;
+    write_frame                  = make_frame(0, 1'b1, REG_CONTROL, 32'h1);
+    write_frame.ring_reset_after = ring_reset_after;
+    write_frame.core_reset_after = core_reset_after;
+    read_frame                   = make_frame(0, 1'b0, REG_CONTROL, 32'h0);
+    model.flush_begin();
+    ring_tx.push_back(write_frame);
+    ring_tx.push_back(read_frame);
+    ring_wait(write_frame);
+    ring_wait(read_frame);
+    flush_write_cycle = write_frame.ring_drive_cycle;
+    first_read        = read_frame.lost ? 32'hffff_ffff : read_frame.result;
+  endtask
+
+  task automatic wait_flush_clear();
+    bit [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      ring_read(REG_CONTROL, data);
+      if (data == 0)
+        return;
+      if (data != 1)
+        fail($sformatf("CONTROL reads 0x%08h during FLUSH", data));
+    end
+    fail("CONTROL.FLUSH never cleared");
+  endtask
+
+  task automatic flush();
+    bit [31:0] first_read;
+    flush_start(-1, -1, first_read);
+    if (first_read !== 32'h1)
+      fail($sformatf("CONTROL reads 0x%08h right after FLUSH, expected 1", first_read));
+    while (ring_cycle < flush_write_cycle + 8)
+      ring_tick(1);
+    ring_expect(REG_CONTROL, 0, "CONTROL 8 ring cycles after FLUSH");
+    wait_flush_clear();
+    model.flush_end();
+    drop_lost_reads();
+  endtask
+
+  function automatic void drop_lost_reads();
+    for (int i = host_reads.size() - 1; i >= 0; i--)
+      if (host_reads[i].lost)
+        host_reads.delete(i);
+  endfunction
+
+  task automatic wait_core_up();
+    tick(2);
+    while (core_down || core_reset_left > 0)
+      tick(1);
+  endtask
+
+  task automatic wait_ring_up();
+    ring_tick(2);
+    while (ring_down || ring_reset_left > 0)
+      ring_tick(1);
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_request = length;
+    tick(2);
+    wait_core_up();
+  endtask
+
+  task automatic ring_reset(int length);
+    ring_reset_request = length;
+    ring_tick(2);
+    wait_ring_up();
+  endtask
+
+  // wait until every request, read, packet and tag has settled
+  task automatic wait_idle(int timeout = 30000, int free_target = TAGS);
+    int start;
+    start = cycle;
+    forever begin
+      tick(1);
+      if (!core_down && pending_requests() == 0 && host_active_reads() == 0 && model.owed_packets() == 0 &&
+          !seg_busy && model.total_free() == free_target && !rate_armed)
+        break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("no progress: requests %0d, reads %0d, packets owed %0d, free tags %0d of %0d",
+                       pending_requests(), host_active_reads(), model.owed_packets(), model.total_free(), free_target));
+        finish_run();
+      end
+    end
+    model.discard_drops();
+  endtask
+
+  // wait until a batch is requested and all its completions are accepted
+  task automatic wait_filled(int timeout = 20000);
+    int start;
+    start = cycle;
+    forever begin
+      tick(1);
+      if (pending_requests() == 0) begin
+        bit busy;
+        busy = host_busy;
+        foreach (host_reads[i])
+          if (!host_reads[i].hold && !host_reads[i].lost)
+            busy = 1'b1;
+        if (!busy)
+          break;
+      end
+      if (cycle - start > timeout) begin
+        fail("batch never filled the buffer");
+        finish_run();
+      end
+    end
+    tick(40);
+  endtask
+
+  task automatic wait_requested(int timeout = 20000);
+    int start;
+    start = cycle;
+    while (pending_requests() != 0) begin
+      tick(1);
+      if (cycle - start > timeout) begin
+        fail($sformatf("requests never issued, %0d pending", pending_requests()));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void host_release();
+    foreach (host_reads[i])
+      if (host_reads[i].hold) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Packet generation
+  // ----------------------------------------------------------------------
+
+  function automatic bit [95:0] make_header(int flags, int gso, int hdr_len, int gso_size, int csum_start,
+                                            int csum_offset);
+    bit [95:0] header;
+    header[7:0]   = flags[7:0];
+    header[15:8]  = gso[7:0];
+    header[31:16] = hdr_len[15:0];
+    header[47:32] = gso_size[15:0];
+    header[63:48] = csum_start[15:0];
+    header[79:64] = csum_offset[15:0];
+    header[95:80] = rng.next();
+    return header;
+  endfunction
+
+  // in-range header; fields that no rule reads are left random
+  function automatic bit [95:0] random_header(int payload_len);
+    int flags;
+    int gso;
+    int hdr_len;
+    int gso_size;
+    int csum_start;
+    int csum_offset;
+    bit [31:0] word;
+
+    word        = rng.next();
+    flags       = rng.range(0, 3);
+    gso         = 0;
+    hdr_len     = word[15:0];
+    gso_size    = word[31:16];
+    word        = rng.next();
+    csum_start  = word[15:0];
+    csum_offset = word[31:16];
+    if (payload_len < 2)
+      flags = flags & 2;
+    if (flags[0]) begin
+      csum_start  = rng.range(0, payload_len - 2);
+      csum_offset = rng.range(0, payload_len - 2 - csum_start);
+      if (rng.chance(30)) begin
+        gso      = 1 + rng.range(0, 3);
+        gso      = (gso == 2) ? 5 : gso;
+        gso      = rng.chance(20) ? (gso | 8'h80) : gso;
+        gso_size = rng.range(1, 65535);
+        hdr_len  = rng.range(0, payload_len);
+      end
+    end
+    return make_header(flags, gso, hdr_len, gso_size, csum_start, csum_offset);
+  endfunction
+
+  function automatic void enqueue_packet(int queue, int lens[$], int addrs[$], bit [95:0] header, int pkt_len,
+                                         int batch);
+    byte unsigned bytes[$];
+    int           total;
+    int           offset;
+
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    if (pkt_len < 0)
+      pkt_len = total;
+    for (int i = 0; i < total; i++)
+      bytes.push_back(i < HEADER_BYTES ? header[8*i +: 8] : rng.data_byte());
+
+    offset = 0;
+    foreach (lens[i]) begin
+      txg_fragment fragment;
+      int          addr;
+      addr     = (i < addrs.size() && addrs[i] >= 0) ? addrs[i] : rng.range(0, 512 - lens[i]);
+      fragment = new(queue, addr, lens[i], i == 0, i == lens.size() - 1, pkt_len, batch);
+      for (int b = 0; b < lens[i]; b++)
+        fragment.data.push_back(bytes[offset + b]);
+      offset += lens[i];
+      req_lists[queue].push_back(fragment);
+      if (req_ordered)
+        req_order.push_back(fragment);
+    end
+  endfunction
+
+  function automatic void split(int total, int count, ref int lens[$]);
+    int remaining;
+    lens.delete();
+    remaining = total;
+    for (int i = 0; i < count - 1; i++) begin
+      int left;
+      int low;
+      int high;
+      int target;
+      left   = count - 1 - i;
+      low    = remaining - 512 * left;
+      low    = low < 1 ? 1 : low;
+      high   = remaining - left;
+      high   = high > 512 ? 512 : high;
+      target = remaining / (left + 1);
+      lens.push_back(rng.range(target / 2 > low ? target / 2 : low, target * 3 / 2 < high ? target * 3 / 2 : high));
+      remaining -= lens[i];
+    end
+    lens.push_back(remaining);
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = rng.range(0, 99);
+    if (pick < 30)
+      return rng.range(1, 64);
+    if (pick < 70)
+      return rng.range(65, 256);
+    return rng.range(257, 512);
+  endfunction
+
+  // valid packet with random fragments
+  function automatic void enqueue_random(int queue, int fragments, int total, int batch);
+    int lens[$];
+    int addrs[$];
+    if (total < 13)
+      total = 13;
+    if (total > 512 * fragments)
+      total = 512 * fragments;
+    if (total < fragments)
+      total = fragments;
+    split(total, fragments, lens);
+    enqueue_packet(queue, lens, addrs, random_header(total - HEADER_BYTES), -1, batch);
+  endfunction
+
+  // four fragments per queue in up to four packets
+  function automatic void enqueue_batch(int batch);
+    for (int q = 0; q < QUEUES; q++) begin
+      case (rng.range(0, 3))
+        0: repeat (4) enqueue_random(q, 1, random_length(), batch);
+        1: repeat (2) enqueue_random(q, 2, random_length() + random_length(), batch);
+        2: enqueue_random(q, 4, random_length() + random_length() + random_length() + random_length(), batch);
+        default: begin
+          enqueue_random(q, 3, random_length() + random_length() + random_length(), batch);
+          enqueue_random(q, 1, random_length(), batch);
+        end
+      endcase
+    end
+  endfunction
+
+  // the offset patterns of the design reviews, one packet per queue
+  function automatic void enqueue_batch_patterns(int batch);
+    for (int q = 0; q < QUEUES; q++) begin
+      case ((q + batch) % 7)
+        0: enqueue_packet(q, '{19, 19, 19, 19}, '{56, 120, 184, 248}, random_header(64), -1, batch);
+        1: enqueue_packet(q, '{19, 19, 19, 19}, '{192, 128, 64, 0}, random_header(64), -1, batch);
+        2: enqueue_packet(q, '{19, 19, 19, 19}, '{64, 0, 192, 128}, random_header(64), -1, batch);
+        3: enqueue_packet(q, '{16, 16, 16, 16}, '{56, 56, 56, 56}, random_header(52), -1, batch);
+        4: enqueue_packet(q, '{70, 2, 2, 2}, '{15, -1, -1, -1}, random_header(64), -1, batch);
+        5: enqueue_packet(q, '{12, 34, 30}, '{-1, 63, 15}, random_header(64), -1, batch);
+        default: enqueue_packet(q, '{64, 60, 56, 48}, '{56, 120, 184, 248}, random_header(216), -1, batch);
+      endcase
+    end
+  endfunction
+
+  // back-to-back 60-byte and 65-byte frames, four per queue
+  function automatic void enqueue_batch_small(int batch);
+    for (int q = 0; q < QUEUES; q++)
+      repeat (4) begin
+        if (rng.chance(50))
+          enqueue_packet(q, '{77}, '{rng.chance(50) ? 60 : -1}, random_header(65), -1, batch);
+        else
+          enqueue_packet(q, '{72}, '{-1}, random_header(60), -1, batch);
+      end
+  endfunction
+
+  function automatic void enqueue_round(int round);
+    case (round % 4)
+      2: enqueue_batch_patterns(round);
+      3: enqueue_batch_small(round);
+      default: enqueue_batch(round);
+    endcase
+  endfunction
+
+  function automatic int batch_packets(int batch);
+    int count;
+    count = 0;
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < req_lists[q].size(); i++)
+        if (req_lists[q][i].batch == batch && req_lists[q][i].last)
+          count++;
+    return count;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Measurements
+  // ----------------------------------------------------------------------
+
+  int total_rate_beats  = 0;
+  int total_rate_cycles = 0;
+
+  // drain a buffered batch with pkt_tready high and count its beats
+  task automatic measure_batch(int batch, string name, output int rate);
+    int start;
+    int span;
+    int steady;
+    string gaps;
+    rate_batch     = batch;
+    rate_remaining = batch_packets(batch) + model_batch_packets(batch);
+    rate_first     = -1;
+    rate_last      = -1;
+    rate_beats     = 0;
+    rate_steady_beats = 0;
+    rate_gaps.delete();
+    rate_armed     = 1'b1;
+    seg_ready_pct  = 100;
+    start          = cycle;
+    while (rate_armed) begin
+      tick(1);
+      if (cycle - start > 20000) begin
+        fail($sformatf("batch %s never drained", name));
+        finish_run();
+      end
+    end
+    // The sustained rate leaves out the restart after the fill, which is
+    // printed separately as the whole-window rate.
+    span = rate_last - rate_first + 1;
+    if (span > 2 * RATE_WARMUP) begin
+      steady = span - RATE_WARMUP;
+      rate   = rate_steady_beats * 100 / steady;
+      total_rate_beats  += rate_steady_beats;
+      total_rate_cycles += steady;
+    end else begin
+      steady = span;
+      rate   = rate_beats * 100 / span;
+      total_rate_beats  += rate_beats;
+      total_rate_cycles += span;
+    end
+    gaps = "";
+    foreach (rate_gaps[i])
+      gaps = {gaps, rate_gaps[i]};
+    $display("rate %s %0d (%0d beats in %0d cycles after %0d of restart; whole window %0d beats in %0d cycles, gaps at cycle+length%s)",
+             name, rate, span > 2 * RATE_WARMUP ? rate_steady_beats : rate_beats, steady,
+             span > 2 * RATE_WARMUP ? RATE_WARMUP : 0, rate_beats, span, gaps);
+  endtask
+
+  function automatic int model_batch_packets(int batch);
+    int count;
+    count = 0;
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < model.expected[q].size(); i++)
+        if (model.expected[q][i].batch == batch && !(model.expected[q][i].complete && model.expected[q][i].drop))
+          count++;
+    return count;
+  endfunction
+
+  // fill the buffer with pkt_tready low, then drain and measure
+  task automatic measure_case(string name, int batch);
+    int rate;
+    seg_ready_pct = 0;
+    seg_stall_pct = 0;
+    wait_filled();
+    measure_batch(batch, name, rate);
+    wait_idle();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Power-up
+  // ----------------------------------------------------------------------
+
+  // Both resets at their minimum length from whatever state the simulator
+  // starts in. The outstanding bits are unknown until FLUSH, so the core is
+  // reset once more before any output is judged.
+  task automatic power_up();
+    wait_core_up();
+    wait_ring_up();
+    flush();
+    core_judge         = 1'b1;
+    core_reset_request = CORE_RESET_MIN;
+    tick(2);
+    wait_core_up();
+    core_xjudge = 1'b1;
+    core_active = 1'b1;
+    wait_idle(2000);
+    ring_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic final_checks();
+    wait_idle();
+    check_counters();
+    ring_expect(REG_CONTROL, 0, "CONTROL");
+    ring_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  task automatic run_workload();
+    int  rate;
+    int  rounds;
+    real percent;
+
+    rounds = 5;
+    power_up();
+    host_idle_pct    = 0;
+    host_latency_min = 2;
+    host_latency_max = 30;
+
+    seg_ready_pct = 0;
+    enqueue_round(1);
+    wait_filled();
+    for (int round = 1; round <= rounds; round++) begin
+      host_hold = round < rounds;
+      if (round < rounds)
+        enqueue_round(round + 1);
+      measure_batch(round, $sformatf("workload_round_%0d", round), rate);
+      seg_ready_pct = 0;
+      if (round < rounds) begin
+        wait_requested();
+        host_hold = 1'b0;
+        host_release();
+        wait_filled();
+      end
+    end
+    percent = 100.0 * total_rate_beats / total_rate_cycles;
+    $display("FIGURE beat_rate_pct %0.1f", percent);
+
+    // streaming traffic for activity
+    same_cycle_pct   = 30;
+    seg_ready_pct    = 90;
+    host_idle_pct    = 5;
+    host_latency_max = 60;
+    for (int i = 0; i < 160; i++)
+      enqueue_random(rng.range(0, QUEUES - 1), rng.range(1, 4), rng.range(60, 1500), 100);
+    wait_idle();
+    final_checks();
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    int offsets[$];
+    int lengths[$];
+
+    power_up();
+    host_idle_pct = 0;
+    seg_ready_pct = 100;
+    worst         = 0;
+    offsets = '{0, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63, 60, 0, 63, 32};
+    lengths = '{200, 200, 200, 200, 200, 200, 200, 200, 200, 200, 200, 200, 77, 13, 449, 480};
+    foreach (offsets[i]) begin
+      int queue;
+      int addrs[$];
+      int lens[$];
+      int cycles;
+      queue = (5 * i) % QUEUES;
+      addrs = '{offsets[i]};
+      lens  = '{lengths[i]};
+      wait_idle();
+      host_hold = 1'b1;
+      enqueue_packet(queue, lens, addrs, random_header(lengths[i] - HEADER_BYTES), -1, 0);
+      wait_requested();
+      tick(30);
+      latency_cpl   = -1;
+      latency_valid = -1;
+      latency_armed = 1'b1;
+      host_hold     = 1'b0;
+      host_release();
+      for (int t = 0; t < 300 && latency_valid < 0; t++)
+        tick(1);
+      latency_armed = 1'b0;
+      if (latency_valid < 0) begin
+        fail($sformatf("no output beat for the fragment at offset %0d", offsets[i]));
+      end else begin
+        cycles = latency_valid - latency_cpl;
+        $display("latency offset %0d length %0d first beat after %0d cycles", offsets[i], lengths[i], cycles);
+        worst = cycles > worst ? cycles : worst;
+      end
+    end
+
+    // a header fragment done well ahead of its payload fragment
+    for (int i = 0; i < 3; i++) begin
+      int offset;
+      int cycles;
+      offset = i == 0 ? 0 : i == 1 ? 60 : 63;
+      wait_idle();
+      host_hold = 1'b1;
+      enqueue_packet(7 + i, '{12, 200}, '{500, offset}, random_header(200), -1, 0);
+      wait_requested();
+      tick(5);
+      host_reads[0].hold = 1'b0;
+      tick(60);
+      latency_cpl   = -1;
+      latency_valid = -1;
+      latency_armed = 1'b1;
+      host_hold     = 1'b0;
+      host_release();
+      for (int t = 0; t < 300 && latency_valid < 0; t++)
+        tick(1);
+      latency_armed = 1'b0;
+      if (latency_valid < 0) begin
+        fail($sformatf("no output beat for the payload fragment at offset %0d", offset));
+      end else begin
+        cycles = latency_valid - latency_cpl;
+        $display("latency offset %0d length 200 after a 12-byte header fragment, first beat after %0d cycles", offset, cycles);
+        worst = cycles > worst ? cycles : worst;
+      end
+    end
+
+    wait_idle();
+    $display("FIGURE first_beat_cycles %0d", worst);
+    final_checks();
+  endtask
+
+  // four-fragment packets with fixed offsets in every queue
+  function automatic void enqueue_pattern(int batch, int offsets[$], int lens[$]);
+    for (int q = 0; q < QUEUES; q++) begin
+      int total;
+      total = 0;
+      foreach (lens[i])
+        total += lens[i];
+      enqueue_packet(q, lens, offsets, random_header(total - HEADER_BYTES), -1, batch);
+    end
+  endfunction
+
+  task automatic run_review();
+    int lens[$];
+    int addrs[$];
+
+    power_up();
+    host_idle_pct = 0;
+
+    // four crossing or same-line fragments in one beat
+    enqueue_pattern(1, '{56, 120, 184, 248}, '{19, 19, 19, 19});
+    measure_case("r1_offsets_56_120_184_248", 1);
+    enqueue_pattern(2, '{192, 128, 64, 0}, '{19, 19, 19, 19});
+    measure_case("r1_offsets_192_128_64_0", 2);
+    enqueue_pattern(3, '{64, 0, 192, 128}, '{19, 19, 19, 19});
+    measure_case("r1_offsets_64_0_192_128", 3);
+    enqueue_pattern(4, '{56, 120, 184, 248}, '{64, 60, 56, 48});
+    measure_case("r1_offsets_56_120_184_248_long", 4);
+    enqueue_pattern(5, '{56, 56, 56, 56}, '{16, 16, 16, 16});
+    measure_case("r1_16_byte_at_56", 5);
+
+    // back-to-back 77-byte and 72-byte packets, four per queue
+    for (int q = 0; q < QUEUES; q++)
+      repeat (4) enqueue_packet(q, '{77}, '{60}, random_header(65), -1, 6);
+    measure_case("r2_77_byte_packets", 6);
+    for (int q = 0; q < QUEUES; q++)
+      repeat (4) enqueue_packet(q, '{72}, '{-1}, random_header(60), -1, 7);
+    measure_case("r3_72_byte_packets", 7);
+
+    // A0-A3, B1-B4, B5, A4, A5 with per-queue credit
+    host_idle_pct = 10;
+    req_ordered   = 1'b1;
+    enqueue_packet(0, '{40, 40, 40, 40, 40, 40}, '{-1}, random_header(228), -1, 8);
+    enqueue_packet(5, '{50, 50, 50, 50, 50}, '{-1}, random_header(238), -1, 8);
+    req_order.delete();
+    for (int i = 0; i < 4; i++)
+      req_order.push_back(req_lists[0][i]);
+    for (int i = 0; i < req_lists[5].size(); i++)
+      req_order.push_back(req_lists[5][i]);
+    req_order.push_back(req_lists[0][4]);
+    req_order.push_back(req_lists[0][5]);
+    seg_ready_pct = 100;
+    wait_idle(5000);
+    req_ordered = 1'b0;
+    $display("case r5_credit_order done");
+
+    // header across the end of a 512-byte window
+    seg_ready_pct = 70;
+    for (int q = 0; q < 8; q++) begin
+      enqueue_packet(q, '{8, 200}, '{504, -1}, random_header(196), -1, 9);
+      enqueue_packet(q, '{8, 4, 150}, '{504, 0, -1}, random_header(150), -1, 9);
+    end
+    wait_idle();
+    $display("case r7_header_at_504 done");
+    final_checks();
+  endtask
+
+  // request traffic that keeps running while a reset lands
+  function automatic void enqueue_traffic(int count, int batch);
+    for (int i = 0; i < count; i++)
+      enqueue_random(rng.range(0, QUEUES - 1), rng.range(1, 5), rng.range(13, 1200), batch);
+  endfunction
+
+  // a read that the host never completes, left on a slot by a core reset
+  task automatic make_lost_read(int queue);
+    host_lose = 1'b1;
+    enqueue_packet(queue, '{100}, '{-1}, random_header(88), -1, 0);
+    wait_requested();
+    tick(2);
+    host_lose = 1'b0;
+    core_reset(CORE_RESET_MIN);
+    wait_idle(4000, TAGS - 1);
+  endtask
+
+  task automatic run_second();
+    bit [31:0] data;
+
+    power_up();
+    host_idle_pct = 0;
+
+    // 70 bytes at offset 15 and three 2-byte fragments
+    for (int q = 0; q < QUEUES; q++)
+      enqueue_packet(q, '{70, 2, 2, 2}, '{15, -1, -1, -1}, random_header(64), -1, 1);
+    measure_case("s2_70_at_15_and_three_2_byte", 1);
+
+    // 12-byte header, 34 bytes at 63 and 30 bytes at 15
+    for (int q = 0; q < QUEUES; q++)
+      enqueue_packet(q, '{12, 34, 30}, '{-1, 63, 15}, random_header(64), -1, 2);
+    measure_case("s2_header_34_at_63_30_at_15", 2);
+
+    // core reset right after an accepted last beat
+    host_idle_pct    = 10;
+    seg_ready_pct    = 80;
+    host_latency_max = 40;
+    enqueue_traffic(40, 3);
+    tick(150);
+    reset_on_last_beat = 1'b1;
+    for (int t = 0; t < 5000 && reset_on_last_beat; t++)
+      tick(1);
+    if (reset_on_last_beat)
+      fail("no last completion beat to reset after");
+    wait_core_up();
+    wait_idle();
+    $display("case reset_after_last_beat done");
+
+    // reads of tags issued before a core reset arrive after it
+    host_hold = 1'b1;
+    for (int q = 0; q < 12; q++)
+      enqueue_random(3 * q % QUEUES, rng.range(1, 4), rng.range(13, 1500), 4);
+    wait_requested();
+    enqueue_traffic(20, 5);
+    core_reset_request = CORE_RESET_MIN;
+    tick(3);
+    host_hold = 1'b0;
+    host_release();
+    wait_core_up();
+    wait_idle();
+    $display("case stale_reads_after_core_reset done");
+
+    // both resets with reads in flight
+    host_latency_min = 30;
+    host_latency_max = 120;
+    enqueue_traffic(30, 6);
+    tick(200);
+    core_reset_request = CORE_RESET_MIN;
+    ring_reset_request = RING_RESET_MIN;
+    wait_core_up();
+    wait_ring_up();
+    ring_expect(REG_ID, ID_VALUE, "ID");
+    wait_idle();
+    $display("case both_resets_with_reads_in_flight done");
+    host_latency_min = 2;
+    host_latency_max = 20;
+
+    // FLUSH frees a slot whose read will never come
+    make_lost_read(9);
+    ring_expect(REG_STATUS, 1, "STATUS with a lost read");
+    flush();
+    wait_idle(2000);
+    ring_tick(20);
+    ring_expect(REG_STATUS, 0, "STATUS after FLUSH");
+    enqueue_traffic(10, 7);
+    $display("case flush_frees_lost_read done");
+    final_checks();
+  endtask
+
+  // one packet per malformed case, each followed by a good one on its queue
+  int malformed_queue = 0;
+
+  function automatic void enqueue_bad(int lens[$], bit [95:0] header, int pkt_len);
+    int addrs[$];
+    enqueue_packet(malformed_queue, lens, addrs, header, pkt_len, 0);
+    enqueue_random(malformed_queue, 1, rng.range(13, 300), 0);
+    malformed_queue = (malformed_queue + 3) % QUEUES;
+  endfunction
+
+  task automatic run_malformed();
+    int payload;
+
+    power_up();
+    seg_ready_pct = 80;
+    payload       = 188;
+
+    // rule 1
+    enqueue_bad('{12}, random_header(0), -1);
+    enqueue_bad('{5}, random_header(0), -1);
+    enqueue_bad('{6, 6}, random_header(0), 100);
+    enqueue_bad('{80}, random_header(68), 12);
+    enqueue_bad('{80}, random_header(68), 7);
+
+    // rule 2
+    for (int bit_index = 2; bit_index < 8; bit_index++)
+      enqueue_bad('{200}, make_header(1 << bit_index, 0, 0, 0, 0, 0), -1);
+
+    // rule 3, and the largest accepted checksum position
+    enqueue_bad('{200}, make_header(1, 0, 0, 0, 100, payload - 101), -1);
+    enqueue_bad('{200}, make_header(1, 0, 0, 0, payload, 0), -1);
+    enqueue_bad('{200}, make_header(1, 0, 0, 0, 0, 65535), -1);
+    enqueue_bad('{200}, make_header(1, 0, 0, 0, 100, payload - 102), -1);
+    enqueue_bad('{100, 100}, make_header(3, 0, 0, 0, payload - 2, 0), -1);
+
+    // rule 4
+    enqueue_bad('{200}, make_header(1, 2, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 6, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 8'h7f, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 8'h86, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 8'h81, 10, 100, 0, 0), -1);
+
+    // rule 5
+    enqueue_bad('{200}, make_header(1, 8'h80, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(0, 8'h80, 10, 100, 0, 0), -1);
+
+    // rule 6, and the largest accepted hdr_len
+    enqueue_bad('{200}, make_header(1, 1, 10, 0, 0, 0), -1);
+    enqueue_bad('{200}, make_header(2, 4, 10, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 3, payload + 1, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 5, payload, 100, 0, 0), -1);
+    enqueue_bad('{200}, make_header(1, 8'h84, 0, 1, 0, 0), -1);
+
+    // NEEDS_CSUM clear leaves the checksum fields unchecked
+    enqueue_bad('{200}, make_header(0, 0, 9999, 9999, 60000, 60000), -1);
+    enqueue_bad('{200}, make_header(2, 0, 0, 0, 300, 300), -1);
+
+    // length mismatch in both directions
+    enqueue_bad('{200}, random_header(168), 180);
+    enqueue_bad('{100, 100}, random_header(188), 400);
+    enqueue_bad('{64, 1}, random_header(53), 77);
+    enqueue_bad('{100, 100}, make_header(1, 0, 0, 0, 150, 100), 300);
+
+    // header spread over more fragments than slots
+    enqueue_bad('{2, 2, 2, 2, 2, 2, 150}, random_header(150), -1);
+    enqueue_bad('{2, 2, 2, 2, 2, 2, 150}, make_header(8, 0, 0, 0, 0, 0), -1);
+    enqueue_bad('{2, 2, 2, 2, 2, 1, 1}, random_header(0), -1);
+
+    wait_idle();
+    $display("malformed dropped %0d len_errors %0d", model.dropped, model.len_errors);
+    check_counters();
+
+    // counters run on and clear with a core reset
+    for (int i = 0; i < 10; i++)
+      enqueue_bad('{100}, make_header(4, 0, 0, 0, 0, 0), 90 + i);
+    wait_idle();
+    check_counters();
+    core_reset(CORE_RESET_MIN);
+    wait_idle();
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_ring();
+    bit [31:0] data;
+    bit [31:0] result;
+    int        unmapped[$];
+
+    power_up();
+    unmapped = '{5, 6, 31, 32, 63};
+
+    // registers by index
+    ring_expect(REG_ID, ID_VALUE, "ID");
+    ring_expect(REG_CONTROL, 0, "CONTROL");
+    ring_write(REG_CONTROL, 32'hffff_fffe);
+    ring_expect(REG_CONTROL, 0, "CONTROL after a write of the other bits");
+    ring_write(REG_ID, 32'h0);
+    ring_expect(REG_ID, ID_VALUE, "ID after a write");
+    ring_write(REG_DROPPED, 32'h1234);
+    ring_expect(REG_DROPPED, 0, "DROPPED after a write");
+    foreach (unmapped[i]) begin
+      int index;
+      index = unmapped[i];
+      ring_write(index, 32'hdead_beef);
+      ring_expect(index, 0, $sformatf("index %0d", index));
+    end
+    ring_expect(REG_STATUS, 0, "STATUS");
+
+    // frames for other nodes pass with one hop less
+    ring_access(1, 1'b0, REG_ID, 32'h0bad_f00d, result);
+    ring_access(1, 1'b1, REG_CONTROL, 32'h1, result);
+    ring_access(15, 1'b0, REG_ID, 32'h1357_9bdf, result);
+    ring_access(15, 1'b1, REG_CONTROL, 32'h1, result);
+    ring_access(7, 1'b1, 63, 32'h0, result);
+    ring_expect(REG_CONTROL, 0, "CONTROL after frames for other nodes");
+
+    // back-to-back frames
+    begin
+      ring_frame frames[$];
+      for (int i = 0; i < 12; i++) begin
+        frames.push_back(make_frame(i % 3 == 0 ? 0 : i, i % 2, i % 3 == 0 ? REG_ID : i, rng.next()));
+        ring_tx.push_back(frames[i]);
+      end
+      foreach (frames[i]) begin
+        ring_wait(frames[i]);
+        if (frames[i].hop == 0 && !frames[i].write && frames[i].result !== ID_VALUE)
+          fail("ID read in a burst of frames");
+      end
+    end
+    $display("case ring_registers done");
+
+    // long back-pressure under random traffic
+    host_latency_max = 50;
+    seg_ready_pct    = 70;
+    seg_stall_pct    = 1;
+    seg_stall_min    = 200;
+    seg_stall_max    = 600;
+    enqueue_traffic(60, 1);
+    for (int i = 0; i < 60; i++)
+      enqueue_random(rng.range(0, QUEUES - 1), rng.range(5, 9), rng.range(200, 2500), 1);
+    seg_stall_left = 800;
+    for (int i = 0; i < 10; i++) begin
+      ring_tick(20);
+      ring_expect(REG_ID, ID_VALUE, "ID under traffic");
+    end
+    wait_idle(60000);
+    seg_stall_pct = 0;
+    $display("case long_back_pressure done");
+    final_checks();
+  endtask
+
+  task automatic run_resets();
+    power_up();
+    host_latency_max = 60;
+    seg_ready_pct    = 85;
+    same_cycle_pct   = 30;
+
+    // core reset alone in mid-traffic, stale beat held into the reset
+    enqueue_traffic(40, 1);
+    tick(250);
+    core_reset(CORE_RESET_MIN);
+    enqueue_traffic(20, 2);
+    wait_idle();
+    $display("case core_reset_alone done");
+
+    // ring reset alone in mid-traffic, frame queued for its first cycle
+    enqueue_bad('{100}, make_header(4, 0, 0, 0, 0, 0), -1);
+    enqueue_bad('{100}, random_header(58), 70);
+    enqueue_traffic(40, 3);
+    tick(200);
+    ring_reset_request = RING_RESET_MIN;
+    ring_tick(2);
+    begin
+      ring_frame frame;
+      frame = make_frame(0, 1'b0, REG_ID, 0);
+      ring_tx.push_back(frame);
+      ring_wait(frame);
+      if (frame.lost || frame.result !== ID_VALUE)
+        fail("ID read in the first cycle after a ring reset");
+    end
+    wait_idle();
+    check_counters();
+    $display("case ring_reset_alone done");
+
+    // ring frames during a long core reset see the mirrors taken before it
+    begin
+      int dropped;
+      int len_errors;
+      dropped            = model.dropped;
+      len_errors         = model.len_errors;
+      core_reset_request = 400;
+      ring_tick(3);
+      ring_expect(REG_ID, ID_VALUE, "ID during a core reset");
+      ring_expect(REG_DROPPED, dropped, "DROPPED during a core reset");
+      ring_expect(REG_LEN_ERRORS, len_errors, "LEN_ERRORS during a core reset");
+      wait_core_up();
+      check_counters();
+    end
+    $display("case ring_access_in_core_reset done");
+
+    // both together at minimum length
+    enqueue_traffic(40, 4);
+    tick(300);
+    core_reset_request = CORE_RESET_MIN;
+    ring_reset_request = RING_RESET_MIN;
+    wait_core_up();
+    wait_ring_up();
+    wait_idle();
+    check_counters();
+    $display("case both_resets done");
+
+    // overlapping in both orders, and a long core reset
+    enqueue_traffic(40, 5);
+    tick(200);
+    ring_reset_request = RING_RESET_MIN;
+    ring_tick(2);
+    core_reset_request = CORE_RESET_MIN;
+    wait_core_up();
+    wait_ring_up();
+    enqueue_traffic(20, 6);
+    tick(300);
+    core_reset_request = 60;
+    tick(20);
+    ring_reset_request = RING_RESET_MIN;
+    wait_core_up();
+    wait_ring_up();
+    wait_idle();
+    check_counters();
+    $display("case overlapping_resets done");
+
+    // core resets in quick succession
+    enqueue_traffic(30, 7);
+    tick(150);
+    for (int i = 0; i < 3; i++) begin
+      core_reset(CORE_RESET_MIN);
+      tick(rng.range(1, 30));
+    end
+    wait_idle();
+    $display("case repeated_core_resets done");
+    final_checks();
+  endtask
+
+  task automatic run_crossing();
+    bit [31:0] first_read;
+    bit [31:0] status;
+
+    power_up();
+    host_idle_pct = 0;
+
+    // ring reset in each ring cycle of the FLUSH handshake
+    for (int k = 0; k < 10; k++) begin
+      make_lost_read(k);
+      flush_start(k, -1, first_read);
+      wait_ring_up();
+      wait_flush_clear();
+      ring_tick(20);
+      ring_read(REG_STATUS, status);
+      check_flush_outcome($sformatf("ring reset %0d ring cycles after FLUSH", k), status);
+    end
+
+    // core reset in each stretch of the FLUSH handshake
+    for (int k = 0; k < 90; k += 6) begin
+      int resets;
+      make_lost_read(k % QUEUES);
+      resets = core_resets;
+      flush_start(-1, k + 2, first_read);
+      while (core_resets == resets)
+        tick(1);
+      wait_core_up();
+      wait_flush_clear();
+      ring_tick(20);
+      ring_read(REG_STATUS, status);
+      check_flush_outcome($sformatf("core reset %0d cycles after FLUSH", k + 2), status);
+    end
+
+    // ring reset in each ring cycle of the mirror refresh
+    enqueue_bad('{100}, make_header(4, 0, 0, 0, 0, 0), -1);
+    enqueue_bad('{100}, make_header(4, 0, 0, 0, 0, 0), -1);
+    enqueue_bad('{100}, random_header(58), 70);
+    wait_idle();
+    for (int k = 0; k < 10; k++) begin
+      ring_reset(RING_RESET_MIN);
+      ring_tick(k);
+      ring_reset(RING_RESET_MIN);
+      check_counters();
+    end
+    $display("case mirror_refresh_resets done");
+    final_checks();
+  endtask
+
+  // A cut-off FLUSH either cleared the lost read or did not. STATUS must
+  // agree with the returned tag, and a full FLUSH must then free the slot.
+  task automatic check_flush_outcome(string name, bit [31:0] status);
+    int unknown;
+    unknown = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (model.outstanding[t] == OUT_UNKNOWN)
+        unknown++;
+    if (status > 1)
+      fail($sformatf("%s: STATUS reads 0x%08h", name, status));
+    if (status == 0 && unknown != 0) begin
+      tick(300);
+      unknown = 0;
+      for (int t = 0; t < TAGS; t++)
+        if (model.outstanding[t] == OUT_UNKNOWN)
+          unknown++;
+      if (unknown != 0)
+        fail($sformatf("%s: STATUS reads 0 but the lost read's tag was not returned", name));
+    end
+    if (status == 1 && unknown == 0)
+      fail($sformatf("%s: STATUS reads 1 after the tag came back", name));
+    $display("crossing %s flushed %0d", name, status == 0);
+    if (status == 1)
+      flush();
+    model.flush_end();
+    drop_lost_reads();
+    wait_idle(4000);
+  endtask
+
+  task automatic run_random();
+    power_up();
+    host_latency_max = 80;
+    host_idle_pct    = 20;
+    seg_ready_pct    = 75;
+    seg_stall_pct    = 1;
+    seg_stall_min    = 20;
+    seg_stall_max    = 300;
+    req_idle_pct     = 10;
+    same_cycle_pct   = 50;
+    for (int part = 0; part < 4; part++) begin
+      for (int i = 0; i < 60; i++) begin
+        int pick;
+        pick = rng.range(0, 99);
+        if (pick < 5)
+          enqueue_bad('{rng.range(20, 300)}, make_header(1 << rng.range(2, 7), 0, 0, 0, 0, 0), -1);
+        else if (pick < 10)
+          enqueue_bad('{rng.range(20, 300)}, random_header(100), rng.range(13, 400));
+        else
+          enqueue_random(rng.range(0, QUEUES - 1), rng.range(1, 6), rng.range(13, 2000), part);
+      end
+      tick(rng.range(200, 1500));
+      case (rng.range(0, 3))
+        0: core_reset(rng.range(CORE_RESET_MIN, 40));
+        1: ring_reset(rng.range(RING_RESET_MIN, 8));
+        2: begin
+          ring_expect(REG_ID, ID_VALUE, "ID");
+          wait_idle();
+          check_counters();
+        end
+        default: begin
+          core_reset_request = CORE_RESET_MIN;
+          ring_reset_request = RING_RESET_MIN;
+          wait_core_up();
+          wait_ring_up();
+        end
+      endcase
+    end
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main sequence and watchdog
+  // ----------------------------------------------------------------------
+
+  initial begin
+    tick(1);
+    if (checksum_self_test() != 0)
+      fail("reference checksum disagrees with the worked example");
+    $display("run test=%s seed=%0d clk %0d+%0d ps ring_clk 10 ns", test_name, seed, high_ps, low_ps);
+    case (test_name)
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "review":    run_review();
+      "second":    run_second();
+      "malformed": run_malformed();
+      "ring":      run_ring();
+      "resets":    run_resets();
+      "crossing":  run_crossing();
+      "random":    run_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.owed_packets() != 0)
+      fail("packets still owed at the end");
+    finish_run();
+  end
+
+  initial begin
+    #2ms;
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+endmodule

@@ -129,7 +129,7 @@ include model/model.mk
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that cannot run fails.
-CI_STEPS := check-cells-selftest synth check-cells signoff-ci place flow-check early
+CI_STEPS := check-cells-selftest synth signoff-ci route check-cells flow-check early
 
 .PHONY: ci
 ci:

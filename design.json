@@ -65,7 +65,8 @@
       "+test=ring",
       "+test=resets",
       "+test=crossing",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,18 +87,22 @@ domain, so the clocks remain asynchronous in both modes.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low and asynchronous at the port. Each is passed as data through two
 plain flops of its own clock in ``txg_reset_sync``, so assertion and release
-are both synchronous, and only the second flop's output is used. Every other
-flop has a synchronous reset from that output, because the kit's scan flops
-have no asynchronous reset. While the synchronized reset is asserted every
+are both synchronous, and only the second flop's output is used. The ring
+domain's flops take their synchronous reset from that output. The core's
+flops take it from one more register, so that the wide reset tree has a whole
+cycle, and the core therefore enters and leaves reset three edges after its
+port. Synchronous resets are used because the kit's scan flops have no
+asynchronous reset. While the synchronized reset is asserted every
 clock gate is enabled, so that the flops behind a closed gate are cleared too.
 
 A core reset alone clears the datapath, the slots, the queues, the word
 pointers, the pending free tags and the core's counters. It does not clear the
 per-tag outstanding bits, because the PCIe controller shares no reset with
 the block and its reads survive. ``cpl_tready``, ``req_ready``, ``pkt_tvalid``,
-``tag_valid`` and ``tag_free_valid`` are ANDed with the inverted synchronized
-reset as the last gate before the port, so they are low in every cycle in
-which the logic is in reset. After the reset the block returns one free tag for
+``tag_valid`` and ``tag_free_valid`` are ANDed, as the last gate before the
+port, with the inverse of the second synchronizer flop ORed with a lightly
+loaded copy of the core's reset register. They are therefore low from one
+cycle before the logic enters reset until the first cycle after it leaves. After the reset the block returns one free tag for
 every slot that is free.
 
 A ring reset alone clears the ring node, its frame registers, ``CONTROL`` and

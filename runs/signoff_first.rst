@@ -9,9 +9,8 @@ First whole sign-off run
 (four lanes, 115,097 standard cells after the tree and repairs). The RTL
 checks read the sources as they stood during the run, which by then held
 the ring reset change of c3f1180 and the bench of b2aafbb. The run took
-over an hour with four jobs. The DRC deck and the timing audit for the
-clock, SDC and exception checks had not finished when this record was
-written, so those checks have no verdict here.
+over an hour with four jobs. The DRC deck had not finished when this
+record was written, so drc has no verdict here.
 
 2. Results
 ----------
@@ -42,6 +41,10 @@ lvs            pass        macros as black boxes; ASAP7 has no device deck
 parasitics     pass
 corners        pass
 slack          pass        setup and hold in both modes at SS and FF
+clocks         pass
+sdc            pass
+constrained    pass        rst_n and ring_rst_n timed by set_max_delay alone
+exceptions     pass
 electrical     fail        cpl_tvalid has no input buffer
 coverage       not valid   taken on an RTL that the bench did not yet follow
 =============  ==========  ====================================================
@@ -57,4 +60,4 @@ few straps. The M5 straps cross the RAMs but not the regfiles.
 - Strap the regfiles to the mesh and measure the drop again.
 - Buffer ``cpl_tvalid`` at the port (the port buffering step skipped it).
 - Rebuild the layout from the current RTL, which clears the rtl item.
-- Let the DRC deck and the timing audit finish in a run of their own.
+- Let the DRC deck finish in a run of its own.

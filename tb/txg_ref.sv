@@ -261,6 +261,8 @@ package txg_ref_pkg;
         live[t]        = null;
       end
       clear_queues();
+      packets_sent = 0;
+      beats_sent   = 0;
     endfunction
 
     function void clear_queues();

@@ -9,8 +9,8 @@ First whole sign-off run
 (four lanes, 115,097 standard cells after the tree and repairs). The RTL
 checks read the sources as they stood during the run, which by then held
 the ring reset change of c3f1180 and the bench of b2aafbb. The run took
-over an hour with four jobs. The DRC deck had not finished when this
-record was written, so drc has no verdict here.
+85 minutes with four jobs and ended in SIGNOFF FAIL, mostly on pending
+rows written before any layout existed.
 
 2. Results
 ----------
@@ -47,6 +47,9 @@ constrained    pass        rst_n and ring_rst_n timed by set_max_delay alone
 exceptions     pass
 electrical     fail        cpl_tvalid has no input buffer
 coverage       not valid   taken on an RTL that the bench did not yet follow
+mutants        fail        25 of 30 caught (83.3%, bar 85%)
+drc            fail        483 M6.W.2 and 77 V7.M7.EN.1 markers on the grid
+goals          fail        bench_beat_rate_pct 99.9 against 100
 =============  ==========  ====================================================
 
 The worst IR drop sits at the context regfiles
@@ -60,4 +63,5 @@ few straps. The M5 straps cross the RAMs but not the regfiles.
 - Strap the regfiles to the mesh and measure the drop again.
 - Buffer ``cpl_tvalid`` at the port (the port buffering step skipped it).
 - Rebuild the layout from the current RTL, which clears the rtl item.
-- Let the DRC deck finish in a run of its own.
+- Narrow the grid's M6 straps and fix the M7 enclosure of its V7 vias.
+- Add bench tests for the surviving mutants.

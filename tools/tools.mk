@@ -20,23 +20,12 @@ LINT_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
 LINT_CMD      = $(SYNTH_EXE) lint --rules chip --empty-blackboxes $(addprefix --ours ,$(LINT_MODELS))
 
 # ----------------------------------------------------------------------
-# Layout (laypnr, run by the flow in place of openroad)
+# Layout (laypnr)
 # ----------------------------------------------------------------------
 
-PNR_EXE      ?= $(shell command -v laypnr)
-PNR_HOOKS     = $(abspath tools)
-
-# laypnr refuses a global route with gcell edges short of tracks, unless
-# -allow_congestion is given. Edges over the layer reserve that still have
-# free tracks it reports as GRT-9010, which must say so of every edge.
-PNR_OVERFLOW_CHECK = test -s $(1) && ! grep 'GRT-9010' $(1) | grep -v 'all have free tracks'
-
-# The tree is bounded to 30 ps of skew at the slow corner and built of
-# buffers alone, so that every leaf keeps the clock's phase for the
-# macro clock pins that join it afterwards. The slew aim leaves room
-# under sign-off's 60 ps at the typical corner.
-PNR_CTS_ARGS  = -repair_clock_nets -max_skew 30 -max_slew 60 \
-                -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# The layout settings have a file of their own, which the layout steps
+# take as an input, so that other changes here redo no layout step.
+include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
 
 # ----------------------------------------------------------------------
 # Simulation (poppy)
@@ -50,5 +39,25 @@ SIM_CMD       = $(SIM_EXE) sim --seed $(SIM_SEED) --threads 4
 # Equivalence (eqcheck)
 # ----------------------------------------------------------------------
 
-EQUIV_EXE    ?= eqcheck
-EQUIV_CMD     = $(EQUIV_EXE) --config
+EQUIV_EXE     ?= eqcheck
+EQUIV_CMD      = $(EQUIV_EXE) --config
+EQUIV_THREADS ?= 8
+EQUIV_WALL    ?= 1800
+EQUIV_DIR      = build/equiv
+EQUIV_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+# The reference is written by synthesis from the RTL, and the stages of
+# the synthesis run that fed the layout guide the search.
+EQUIV_RUN      = SYNTH_EXE="$(SYNTH_EXE)" EQUIV_CMD="$(EQUIV_CMD)" \
+                 EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) FLOW_HOME=$(FLOW_HOME) \
+                 tools/equiv.sh
+EQUIV_ARGS     = $(EQUIV_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_DIR) $(TOP) $(RTL_FILES)
+
+.PHONY: equiv equiv-selftest
+equiv:
+	$(EQUIV_RUN) prove $(EQUIV_DIR)/final $(EQUIV_ARGS)
+
+# The same proof on a copy with one inverter made a buffer must end in a
+# difference at a pin behind that cell.
+equiv-selftest:
+	$(EQUIV_RUN) selftest $(EQUIV_DIR)/selftest $(EQUIV_ARGS)

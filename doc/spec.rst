@@ -196,6 +196,13 @@ A started packet therefore never waits for a request that has not been made.
 The pick grants one queue per cycle, and each grant moves the round-robin
 pointer for the next, so it is a one-cycle loop. Eligibility is registered at
 the edge that sets a done bit, which leaves only the arbiter in the loop.
+Beside it, the tracker registers for each queue whether the packet behind the
+head's packet is eligible, and in which slot it starts. When no queue is
+waiting, a queue whose packet ends is offered in the cycle of that consume
+report, one cycle before its eligibility shows it. The next packet of one
+queue then starts reading six cycles after the last read of the packet before
+it, so packets of several short queues follow without an idle cycle as long
+as five cycles of other reads are waiting.
 
 The scheduler reads the four contexts of the picked queue, orders them by
 sequence number and walks the packet, waiting on any fragment that is not yet

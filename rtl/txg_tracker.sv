@@ -126,6 +126,13 @@ module txg_tracker (
   logic [31:0]       eligible;
   logic [31:0][1:0]  head_slot;
 
+  // Eligibility of the packet behind the head's packet, ready for the
+  // cycle in which the head's packet ends.
+  logic [31:0]       after_ready_next;
+  logic [31:0][1:0]  after_slot_next;
+  logic [31:0]       after_ready;
+  logic [31:0][1:0]  after_slot;
+
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       logic [3:0] at_head;
@@ -142,16 +149,47 @@ module txg_tracker (
     end
   end
 
+  // The head's packet ends at the first last fragment in sequence order.
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      logic [3:0][3:0] at_order;
+      logic [3:0]      order_last;
+      logic [3:0]      order_done;
+      logic            found;
+      for (int k = 0; k < 4; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          at_order[k][s] = valid_next[4*q+s] & (seq_next[4*q+s] == head_seq_next[q] + 2'(k));
+        end
+        order_last[k] = |(at_order[k] & last_next[4*q +: 4]);
+        order_done[k] = |(at_order[k] & done_next[4*q +: 4]);
+      end
+      after_ready_next[q] = 1'b0;
+      after_slot_next[q] = '0;
+      found = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        if (~found & order_last[k]) begin
+          after_ready_next[q] = order_done[k+1] & (|(order_last >> (k + 1)));
+          after_slot_next[q][1] = at_order[k+1][2] | at_order[k+1][3];
+          after_slot_next[q][0] = at_order[k+1][1] | at_order[k+1][3];
+        end
+        found = found | order_last[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       eligible <= '0;
+      after_ready <= '0;
     end else begin
       eligible <= eligible_next;
+      after_ready <= after_ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
     head_slot <= head_slot_next;
+    after_slot <= after_slot_next;
   end
 
   // --------------------------------------------------------------------
@@ -206,6 +244,29 @@ module txg_tracker (
 
   assign direct = done_valid & ready_but_done[done_tag] & ~offered[done_tag[6:2]];
 
+  // Offer at a packet end
+  // When no queue is waiting, a queue whose packet ends in this cycle is
+  // offered at once if the packet behind it is eligible, one cycle before
+  // eligible shows it. Short packets of a few queues then follow without a
+  // gap. Allocations and done events of this cycle are left to the normal
+  // path, so the test only uses flops.
+  logic [31:0] end_grant;
+  logic        end_offer;
+  logic [1:0]  end_slot;
+
+  always_comb begin
+    end_slot = '0;
+    for (int q = 0; q < 32; q++) begin
+      end_grant[q] = consume_queue_hit[q] & consume_pkt_end & after_ready[q];
+      end_slot = end_slot | (end_grant[q] ? after_slot[q] : 2'd0);
+    end
+  end
+
+  assign end_offer = |end_grant;
+
+  // The early offer names the queue and slot that eligibility shows next.
+  end_offer_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) !end_offer || (eligible_next[consume_queue] && end_slot == head_slot_next[consume_queue]));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
@@ -214,7 +275,7 @@ module txg_tracker (
       above <= '0;
       offered <= '0;
     end else if (load) begin
-      pick_valid <= (|candidate) | direct;
+      pick_valid <= (|candidate) | direct | end_offer;
       offered <= '0;
       if (|candidate) begin
         pick_queue <= grant_queue;
@@ -228,6 +289,13 @@ module txg_tracker (
           above[q] <= 5'(q) > done_tag[6:2];
           offered[q] <= done_tag[6:2] == 5'(q);
         end
+      end else if (end_offer) begin
+        pick_queue <= consume_queue;
+        pick_slot <= end_slot;
+        for (int q = 0; q < 32; q++) begin
+          above[q] <= 5'(q) > consume_queue;
+        end
+        offered <= end_grant;
       end
     end
   end

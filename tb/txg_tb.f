@@ -19,5 +19,6 @@ rtl/txg_pkt_out.sv
 rtl/txg_ring.sv
 rtl/txg.sv
 rtl/models/fakeregfile_32x46.v
+tb/fakeram_256x128.v
 tb/txg_ref.sv
 tb/txg_tb.sv

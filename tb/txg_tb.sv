@@ -207,6 +207,7 @@ module txg_tb;
   int           core_reset_at      = -1;
   int           core_resets        = 0;
   bit           reset_on_last_beat = 1'b0;
+  bit           offer_in_reset     = 1'b0;
 
   // ring engine
   txg_fragment  req_lists[QUEUES][$];
@@ -279,13 +280,14 @@ module txg_tb;
   ring_frame    ring_tx[$];
   ring_frame    ring_d1            = null;
   ring_frame    ring_d2            = null;
-  bit [2:0]     ring_hist          = 3'b000;
+  bit [3:0]     ring_hist          = 4'b0000;
   int           ring_reset_left    = RING_RESET_MIN;
   int           ring_release_edge  = 0;
   bit           ring_down          = 1'b1;
   int           ring_reset_request = 0;
   int           ring_reset_at      = -1;
   bit           ring_junk          = 1'b1;
+  bit           ring_feed_in_reset = 1'b0;
 
   // ----------------------------------------------------------------------
   // Errors and end of run
@@ -342,6 +344,12 @@ module txg_tb;
       if (!host_reads[i].lost)
         count++;
     return count;
+  endfunction
+
+  // A neighbour that has not seen the core reset yet keeps offering
+  // transfers, which the block must refuse while its logic is in reset.
+  function automatic bit offering();
+    return offer_in_reset && core_down && core_reset_left > 0 && cycle >= core_assert_edge + 2;
   endfunction
 
   function automatic int pending_requests();
@@ -516,6 +524,8 @@ module txg_tb;
 
     // completion handshake
     beat_done = cpl_tvalid && cpl_tready === 1'b1;
+    if (beat_done && !host_busy)
+      fail("completion beat accepted while the core was in reset");
     if (beat_done && host_busy) begin
       read = host_current;
       if (read.line == read.last_line) begin
@@ -575,7 +585,7 @@ module txg_tb;
         cpl_tuser    <= read.tag[6:0];
         cpl_tlast    <= read.line == read.last_line;
       end else begin
-        cpl_tvalid   <= 1'b0;
+        cpl_tvalid   <= offering();
         cpl_tkeep    <= rng.next();
         cpl_tuser    <= rng.next();
         cpl_tlast    <= rng.chance(50);
@@ -689,7 +699,7 @@ module txg_tb;
         req_last    <= next.last;
         req_pkt_len <= next.first ? next.pkt_len[15:0] : rng.next();
       end else begin
-        req_valid   <= 1'b0;
+        req_valid   <= offering();
         req_queue   <= rng.next();
         req_addr    <= rng.next();
         req_len     <= rng.next();
@@ -757,6 +767,8 @@ module txg_tb;
   always @(posedge ring_clk) begin : ring_model
     ring_frame frame;
     bit [3:0]  hop;
+    bit        boundary;
+    bit        empty;
 
     ring_cycle++;
 
@@ -768,8 +780,12 @@ module txg_tb;
     if (ring_cycle >= 4) begin
       if ($isunknown({ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data}))
         fail("unknown value on a ring output");
-      if (!ring_hist[2] || ring_d2 == null) begin
-        if ({ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data} !== '0)
+      // A frame taken at the edge where the reset may or may not have
+      // reached the node, two or three edges after the port, can pass or drop.
+      boundary = ring_hist[3] != ring_hist[2];
+      empty    = {ring_out_valid, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data} === '0;
+      if (ring_d2 == null || (!ring_hist[2] && !boundary) || (boundary && empty)) begin
+        if (!empty)
           fail($sformatf("ring output %b/%h/%b/%h/%h, expected an empty frame", ring_out_valid, ring_out_hop,
                          ring_out_write, ring_out_addr, ring_out_data));
         if (ring_d2 != null) begin
@@ -793,7 +809,7 @@ module txg_tb;
     ring_d2 = ring_d1;
     ring_d1 = null;
 
-    if (!ring_down && ring_tx.size() > 0) begin
+    if ((!ring_down || ring_feed_in_reset) && ring_tx.size() > 0) begin
       frame                  = ring_tx.pop_front();
       frame.drive_cycle      = cycle;
       frame.ring_drive_cycle = ring_cycle;
@@ -829,7 +845,7 @@ module txg_tb;
       end
     end
 
-    ring_hist <= {ring_hist[1:0], ring_rst_n};
+    ring_hist <= {ring_hist[2:0], ring_rst_n};
   end
 
   // ----------------------------------------------------------------------
@@ -1506,7 +1522,208 @@ module txg_tb;
     end
     wait_idle();
     $display("case r7_header_at_504 done");
+
+    run_slot_reuse();
     final_checks();
+  endtask
+
+  task automatic wait_ordered(int timeout = 5000);
+    int start;
+    start = cycle;
+    while (req_order.size() > 0 || req_busy || tag_due_queue >= 0) begin
+      tick(1);
+      if (cycle - start > timeout) begin
+        fail($sformatf("ordered requests never issued, %0d left", req_order.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // every read but the held ones has delivered its last beat
+  task automatic wait_unheld_reads(int timeout = 5000);
+    int start;
+    start = cycle;
+    forever begin
+      bit busy;
+      tick(1);
+      busy = host_busy;
+      foreach (host_reads[i])
+        if (!host_reads[i].hold && !host_reads[i].lost)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      if (cycle - start > timeout) begin
+        fail("completions never delivered");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_owed(int owed, int free, string name, int timeout = 3000);
+    int start;
+    start = cycle;
+    while (model.owed_packets() != owed || seg_busy || model.total_free() != free) begin
+      tick(1);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: %0d packets owed and %0d tags free, expected %0d and %0d", name, model.owed_packets(),
+                       model.total_free(), owed, free));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void order_fragment(int queue, int index);
+    req_order.push_back(req_lists[queue][index]);
+  endfunction
+
+  // Slots are refilled out of their first order, so a slot's sequence
+  // number and last bit must follow each new fragment.
+  task automatic run_slot_reuse();
+    seg_ready_pct = 100;
+    host_idle_pct = 0;
+
+    // four fragments on slots 0 to 3, then packets one at a time on slot 0
+    for (int q = 0; q < QUEUES; q++)
+      enqueue_packet(q, '{20, 20, 20, 20}, '{-1}, random_header(68), -1, 10);
+    wait_idle();
+    for (int round = 0; round < 5; round++) begin
+      for (int q = 0; q < QUEUES; q++)
+        enqueue_random(q, 1, rng.range(13, 100), 11);
+      wait_idle();
+    end
+    $display("case r8_slot_zero_reuse done");
+
+    // head in slot 2 waits while the packet's later fragments, refilled
+    // into slots 0 and 1, are already done
+    req_ordered = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      enqueue_packet(q, '{30, 30}, '{-1}, random_header(48), -1, 12);
+      enqueue_packet(q, '{30, 30, 30}, '{-1}, random_header(78), -1, 12);
+    end
+    req_order.delete();
+    host_hold = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      order_fragment(q, 0);
+      order_fragment(q, 1);
+      order_fragment(q, 2);
+    end
+    wait_ordered();
+    host_hold = 1'b0;
+    foreach (host_reads[i])
+      if (host_reads[i].tag % SLOTS < 2) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_owed(QUEUES, TAGS - QUEUES, "r9 first packets");
+    for (int q = 0; q < QUEUES; q++) begin
+      order_fragment(q, 0);
+      order_fragment(q, 1);
+    end
+    wait_ordered();
+    wait_unheld_reads();
+    tick(60);
+    host_release();
+    wait_idle();
+    $display("case r9_head_behind_reused_slots done");
+
+    // a packet alone in slot 3 after its queue drained, while the last
+    // request of all was a fragment that does not end its packet
+    host_hold = 1'b1;
+    for (int q = 0; q < QUEUES - 1; q++)
+      enqueue_packet(q, '{30, 30, 30}, '{-1}, random_header(78), -1, 13);
+    req_order.delete();
+    for (int q = 0; q < QUEUES - 1; q++)
+      for (int i = 0; i < 3; i++)
+        order_fragment(q, i);
+    wait_ordered();
+    host_hold = 1'b0;
+    for (int q = 0; q < QUEUES - 1; q++)
+      enqueue_packet(q, '{40}, '{-1}, random_header(28), -1, 13);
+    enqueue_packet(QUEUES - 1, '{30, 30}, '{-1}, random_header(48), -1, 13);
+    req_order.delete();
+    for (int q = 0; q < QUEUES - 1; q++)
+      order_fragment(q, 0);
+    order_fragment(QUEUES - 1, 0);
+    wait_ordered();
+    wait_unheld_reads();
+    tick(20);
+    host_release();
+    wait_owed(1, TAGS - 1, "r10 packets behind a drained queue");
+    order_fragment(QUEUES - 1, 0);
+    wait_ordered();
+    req_ordered = 1'b0;
+    wait_idle();
+    $display("case r10_last_bit_after_refill done");
+
+    // completions in the cycle after their tags, before the writer knows
+    // the fragment's words
+    host_latency_min = 0;
+    host_latency_max = 1;
+    for (int i = 0; i < 40; i++)
+      enqueue_random(rng.range(0, QUEUES - 1), rng.range(1, 3), rng.range(13, 400), 14);
+    wait_idle();
+    host_latency_min = 2;
+    host_latency_max = 20;
+    $display("case r11_completions_after_tags done");
+
+    // one queue at a time, a packet of one to three fragments and a
+    // buffered packet behind it, which follows at once
+    for (int q = 0; q < QUEUES; q++)
+      for (int count = 1; count <= 3; count++) begin
+        int lens[$];
+        lens.delete();
+        repeat (count) lens.push_back(rng.range(13, 90));
+        host_hold = 1'b1;
+        enqueue_packet(q, lens, '{-1}, random_header(13 * count - 12 + rng.range(0, 20)), -1, 15);
+        enqueue_random(q, 1, rng.range(13, 150), 15);
+        wait_requested();
+        host_hold = 1'b0;
+        for (int i = 1; i < host_reads.size(); i++) begin
+          host_reads[i].hold        = 1'b0;
+          host_reads[i].ready_cycle = cycle;
+        end
+        tick(30);
+        host_release();
+        wait_idle();
+      end
+    $display("case r12_packet_behind_packet done");
+
+    // the same with the packet behind in slot 0, refilled while the three
+    // fragments ahead of it wait in slots 1 to 3
+    req_ordered = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      int length;
+      length = rng.range(13, 60);
+      enqueue_packet(q, '{length}, '{-1}, random_header(length - HEADER_BYTES), -1, 16);
+      enqueue_packet(q, '{20, 20, 20}, '{-1}, random_header(48), -1, 16);
+      enqueue_random(q, 1, rng.range(13, 150), 16);
+      req_order.delete();
+      for (int i = 0; i < 4; i++)
+        order_fragment(q, i);
+      host_hold = 1'b1;
+      wait_ordered();
+      host_hold = 1'b0;
+      foreach (host_reads[i])
+        if (host_reads[i].tag % SLOTS >= 2) begin
+          host_reads[i].hold        = 1'b0;
+          host_reads[i].ready_cycle = cycle;
+        end
+      wait_unheld_reads();
+      foreach (host_reads[i])
+        if (host_reads[i].tag % SLOTS == 0) begin
+          host_reads[i].hold        = 1'b0;
+          host_reads[i].ready_cycle = cycle;
+        end
+      wait_owed(1, TAGS - 3, "r13 packet ahead");
+      order_fragment(q, 0);
+      wait_ordered();
+      wait_unheld_reads();
+      tick(10);
+      host_release();
+      wait_idle();
+    end
+    req_ordered = 1'b0;
+    $display("case r13_packet_behind_in_slot_0 done");
   endtask
 
   // request traffic that keeps running while a reset lands
@@ -1763,6 +1980,17 @@ module txg_tb;
     wait_idle();
     $display("case core_reset_alone done");
 
+    // requests and completion beats offered in every cycle of a core reset
+    offer_in_reset = 1'b1;
+    enqueue_traffic(20, 2);
+    tick(150);
+    core_reset(CORE_RESET_MIN);
+    wait_idle();
+    core_reset(CORE_RESET_MIN);
+    offer_in_reset = 1'b0;
+    wait_idle();
+    $display("case offers_in_core_reset done");
+
     // ring reset alone in mid-traffic, frame queued for its first cycle
     enqueue_bad('{100}, make_header(4, 0, 0, 0, 0, 0), -1);
     enqueue_bad('{100}, random_header(58), 70);
@@ -1781,6 +2009,34 @@ module txg_tb;
     wait_idle();
     check_counters();
     $display("case ring_reset_alone done");
+
+    // frames through a ring reset, dropped while the node is in reset
+    ring_feed_in_reset = 1'b1;
+    for (int length = RING_RESET_MIN; length <= RING_RESET_MIN + 2; length += 2) begin
+      ring_frame frames[$];
+      int        lost;
+      for (int i = 0; i < 16; i++) begin
+        frames.push_back(make_frame(i % 4 == 1 ? 5 : 0, 1'b0, i % 2 ? REG_STATUS : REG_ID, rng.next()));
+        ring_tx.push_back(frames[i]);
+      end
+      ring_tick(3);
+      ring_reset_request = length;
+      foreach (frames[i])
+        ring_wait(frames[i]);
+      lost = 0;
+      foreach (frames[i]) begin
+        if (frames[i].lost)
+          lost++;
+        else if (frames[i].hop == 0 && frames[i].addr == REG_ID && frames[i].result !== ID_VALUE)
+          fail($sformatf("ID read %0d around a ring reset returned 0x%08h", i, frames[i].result));
+      end
+      if (lost < length - 1 || lost > length + 1)
+        fail($sformatf("%0d frames dropped by a ring reset of %0d cycles", lost, length));
+    end
+    ring_feed_in_reset = 1'b0;
+    wait_ring_up();
+    ring_expect(REG_CONTROL, 0, "CONTROL after frames through a ring reset");
+    $display("case frames_through_ring_reset done");
 
     // ring frames during a long core reset see the mirrors taken before it
     begin

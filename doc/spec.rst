@@ -552,11 +552,34 @@ to M4. Signals route on M1 to M7.
 M8 and M9 carry only power, as a mesh over the whole block, and the block's
 supply pins are its M9 straps. M8 runs horizontally, parallel to the M1 and M2
 rails, so it cannot reach them directly. Vertical M5 straps at a pitch of
-about 5.4 um (100 placement sites) therefore cross every rail and join it to
-the mesh through stacked vias at every crossing with M8. The same straps cross
-each RAM to reach its M4 supply rails. At this pitch each RAM is crossed by at
-least three straps of each net and each 6.08 um regfile by at least one. The
-straps take about 8 of every 112 M5 tracks (7%), which counts in the routing
+about 5.4 um (100 placement sites) therefore cross every rail, and each layer
+pair from M5 to M9 is joined by straps of its own, as the table below gives.
+M6 and M7 straps lie under the M8 and M9 straps of their net. A via stack
+from M5 straight to M8 would leave M6 and M7 pads as wide as the M8 strap,
+and M6 and M7 may be at most 640 nm wide.
+
+=====  ==========  ==========  ========  =====================================
+Layer  Direction   Width (um)  Pitch     Purpose
+=====  ==========  ==========  ========  =====================================
+M1/M2  horizontal  0.018       row       cell rails
+M5     vertical    0.120       5.4 um    rail taps, RAM supply rails
+M5     vertical    0.120       0.384 um  over each regfile only
+M6     horizontal  0.288       2.16 um   over each regfile only
+M7     vertical    0.544       2.16 um   over each regfile only
+M6     horizontal  0.544       10.8 um   under M8
+M7     vertical    0.544       10.8 um   under M9
+M8     horizontal  1.600       10.8 um   mesh
+M9     vertical    1.600       10.8 um   mesh and supply pins
+=====  ==========  ==========  ========  =====================================
+
+The pitch is that of one net, and the other net's strap follows at the
+same width. The core straps cross each RAM at least three times for each
+net to reach its M4 supply rails. A 6.08 um regfile draws up to 8 mW
+through rails 0.1 um wide and takes one core strap of each net, which left
+it 4 to 5% below the supply in the first sign-off run. Each regfile
+therefore has a mesh of its own on M5 to M7, which reaches every rail
+within 0.2 um and joins the M8 straps that cross the regfile. The straps take about 8 of every 112
+M5 tracks (7%) and 10% of the M6 and M7 tracks, which count in the routing
 budget of the read register fan-out.
 
 Static IR drop must stay within 3% of the supply per rail, 21 mV at TT. The

@@ -19,7 +19,7 @@ RAM_CHANNEL_UM = 12.0
 CORE_CHAINS = 15
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_PIN_LAYERS = {"M9"}
-STRAP_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
+STRAP_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 
 # RAM m holds bytes 16m to 16m+15; columns count up from the west, the
 # even RAM of a pair faces east, the south row is mirrored about x.
@@ -372,7 +372,7 @@ def check_pins(report, design, band):
 
 def check_layers(report, design):
     straps = design["straps"]
-    report.result("supply straps", straps <= STRAP_LAYERS and {"M5", "M8", "M9"} <= straps,
+    report.result("supply straps", straps == STRAP_LAYERS,
                   f"straps on {', '.join(sorted(straps))}")
     wires = design.get("wire_layers", set())
     report.result("signal wires", wires <= SIGNAL_LAYERS, f"wires on {', '.join(sorted(wires)) or 'no layer yet'}")

@@ -63,6 +63,7 @@ export MACRO_ROWS_HALO_X    = 1.5
 export MACRO_ROWS_HALO_Y    = 1.08
 
 export PDN_TCL              = $(FLOW_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_ROOT)/flow/post_pdn.tcl
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
@@ -86,10 +87,17 @@ export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
 
 # Both corners are repaired at every step, in ps. The hold margin covers
-# the fast corner's extracted wires and the typical-only macro views.
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+# the fast corner's extracted wires and the typical-only macro views. A
+# setup margin of 10 left 7,800 hold misses unrepaired after the tree,
+# since the repair takes back hold buffers that cost setup below the
+# margin, and the input paths have little room for both.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 16
 export TNS_END_PERCENT        = 100
+
+# Sign-off's extracted wires put a rebuffered scan enable net 30 ps over
+# the 320 ps slew limit, where the estimates of the repairs met it.
+export SLEW_MARGIN            = 15
 
 # ----------------------------------------------------------------------
 # Global route

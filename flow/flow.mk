@@ -31,6 +31,7 @@ FLOW_SCRIPTS  := $(FLOW_CONFIG) \
                  $(FLOW_ROOT)/flow/floorplan.tcl \
                  $(FLOW_ROOT)/flow/pins.tcl \
                  $(FLOW_ROOT)/flow/pdn.tcl \
+                 $(FLOW_ROOT)/flow/post_pdn.tcl \
                  $(FLOW_ROOT)/flow/scan_swap.tcl
 
 # The place and route executable comes from the tool settings in tools/.
@@ -59,15 +60,17 @@ FLOW_PICTURE   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # Synthesis result
 # ----------------------------------------------------------------------
 
-# A new netlist or constraint file makes every later result stale.
+# A netlist or constraint file of new content makes every later result
+# stale. One of equal content leaves them as they are.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; cp $< $@; }
 
 # The constraints are read through their own path, so that the files they
 # source are found next to them.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+$(eval $(call content_stamp,flow-sdc,$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)))
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/flow-sdc.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	echo "source $(abspath $(FLOW_SDC))" > $@
@@ -76,7 +79,10 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 # Floorplan
 # ----------------------------------------------------------------------
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SCRIPTS)
+$(eval $(call content_stamp,flow-floorplan,$(FLOW_SCRIPTS)))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+                                 $(STAMP_DIR)/flow-floorplan.sha256
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
@@ -98,7 +104,9 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/2_floorplan.v $(FLOW_
 
 # Setup repair after detailed placement belongs to placement here; the
 # stock flow leaves it to the clock tree step, which sees the same netlist.
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/scan_stitch.tcl
+$(eval $(call content_stamp,flow-place,$(FLOW_ROOT)/flow/scan_stitch.tcl))
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMP_DIR)/flow-place.sha256
 	$(FLOW_MAKE) do-place do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $@
 
@@ -132,11 +140,12 @@ $(FLOW_RESULTS)/4_cts.v $(FLOW_RESULTS)/5_1_grt.v $(FLOW_RESULTS)/5_route.v: $(F
 
 # Every later step follows the settings, the shared report script and the
 # tool settings with their hooks.
-FLOW_HOOKS    := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/stage_report.tcl \
-                 $(wildcard $(PNR_HOOKS)/tools.mk $(PNR_HOOKS)/hooks_*.tcl)
+FLOW_HOOKS    := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/port_buffers.tcl \
+                 $(wildcard $(PNR_HOOKS)/layout.mk $(PNR_HOOKS)/hooks_*.tcl)
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_HOOKS) \
-                           $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl
+$(eval $(call content_stamp,flow-cts,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/flow-cts.sha256
 	$(FLOW_MAKE) do-cts
 
 cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts.v
@@ -150,8 +159,9 @@ cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts.v
 # slack (ps) at the slow corner.
 FLOW_ROUTE_FLOOR ?= -15
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS) \
-                             $(FLOW_ROOT)/flow/pre_route.tcl $(FLOW_ROOT)/flow/post_route.tcl
+$(eval $(call content_stamp,flow-grt,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_route.tcl $(FLOW_ROOT)/flow/post_route.tcl))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/flow-grt.sha256
 	$(FLOW_MAKE) do-5_1_grt
 	$(call PNR_OVERFLOW_CHECK,$(FLOW_LOGS)/5_1_grt.log)
 	awk -v floor=$(FLOW_ROUTE_FLOOR) '$$1 == "slow" { found = 1; slack = $$2 } \
@@ -159,7 +169,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS) \
 	        if (slack < floor) { print "route: setup slack " slack " ps at global route is under " floor; exit 1 } }' \
 	  $(FLOW_REPORTS)/5_1_grt.rpt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_detail_route.tcl
+$(eval $(call content_stamp,flow-route,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_detail_route.tcl))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMP_DIR)/flow-route.sha256
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.v
@@ -172,8 +184,9 @@ route: $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/5_route.v
 
 # The final report writes the sign-off DEF, the netlist without physical
 # cells and the extracted parasitics.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_HOOKS) \
-                             $(FLOW_ROOT)/flow/final.tcl $(FLOW_ROOT)/flow/final_report.tcl
+$(eval $(call content_stamp,flow-final,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/final.tcl $(FLOW_ROOT)/flow/final_report.tcl))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/flow-final.sha256
 	$(FLOW_MAKE) do-finish
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.odb

@@ -20,6 +20,26 @@ CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN
 CONSTRAINTS := constraints/txg_func.sdc constraints/txg_shift.sdc constraints/txg_common.sdc
 
 # ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A step is redone when the content of its inputs changes, not their
+# dates. Each stamp holds the inputs' checksums under their paths in the
+# checkout, and is rewritten only when they differ, so a fresh checkout
+# over a kept build/ redoes nothing.
+STAMP_DIR := build/stamps
+
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) | sed 's|  $(CURDIR)/|  |' > $$@.new && test -s $$@.new || { rm -f $$@.new; exit 1; }
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
 # Restricted libraries
 # ----------------------------------------------------------------------
 
@@ -29,7 +49,9 @@ LIB_STAMP   := $(LIB_DIR)/approved_cells.txt
 .PHONY: libs
 libs: $(LIB_STAMP)
 
-$(LIB_STAMP): scripts/make_libs.py
+$(eval $(call content_stamp,libs,scripts/make_libs.py))
+
+$(LIB_STAMP): $(STAMP_DIR)/libs.sha256
 	$(PYTHON) scripts/make_libs.py --out $(LIB_DIR)
 
 # ----------------------------------------------------------------------
@@ -42,7 +64,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(LIB_STAMP) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(DESIGN_JSON)
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(DESIGN_JSON)))
+
+$(SYNTH_NETLIST): $(LIB_STAMP) $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH_CMD) $(SYNTH_DIR) constraints/txg_func.sdc $(TOP) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -112,34 +136,68 @@ bench:
 
 # The layout flow points EARLY_DATABASE at its placed DEF once it has one.
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
+SIGNOFF_JOBS   ?= 4
 
-.PHONY: early signoff-ci
+.PHONY: early signoff-ci signoff routed coverage mutants
 early: $(EARLY_DATABASE)
 	signoff run signoff/txg.toml --early $(EARLY_DATABASE) --out build/signoff/txg.early
 
 signoff-ci:
 	signoff run signoff/txg.toml --only lock,design,bench --out build/signoff/txg.ci
 
+# The sources alone decide these two.
+coverage:
+	signoff run signoff/txg.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/txg.coverage
+
+mutants:
+	signoff run signoff/txg.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/txg.mutants
+
+# The routed layout's checks that CI gates on: unconstrained endpoints and
+# constraints that match nothing, macros, supply connections, unrouted
+# nets and router violations, and slack in both modes at every corner.
+ROUTED_CHECKS := lock,design,placement,macros,grid,routing,antenna,sdc,constrained,exceptions,corners,slack
+
+routed: final
+	signoff run signoff/txg.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/txg.routed
+
+# The whole run, from the libraries through the final layout.
+signoff: $(SYNTH_NETLIST) final
+	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) --out build/signoff/txg
+
 -include flow/flow.mk
 include model/model.mk
+-include tb/gates.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Each step runs even when an earlier one failed, and the last line counts
-# them. A step that cannot run fails.
-CI_STEPS := check-cells-selftest synth signoff-ci route check-cells flow-check early
+# Two lanes run side by side: the layout with the checks on its netlists,
+# and the sign-off checks that need the sources alone. Each step runs even
+# when an earlier one failed, and the last line counts them. A step that
+# cannot run fails.
+CI_FLOW_STEPS  := check-cells-selftest synth final check-cells flow-check early routed \
+                  equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+CI_BENCH_STEPS := signoff-ci coverage mutants
 
 .PHONY: ci
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    echo "ci $$step: pass"; passed=$$((passed + 1)); \
-	  else \
-	    echo "ci $$step: FAIL"; tail -n 30 build/ci/$$step.log; failed=$$((failed + 1)); \
-	  fi; \
+	@mkdir -p build/ci; rm -f build/ci/*.result; \
+	lane() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	      echo pass > build/ci/$$step.result; echo "ci $$step: pass"; \
+	    else \
+	      echo FAIL > build/ci/$$step.result; echo "ci $$step: FAIL"; tail -n 30 build/ci/$$step.log; \
+	    fi; \
+	  done; \
+	}; \
+	lane $(CI_BENCH_STEPS) > build/ci/bench_lane.txt 2>&1 & \
+	lane $(CI_FLOW_STEPS); wait; cat build/ci/bench_lane.txt; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS) $(CI_BENCH_STEPS); do \
+	  if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

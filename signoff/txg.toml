@@ -5,10 +5,14 @@
 include = "signoff/txg.limits.toml"
 design  = "design.json"
 
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/txg.v"
-def   = "build/flow/results/asap7/txg/base/6_final.def"
-gds   = "build/flow/results/asap7/txg/base/6_final.gds"
+def   = "$layout/results/asap7/txg/base/6_final.def"
+gds   = "$layout/results/asap7/txg/base/6_final.gds"
 
 # ------------------------------------------------------------------------
 # Restricted libraries

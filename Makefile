@@ -26,14 +26,16 @@ CONSTRAINTS := constraints/txg_func.sdc constraints/txg_shift.sdc constraints/tx
 # A step is redone when the content of its inputs changes, not their
 # dates. Each stamp holds the inputs' checksums under their paths in the
 # checkout, and is rewritten only when they differ, so a fresh checkout
-# over a kept build/ redoes nothing.
+# over a kept build/ redoes nothing. Each make writes its own scratch
+# file, so that two lanes of CI can check a stamp at once.
 STAMP_DIR := build/stamps
 
 define content_stamp
 $(STAMP_DIR)/$(1).sha256: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) | sed 's|  $(CURDIR)/|  |' > $$@.new && test -s $$@.new || { rm -f $$@.new; exit 1; }
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+	@scratch=$$@.$$$$$$$$; \
+	sha256sum $(2) | sed 's|  $(CURDIR)/|  |' > $$$$scratch && test -s $$$$scratch || { rm -f $$$$scratch; exit 1; }; \
+	cmp -s $$$$scratch $$@ && rm -f $$$$scratch || mv $$$$scratch $$@
 endef
 
 .PHONY: FORCE
@@ -142,14 +144,14 @@ SIGNOFF_JOBS   ?= 4
 early: $(EARLY_DATABASE)
 	signoff run signoff/txg.toml --early $(EARLY_DATABASE) --out build/signoff/txg.early
 
-signoff-ci:
+signoff-ci: $(LIB_STAMP)
 	signoff run signoff/txg.toml --only lock,design,bench --out build/signoff/txg.ci
 
 # The sources alone decide these two.
-coverage:
+coverage: $(LIB_STAMP)
 	signoff run signoff/txg.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/txg.coverage
 
-mutants:
+mutants: $(LIB_STAMP)
 	signoff run signoff/txg.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/txg.mutants
 
 # The routed layout's checks that CI gates on: unconstrained endpoints and
@@ -172,10 +174,11 @@ include model/model.mk
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Two lanes run side by side: the layout with the checks on its netlists,
-# and the sign-off checks that need the sources alone. Each step runs even
-# when an earlier one failed, and the last line counts them. A step that
-# cannot run fails.
+# The restricted libraries come first, since both lanes read them. Two
+# lanes then run side by side: the layout with the checks on its
+# netlists, and the sign-off checks that need the sources alone. Each step
+# runs even when an earlier one failed, and the last line counts them. A
+# step that cannot run fails.
 CI_FLOW_STEPS  := check-cells-selftest synth final check-cells flow-check early routed \
                   equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 CI_BENCH_STEPS := signoff-ci coverage mutants
@@ -192,10 +195,11 @@ ci:
 	    fi; \
 	  done; \
 	}; \
+	lane libs; \
 	lane $(CI_BENCH_STEPS) > build/ci/bench_lane.txt 2>&1 & \
 	lane $(CI_FLOW_STEPS); wait; cat build/ci/bench_lane.txt; \
 	passed=0; failed=0; \
-	for step in $(CI_FLOW_STEPS) $(CI_BENCH_STEPS); do \
+	for step in libs $(CI_FLOW_STEPS) $(CI_BENCH_STEPS); do \
 	  if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \

@@ -61,7 +61,12 @@ Firmware brings each copy up in the order below.
    slot that the block returns on ``tag_free_*``, 128 for each copy.
 
 The outstanding bits are unknown after power-up, and step 3 clears them and
-returns the slots that they held. After a core reset alone no FLUSH is
+returns the slots that they held. A four-state simulation of this sequence
+shows ``tag_free_valid`` and ``tag_free_id`` unknown from the reset on,
+because the set of slots to return is loaded from the unknown bits; the
+hardware returns each slot exactly once. A chip-level simulation that
+checks these outputs for unknowns should assert ``rst_n`` once more after
+step 4. After a core reset alone no FLUSH is
 needed, as long as the ring engine has sent the host read of every tag it
 received. After any event that loses reads for issued tags, such as a reset
 of the PCIe controller, firmware waits until the host has no read in flight

@@ -6,7 +6,9 @@ the functional mode, in ps: setup (WNS, TNS) at the SS corner, and from
 the clock tree on, hold at the FF corner. Area is standard-cell area plus
 macros, in um2. Overflow counts gcell edges without a free track, and the
 figure in brackets is the tracks used from the layer reserve. A dash marks
-a figure that the stage does not give.
+a figure that the stage does not give. From r3 on, the flow's hold
+includes an allowance of 20 ps on inputs, so its small negative figures
+there are met (sign-off's figures are in the record).
 
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================
 Run                      Stage           WNS     TNS     Hold    Overflow   DRC  Area    Record
@@ -26,4 +28,12 @@ reserve low (sizing L4)  global route    +1.5    0       +10.9   0 (137)    -   
 route1 (sizing L4)       global route    +2.1    0       +10.6   0 (1,653)  -    39,892  route_final.rst
 route1 (sizing L4)       detailed route  -       -       -       -          0    39,892  route_final.rst
 route1 (sizing L4)       final           +4.2    0       +7.4    -          0    39,892  route_final.rst
+m10 (3ac4c69)            final           +5.4    0       -2.9    0 (-)      0    40,036  layout_second.rst
+r2 (18c8e1c)             global route    +0.7    0       +16.0   0 (34)     -    -       layout_second.rst
+r2 (18c8e1c)             final           +13.0   0       +10.6   -          0    40,420  layout_second.rst
+r3 (18c8e1c)             final           +13.9   0       -1.3    0 (48)     0    40,579  layout_second.rst
+r4 (18c8e1c)             final           +11.2   0       -0.0    0 (53)     0    40,581  layout_second.rst
+pa (18c8e1c)             final           -1.3    -1.3    +4.7    0 (39)     0    40,638  layout_second.rst
+pe, final (18c8e1c)      global route    +5.0    0       -3.6    0 (26)     -    -       layout_second.rst
+pe, final (18c8e1c)      final           -1.9    -5.0    +5.5    -          0    40,610  layout_second.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -1,0 +1,32 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 18c8e1c ("Offer a queue again at the end of
+its packet when no other queue waits"), the last change to ``rtl/``. It
+was frozen once the steps of the first full pass had run on it: the bench
+in both simulators, coverage and mutants, synthesis, the layout through
+GDS, the scan shift simulation, the four-state check, the equivalence
+proof of the routed netlist and a whole sign-off run
+(``runs/signoff_second.rst``).
+
+The frozen outline is the one the floorplan derives from that RTL at a
+starting utilization of 58%, given in the table below.
+
+===========================  ===========================
+Item                         Value
+===========================  ===========================
+Die                          209.034 x 311.580 um
+Die area                     65,131 um2
+Core                         204.7 x 307.3 um (62,900 um2)
+RAMs and regfiles            16 ``fakeram_256x128``, 4 ``fakeregfile_32x46``
+Placed standard cells        107,228
+Scan flops                   19,037 in 16 chains
+===========================  ===========================
+
+Later RTL changes need a reason from a report, a review or a failing
+test, given in the commit and here.
+
+The last change before the freeze came from the bench: the workload run's
+one idle cycle between two queues' packets (bench_beat_rate_pct 99.9
+against the goal of 100), which the tracker's offer at the end of a
+packet removed (``runs/layout_second.rst`` for its layout).

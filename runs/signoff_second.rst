@@ -63,7 +63,20 @@ in control logic the order of free-tag returns and a context write data
 register that loads in every cycle; a side-by-side run of the first two
 found no difference at any port.
 
-3. What the verdict rests on
+3. Clean checkout
+-----------------
+
+``make signoff`` on a fresh clone of 5ec4c96, with an empty build folder,
+built the libraries, synthesis and the layout and ran the whole sign-off
+in 98 minutes. Its synthesis netlist, ``6_final.def`` and ``6_final.v``
+were byte-identical to those above, and it ended in::
+
+    SIGNOFF PASS txg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed there, with all 17 main figures within 2% of
+``runs/signoff.csv``.
+
+4. What the verdict rests on
 ----------------------------
 
 - The macros are black boxes: their timing views are typical only and

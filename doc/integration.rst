@@ -98,27 +98,45 @@ the chip's ring wiring fixes.
 5 Hand-off views
 =================
 
-The Makefile builds the views below from the final routed database. Timing
-views rest on the typical SRAM and regfile models with a 10% derate, so their
-macro figures are estimates.
+``make handoff`` builds the views below in ``build/handoff`` from the final
+routed database, after the layout if it is not yet built. Timing views rest
+on the typical SRAM and regfile models with a 10% derate, so their macro
+figures are estimates.
 
-+---------+--------------------------------------------+------------------------------+
-| View    | Content                                    | Corners and modes            |
-+=========+============================================+==============================+
-| GDS     | layout merged with the kit's cells and the | one                          |
-|         | macro layouts                              |                              |
-+---------+--------------------------------------------+------------------------------+
-| LEF     | abstract with pins, M1 to M7 obstructions  | one                          |
-|         | and the M9 supply straps                   |                              |
-+---------+--------------------------------------------+------------------------------+
-| Liberty | timing model of the boundary               | SS, TT and FF, mode ``func`` |
-+---------+--------------------------------------------+------------------------------+
-| Netlist | Verilog of the routed block, scan stitched | one                          |
-+---------+--------------------------------------------+------------------------------+
-| SPEF    | extracted parasitics                       | SS, TT and FF                |
-+---------+--------------------------------------------+------------------------------+
-| SDC     | clocks, port budgets and modes             | ``func`` and ``shift``       |
-+---------+--------------------------------------------+------------------------------+
++--------------+-------------------------------------------+------------------------------+
+| View         | Content                                   | Corners and modes            |
++==============+===========================================+==============================+
+| Database     | routed database and its DEF               | one                          |
++--------------+-------------------------------------------+------------------------------+
+| GDS          | layout merged with the kit's cells; the   | one                          |
+|              | RAMs and regfiles stay empty cells, since |                              |
+|              | the kit has no layout for them            |                              |
++--------------+-------------------------------------------+------------------------------+
+| LEF          | abstract with the signal pins, the M9     | one                          |
+|              | supply straps as ``VDD`` and ``VSS`` pins |                              |
+|              | and every layer blocked over the die      |                              |
++--------------+-------------------------------------------+------------------------------+
+| Liberty      | timing model of the boundary, written     | SS, TT and FF, mode ``func`` |
+|              | without input drivers                     |                              |
++--------------+-------------------------------------------+------------------------------+
+| Netlist      | Verilog of the routed block, scan         | one                          |
+|              | stitched, without physical cells          |                              |
++--------------+-------------------------------------------+------------------------------+
+| SPEF         | parasitics extracted with the kit's one   | one, for every corner        |
+|              | set of rules                              |                              |
++--------------+-------------------------------------------+------------------------------+
+| SDC          | clocks, port budgets against a register   | ``func`` and ``shift``       |
+|              | clock pin, exceptions and case analysis   |                              |
++--------------+-------------------------------------------+------------------------------+
+| Cell report  | cell list check and Vt mix of the routed  | one                          |
+|              | netlist                                   |                              |
++--------------+-------------------------------------------+------------------------------+
+
+Each timing model is written in a session with only its own corner's
+libraries loaded, because a session with several corners gives the fast
+model the slow corner's clock-to-output delays. The models leave out the
+exceptions that name internal pins (the crossing bounds), so paths through
+the synchronizers are not in them.
 
 =========
 6 Power

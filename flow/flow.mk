@@ -203,6 +203,62 @@ final: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v)
        $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png final-check
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views for chip integration come from the final layout: the routed
+# database and its DEF, the stream, the netlist, the parasitics, an
+# abstract, the constraints of each mode and a timing model at each
+# corner, and the cell list report of the final netlist.
+HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
+                  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+                  $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/handoff.tcl
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txg_$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txg_$(corner).lib)
+
+$(HANDOFF_DIR)/txg.odb $(HANDOFF_DIR)/txg.def $(HANDOFF_DIR)/txg.gds \
+$(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg.spef: $(HANDOFF_DIR)/txg.%: $(FLOW_RESULTS)/6_final.%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/txg.lef: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_lef.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/txg_lef.log; exit 1; }
+
+$(HANDOFF_DIR)/txg_cells.rpt: $(FLOW_RESULTS)/6_final.v $(LIB_STAMP)
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_cells.py --top txg --report $@ $<
+
+# Each mode's constraints are written with the slow corner loaded, with
+# the port budgets against this layout's clock arrival.
+$(HANDOFF_DIR)/txg_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+                          $(FLOW_ROOT)/constraints/txg_%.sdc $(FLOW_ROOT)/constraints/txg_common.sdc \
+                          $(FLOW_ROOT)/flow/handoff.tcl $(LIB_STAMP)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=sdc HANDOFF_OUTPUT=$@ HANDOFF_SDC=$(FLOW_ROOT)/constraints/txg_$*.sdc \
+	  HANDOFF_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_SS_nldm_*.lib) $(HANDOFF_MACRO_LIBS)" \
+	  $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_$*_sdc.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/txg_$*_sdc.log; exit 1; }
+
+# One corner a session, from the functional constraints without their
+# input drivers, so that no arc carries the driving buffer's delay.
+$(HANDOFF_DIR)/txg_%.lib: $(HANDOFF_DIR)/txg_func.sdc $(FLOW_ROOT)/flow/handoff.tcl
+	grep -v '^set_driving_cell ' $< > $(HANDOFF_DIR)/txg_$*_model.sdc
+	HANDOFF_VIEW=model HANDOFF_OUTPUT=$@ HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/txg_$*_model.sdc \
+	  HANDOFF_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_$*_nldm_*.lib) $(HANDOFF_MACRO_LIBS)" \
+	  $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_$*_lib.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_DIR)/txg_$*_lib.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------
 

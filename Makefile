@@ -162,9 +162,22 @@ ROUTED_CHECKS := lock,design,placement,macros,grid,routing,antenna,sdc,constrain
 routed: final
 	signoff run signoff/txg.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/txg.routed
 
-# The whole run, from the libraries through the final layout.
+# The whole run, from the libraries through the final layout, and then the
+# project's own checks of the same layout and the hand-off views. Every
+# step runs even when an earlier one failed, and any failure fails the run.
+SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck clock-report handoff
+
 signoff: $(SYNTH_NETLIST) final
-	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) --out build/signoff/txg
+	@failed=0; \
+	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) --out build/signoff/txg || failed=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "signoff $$step: pass"; \
+	  else \
+	    echo "signoff $$step: FAIL"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 -include flow/flow.mk
 include model/model.mk
@@ -180,7 +193,7 @@ include model/model.mk
 # runs even when an earlier one failed, and the last line counts them. A
 # step that cannot run fails.
 CI_FLOW_STEPS  := check-cells-selftest synth final check-cells flow-check early routed \
-                  equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+                  equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff
 CI_BENCH_STEPS := signoff-ci coverage mutants
 
 .PHONY: ci

@@ -66,7 +66,9 @@
       "+test=resets",
       "+test=crossing",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=second +seed=22",
+      "+test=workload +seed=95"
     ]
   },
   "spec": "doc/spec.rst",

@@ -787,6 +787,12 @@ module txg_sched #(
           win_ready[e] <= |(next_pick_hit[e] & next_done[next_read]);
         end else if (step & pkt_done) begin
           win_ready[e] <= 1'b0;
+        end else if (late_busy & ~late_walk) begin
+          // A late group read its words when the window loaded, and a
+          // stall can hold it in stage 3 for many cycles. Readiness stays
+          // as loaded until the group is planned, so that it never
+          // serves a fragment written after its read.
+          win_ready[e] <= win_ready[e];
         end else if (extra_load & (|extra_hit[e])) begin
           win_ready[e] <= |(extra_hit[e] & cur_done);
         end else if (step & consumed[2'(2'(e) - head)]) begin

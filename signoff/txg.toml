@@ -104,3 +104,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Activity of the sustained workload, not of its second seed.
+[power]
+workload = "test=workload"

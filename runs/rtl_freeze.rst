@@ -30,3 +30,17 @@ The last change before the freeze came from the bench: the workload run's
 one idle cycle between two queues' packets (bench_beat_rate_pct 99.9
 against the goal of 100), which the tracker's offer at the end of a
 packet removed (``runs/layout_second.rst`` for its layout).
+
+Later changes
+-------------
+
+The table below lists each RTL change after the freeze with its reason.
+
+=======  ==========================================  ==========================================
+Commit   Reason                                      Change
+=======  ==========================================  ==========================================
+b87b2b6  the second run at seed 22 and the workload  ``win_ready`` holds while a late group
+         run at seed 95 failed with a wrong byte in  waits to be planned
+         beat 0 (``runs/late_group_readiness.rst``)
+=======  ==========================================  ==========================================
+

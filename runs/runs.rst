@@ -37,4 +37,5 @@ pa (18c8e1c)             final           -1.3    -1.3    +4.7    0 (39)     0   
 pe, final (18c8e1c)      global route    +5.0    0       -3.6    0 (26)     -    -       layout_second.rst
 pe, final (18c8e1c)      final           -1.9    -5.0    +5.5    -          0    40,610  layout_second.rst
 ci7 (08c3efb)            sign-off        +13.4   0       +5.1    -          0    40,259  signoff_third.rst
+ci9 (b87b2b6)            sign-off slack  +10.4   0       -19.6   -          -    -       late_group_readiness.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

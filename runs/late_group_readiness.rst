@@ -63,12 +63,16 @@ with its 20 ps input allowance. It stands in ``signoff/pending`` with its
 figures until an ECO on the routed database adds a delay buffer to it.
 With that row, ``signoff run signoff/txg.toml --only lock,design,slack``
 on the same layout ends with slack open (30 of 36 items pass) and setup
-slack of +10.4 ps at SS.
+slack of +10.4 ps at SS. On the same synthesis netlist and layout,
+``--only size,gatesim,rtl,structure`` passed: gatesim 24 of 24 (the twelve
+bench runs on both netlists), rtl 6 of 6, structure 6 of 6, size 2 of 2.
+CI's mutant check with the twelve runs passed with the same four
+survivors as before.
 
 4. Not run
 ----------
 
-The whole sign-off run has not been made on this RTL, so gate-level
-simulation, the netlist checks, power, IR drop, DRC and LVS of the new
-layout stand unjudged by sign-off. The row ``whole_run_after_fix`` of
+The whole sign-off run has not been made on this RTL, so crossings,
+power, IR drop, DRC, LVS and the electrical checks of the new layout stand
+unjudged by sign-off. The row ``whole_run_after_fix`` of
 ``signoff/pending`` keeps this open.

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module txg #(
-  parameter int LANES = 4
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -110,9 +110,11 @@ load_ff   = 4
 # Goals
 # ------------------------------------------------------------------------
 
-# output beats per 100 cycles, sustained workload
+# output beats per 100 of the cycles that the lane rule allows, where a
+# beat drawing on k fragments is allowed ceil(k / LANES) cycles; sustained
+# workload, no cycle of the window left out
 [[goal]]
-figure = "bench_beat_rate_pct"
+figure = "bench_lane_rule_rate_pct"
 min    = 100
 
 # first output beat after the last completion beat, no contention

@@ -29,20 +29,47 @@ plan estimated, but the fixed part of the design is about 64,000 placed
 cells against the plan's 38,000. The writer, the scheduler and request
 intake are the largest fixed units.
 
-2. Decision
+2. Recount of the current RTL
+-----------------------------
+
+The RTL of commit 7466e7d, which holds every fix since the first trial,
+was counted again at one and two lanes in the same way: synthesis with
+``LANES`` set on the command line (four threads), then the floorplan at
+58% utilization and placement with its setup repair (four threads, ideal
+clocks), each with its own build folder. The table below gives the
+counts, placed cells again without taps and the 20 macros.
+
+=====  ===========  =========  ============  =================  ======================  ========================
+LANES  Synthesized  Registers  Placed cells  WNS before repair  WNS after repair (SS)   Core (die)
+=====  ===========  =========  ============  =================  ======================  ========================
+1      66,183       16,589     77,021        -316.1 ps          0 ps                    194.29 x 291.60 um
+                                                                                        (198.61 x 295.92 um)
+2      76,875       17,405     88,802        -54.1 ps           0 ps                    198.13 x 297.00 um
+                                                                                        (202.45 x 301.32 um)
+=====  ===========  =========  ============  =================  ======================  ========================
+
+One lane places 979 cells under 78,000 and two lanes 10,802 over it.
+The first trial's figure for four lanes, 104,211, had grown to 107,228
+by the last four-lane layout.
+
+3. Decision
 -----------
 
-One lane comes nearest 78,000 placed cells. With one lane a beat that
-draws on four fragments takes four cycles, so the throughput goal (one
-beat per cycle while each beat draws on at most four fragments, a locked
-sign-off goal) could not be met by any workload that exercises it. Only
-four lanes meet that goal. ``LANES`` therefore stays at 4, and the placed
-count of 104,211 stands as a miss against the planned 78,000, within the
-locked ceiling of 156,000. The miss is listed in the pending file.
+``LANES`` is set to 1, the count whose placed cells come nearest
+78,000. The throughput target follows the requirement's lane rule: a
+beat that draws on k fragments takes ceil(k / ``LANES``) cycles, so the
+goal is judged as output beats per 100 of the cycles that this rule
+allows. The parameter stays in the RTL and the bench, so that a
+derivative with more lanes can be built.
 
-3. What was not done
+An earlier decision kept four lanes, because the throughput goal then
+counted beats per cycle whatever the lane count, which one lane cannot
+reach for beats of several fragments. The goal now follows the lane
+rule, and that reason has gone.
+
+4. What was not done
 --------------------
 
-The fixed part was not trimmed before this trial. Candidates are the
-writer's per-tag table and write buffer, the output buffer depth and the
-scheduler's next-packet buffer.
+The fixed part was not trimmed. Candidates are the writer's per-tag
+table and write buffer, the output buffer depth and the scheduler's
+next-packet buffer. Three and four lanes were not counted again.

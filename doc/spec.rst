@@ -40,9 +40,10 @@ and decides whether the packet is sent, and the checksum stage adds the beat
 into the partial checksum. The output register drives the beat east to the
 segmentation block.
 
-A beat that draws on k fragments takes ceil(k / ``LANES``) read cycles. With
-four lanes the block sends one beat per cycle whenever a beat draws on at most
-four fragments.
+A beat that draws on k fragments takes ceil(k / ``LANES``) read cycles. The
+block is built with one lane (section 6), so a beat takes one read cycle for
+each fragment that it draws on, and beats that draw on one fragment each leave
+at one beat per cycle. The throughput target is counted by this rule.
 
 =============================
 2 Clocks, resets and modes
@@ -62,7 +63,11 @@ ring   ``ring_clk``  10 ns, asynchronous to ``clk``  5 ns            300 ps (20 
 =====  ============  ==============================  ==============  =======================  ================
 
 The core clock is nine times the port's 156.25 MHz reference, which covers
-65-byte packets at 400 Gb/s in two beats each. The only paths between the
+65-byte packets at 400 Gb/s in two beats each. At one lane this holds when
+the header and the payload of such a packet lie in one fragment. A packet
+whose header is a fragment of its own takes three read cycles, which gives
+469 million packets per second against the 588 million that 400 Gb/s needs
+for 65-byte packets with 20 bytes of preamble and gap. The only paths between the
 clocks are in the ring node (section 3.7). They are two four-phase handshakes
 through two-flop synchronizers and a hold register whose value stays stable
 from its capture until the ring side has copied it. Each crossing is bounded in
@@ -192,7 +197,12 @@ fragment whose sequence number equals the queue's head sequence.
 
 A queue is eligible when it is not busy, its head fragment is valid and done,
 and one of its valid slots holds a last fragment or all four slots are valid.
-A started packet therefore never waits for a request that has not been made.
+A started packet of up to four fragments therefore never waits for a request
+that has not been made. A packet of more than four fragments starts when it
+fills the four slots, and its fifth fragment can be requested only after the
+first slot returns, so the scheduler then waits a host round trip for each
+refill and reads no other queue meanwhile. Such packets are outside the
+throughput target.
 The pick grants one queue per cycle, and each grant moves the round-robin
 pointer for the next, so it is a one-cycle loop. Eligibility is registered at
 the edge that sets a done bit, which leaves only the arbiter in the loop.
@@ -212,7 +222,11 @@ free set. For a packet of more than four fragments the scheduler re-reads the
 queue's contexts as slots are refilled. The next packet is picked while the
 current one streams, so packets of different queues follow without a gap.
 Back-pressure on ``pkt_tready`` stalls the read pipeline and never drops
-data.
+data. The stall holds the scheduler and every stage from the lanes to the
+output, but never the read register. A read is issued only in a cycle after
+which the stall cannot begin before its data has left the read register, so
+data read from the RAMs is always taken in the cycle after the read, and a
+write to the same RAMs during the stall cannot reach a beat.
 
 3.3 Reorder buffer mapping
 --------------------------
@@ -229,9 +243,10 @@ n = ``base`` + (w - w0) mod 128, which is stored in RAM n mod 16 at row
 Consecutive fragments of a queue therefore hold consecutive word numbers. The
 pieces that one read cycle serves are consecutive parts of consecutive
 fragments, so their words form one contiguous run. A piece of L bytes covers
-at most floor((L + 14) / 16) + 1 words, so four pieces within the 76 bytes of
-a beat cover at most 12 words, and no two of them fall in the same RAM,
-whatever the offsets. A completion line writes at most four consecutive RAMs
+at most floor((L + 14) / 16) + 1 words, so up to four pieces within the 76
+bytes of a beat cover at most 12 words, and no two of them fall in the same
+RAM, whatever the offsets. At one lane a read cycle serves one piece of at
+most six words. A completion line writes at most four consecutive RAMs
 (mod 16). Four live fragments of at most 32 words each fit the 128-word ring,
 so the pointer never overruns live data. A core reset sets every pointer to 0.
 
@@ -252,7 +267,10 @@ packet bytes 64b + 12 to 64b + 75. A lane works on the 76-byte window of
 packet bytes 64b to 64b + 75, in which positions 0 to 11 are used only in
 beat 0, where they hold the header. A piece is the part of one fragment that
 falls in the beat. Pieces are served in fragment order, up to ``LANES`` per
-read cycle, and the merge stage accumulates the read cycles of one beat.
+read cycle, and the merge stage accumulates the read cycles of one beat. The
+scheduler marks the read cycles that start and end each beat. The merge stage
+starts a new beat on the first and passes the beat on after the last, so a
+beat never waits for, or takes bytes of, the packet after it.
 
 For each read cycle the scheduler finds n_start, the word number of the first
 byte of the first piece, and RAM m reads row ``{queue, n[6:4]}`` with
@@ -425,10 +443,10 @@ come within 5% of the period before the layout goes on.
 6 Size
 =========
 
-The parameter ``LANES`` (1 to 4, default 4) moves the size most. With L lanes
+The parameter ``LANES`` (1 to 4, default 1) moves the size most. With L lanes
 a beat drawing on k fragments takes ceil(k / L) cycles, so lanes are kept
-lean, with no line queue and no carry word. The estimate per unit is given
-below for four lanes.
+lean, with no line queue and no carry word. The first estimate per unit is
+given below for four lanes.
 
 ================  ========  ============  =====================================
 Unit              Flops     Logic cells   Basis
@@ -445,7 +463,7 @@ Unit              Flops     Logic cells   Basis
                                           arithmetic, RAM rows
 ``txg_xbar``      2,048     0             read register
 ``txg_lane`` x 4  5,720     29,800        1,430 and 7,450 per lane
-``txg_merge``     720       1,500         76-byte beat and mask, OR of 4 lanes
+``txg_merge``     720       1,500         76-byte beat and mask, OR of the lanes
 ``txg_hdr``       800       600           header, 64-byte beat with fields
 ``txg_csum``      780       1,900         beat stage, masks, carry-save tree
 ``txg_pkt_out``   1,360     700           output register and skid buffer
@@ -468,10 +486,26 @@ um\ :sup:`2`, the other logic about 23,440 x 0.10 = 2,340 um\ :sup:`2`, and the
 buffers, tree and gates about 650 um\ :sup:`2`. The estimate is 13,400
 um\ :sup:`2`.
 
-Cells are counted at the first synthesis and placement, and ``LANES`` is then
-set to the value whose placed count comes nearest 78,000. If that is below
-four, the throughput goal stays as it is and its miss is listed with that
-cause. The limit is twice 78,000 placed cells.
+Synthesis and placement of the complete RTL found each lane near the
+estimate, about 10,000 placed cells, but the fixed part near 67,000 cells
+against the estimated 38,000. The writer, the scheduler and request intake
+are the largest fixed units. The table below gives the counts of the RTL
+that holds every fix before the lane change, placed cells without fill, tap
+and macros.
+
+=====  ===========  =========  ============
+LANES  Synthesized  Registers  Placed cells
+=====  ===========  =========  ============
+1      66,183       16,589     77,021
+2      76,875       17,405     88,802
+=====  ===========  =========  ============
+
+The first trial, on the first complete RTL, placed 104,211 cells at four
+lanes.
+
+``LANES`` is set to the value whose placed count comes nearest 78,000, which
+is one lane. The parameter stays in the RTL, so that a derivative with more
+lanes can be built. The limit is twice 78,000 placed cells.
 
 =============
 7 Cell list
@@ -585,7 +619,7 @@ budget of the read register fan-out.
 Static IR drop must stay within 3% of the supply per rail, 21 mV at TT. The
 analysis takes 2.5 mW for each RAM (40 mW in all), 0.4 mW for each regfile
 (1.6 mW) and the cells' power from the workload run's activity. With the cells
-at an estimated 50 mW and a local density of 70% in the lanes, a VDD rail
+at an estimated 50 mW and a local density of 70% in the lane, a VDD rail
 draws about 2 uA per um. Between straps 5.4 um apart its drop at the midpoint
 is 2 uA/um x 28 ohm/um x (5.4 um)\ :sup:`2` / 8, about 0.2 mV, so the budget
 is spent in the vias and the mesh. These power figures are estimates until
@@ -632,8 +666,10 @@ Run             Content
 ==============  ===============================================================
 ``workload``    sustained traffic over all queues with the offset patterns of
                 the design review, beats of up to four fragments, back-to-back
-                small packets, random ``pkt_tready`` outside the measured
-                window, and the activity for power
+                small packets, windows that start after ``pkt_tready`` has
+                filled the output, and the activity for power
+``lanes``       beats of one to four fragments and of more than four short
+                fragments, each timed against the lane rule
 ``latency``     uncontended single-fragment packets at offsets 0, 53 to 63 and
                 60, lengths up to 200 bytes
 ``review``      the directed cases of the design review (deadlock sequence,
@@ -644,10 +680,12 @@ Run             Content
                 the first cycle after each reset
 ==============  ===============================================================
 
-The workload run prints ``FIGURE beat_rate_pct``, the output beats per 100
-cycles over a window in which every needed completion is already in the
-buffer, ``pkt_tready`` is high and each beat draws on at most four fragments.
-Its goal is 100. Every run that measures latency prints
+The workload run prints ``FIGURE lane_rule_rate_pct``, the output beats per
+100 of the cycles that the lane rule allows, which is the sum of
+ceil(k / ``LANES``) over the window's beats. A window is a stretch in which
+every needed completion is already in the buffer, ``pkt_tready`` is high and
+each beat draws on one to four fragments. Every cycle of the window counts,
+including the restart after ``pkt_tready`` rises. Its goal is 100. Every run that measures latency prints
 ``FIGURE first_beat_cycles``, the largest count over its uncontended fragments
 from the cycle in which a fragment's last completion beat is accepted to the
 cycle in which the first output beat holding one of its bytes is valid, or

@@ -70,10 +70,18 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 # source are found next to them.
 $(eval $(call content_stamp,flow-sdc,$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)))
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/flow-sdc.sha256
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	echo "source $(abspath $(FLOW_SDC))" > $@
+# The file names the constraints by the checkout's path. A new checkout
+# over a kept build/ rewrites that path and keeps the file's date, so that
+# no stage is redone for a move alone.
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/flow-sdc.sha256 FORCE
+	@line="source $(abspath $(FLOW_SDC))"; \
+	if [ -f $@ ] && [ ! $< -nt $@ ]; then \
+	  echo "$$line" | cmp -s - $@ || { touch -r $@ $@.date; echo "$$line" > $@; touch -r $@.date $@; rm -f $@.date; }; \
+	else \
+	  mkdir -p $(FLOW_RESULTS); \
+	  rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; \
+	  echo "$$line" > $@; \
+	fi
 
 # ----------------------------------------------------------------------
 # Floorplan

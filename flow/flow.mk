@@ -209,35 +209,37 @@ final: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v)
 # The views for chip integration come from the final layout: the routed
 # database and its DEF, the stream, the netlist, the parasitics, an
 # abstract, the constraints of each mode and a timing model at each
-# corner, and the cell list report of the final netlist.
+# corner, and the cell list report of the final netlist. HANDOFF_LAYOUT
+# names the final layout's files without their extensions.
+HANDOFF_LAYOUT  ?= $(FLOW_RESULTS)/6_final
 HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
-HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
-                  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT).def \
+                  HANDOFF_SPEF=$(HANDOFF_LAYOUT).spef \
                   $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/handoff.tcl
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txg_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txg_$(corner).lib)
 
 $(HANDOFF_DIR)/txg.odb $(HANDOFF_DIR)/txg.def $(HANDOFF_DIR)/txg.gds \
-$(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg.spef: $(HANDOFF_DIR)/txg.%: $(FLOW_RESULTS)/6_final.%
+$(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg.spef: $(HANDOFF_DIR)/txg.%: $(HANDOFF_LAYOUT).%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/txg.lef: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/handoff.tcl
+$(HANDOFF_DIR)/txg.lef: $(HANDOFF_LAYOUT).def $(FLOW_ROOT)/flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_lef.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_DIR)/txg_lef.log; exit 1; }
 
-$(HANDOFF_DIR)/txg_cells.rpt: $(FLOW_RESULTS)/6_final.v $(LIB_STAMP)
+$(HANDOFF_DIR)/txg_cells.rpt: $(HANDOFF_LAYOUT).v $(LIB_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_cells.py --top txg --report $@ $<
 
 # Each mode's constraints are written with the slow corner loaded, with
 # the port budgets against this layout's clock arrival.
-$(HANDOFF_DIR)/txg_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+$(HANDOFF_DIR)/txg_%.sdc: $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).spef \
                           $(FLOW_ROOT)/constraints/txg_%.sdc $(FLOW_ROOT)/constraints/txg_common.sdc \
                           $(FLOW_ROOT)/flow/handoff.tcl $(LIB_STAMP)
 	mkdir -p $(HANDOFF_DIR)
@@ -255,8 +257,112 @@ $(HANDOFF_DIR)/txg_%.lib: $(HANDOFF_DIR)/txg_func.sdc $(FLOW_ROOT)/flow/handoff.
 	  $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_$*_lib.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_DIR)/txg_$*_lib.log; exit 1; }
 
+# The views are built first and then held against the layout that they
+# came from, so that the checks also run on views that are already there.
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
+
+# ----------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------
+
+# Both checks read the hand-off views alone, whichever layout made them.
+# The tolerances are derived in the integration notes. The flat block is
+# timed on the hand-off parasitics at every corner, since the kit has one
+# set of extraction rules. A % in HANDOFF_CHECK_SPEF stands for the corner.
+HANDOFF_CHECK_DIR       := $(HANDOFF_DIR)/check
+HANDOFF_CHECK_TOLERANCE := 3
+HANDOFF_CHECK_DBU       := 1
+HANDOFF_CHECK_THREADS   ?= 4
+HANDOFF_CHECK_SPEF      ?= $(HANDOFF_DIR)/txg.spef
+HANDOFF_CHECK_LEFS       = $(FLOW_LEFS)
+HANDOFF_TIMING           = $(FLOW_PNR) -exit -no_init -threads $(HANDOFF_CHECK_THREADS) \
+                           $(FLOW_ROOT)/scripts/handoff_timing.tcl
+
+# handoff_model_check DIR,MODEL_DIR,CORNERS: each corner's model in a
+# wrapper against the flat block, one session each
+define handoff_model_check
+	@mkdir -p $(1)
+	$(PYTHON) $(FLOW_ROOT)/scripts/handoff_timing.py wrapper --netlist $(HANDOFF_DIR)/txg.v \
+	  --top txg --wrapper txg_wrapper --output $(1)/txg_wrapper.v
+	@failed=0; \
+	for corner in $(3); do \
+	  out=$(1)/$$corner; mkdir -p $$out; rm -f $$out/*.tsv; \
+	  libs="$$(ls $(FLOW_ROOT)/build/libs/*_$${corner}_nldm_*.lib)"; \
+	  TIMING_VIEW=flat TIMING_OUT=$$out TIMING_TOP=txg TIMING_LIBS="$$libs $(HANDOFF_MACRO_LIBS)" \
+	    TIMING_NETLIST=$(HANDOFF_DIR)/txg.v TIMING_SPEF=$(subst %,$$corner,$(HANDOFF_CHECK_SPEF)) \
+	    TIMING_SDC=$(FLOW_ROOT)/constraints/txg_func.sdc \
+	    $(HANDOFF_TIMING) > $$out/flat.log 2>&1 \
+	  && TIMING_VIEW=model TIMING_OUT=$$out TIMING_TOP=txg_wrapper TIMING_LIBS="$$libs" \
+	    TIMING_MODEL=$(2)/txg_$$corner.lib TIMING_WRAPPER=$(1)/txg_wrapper.v TIMING_SDC=$$out/budgets.sdc \
+	    $(HANDOFF_TIMING) > $$out/model.log 2>&1 \
+	  && $(PYTHON) $(FLOW_ROOT)/scripts/handoff_timing.py compare --corner $$corner \
+	    --flat $$out/flat.tsv --model $$out/model.tsv --excepted $$out/excepted.txt \
+	    --tolerance $(HANDOFF_CHECK_TOLERANCE) --report $$out/compare.tsv | tee $$out/summary.txt \
+	  || { failed=1; echo "$$corner model check: FAIL"; tail -n 3 $$out/flat.log $$out/model.log; }; \
+	done; \
+	exit $$failed
+endef
+
+# handoff_abstract_check LEF,REPORT
+define handoff_abstract_check
+	$(PYTHON) $(FLOW_ROOT)/scripts/handoff_abstract.py --abstract $(1) --def $(HANDOFF_DIR)/txg.def \
+	  --lef $(HANDOFF_CHECK_LEFS) --top txg --tolerance $(HANDOFF_CHECK_DBU) --report $(2)
+endef
+
+.PHONY: handoff-check handoff-model-check handoff-abstract-check handoff-selftest
+
+# Both checks run, and either one fails the target.
+handoff-check:
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff-model-check || failed=1; \
+	$(MAKE) --no-print-directory handoff-abstract-check || failed=1; \
+	exit $$failed
+
+handoff-model-check:
+	$(call handoff_model_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(HANDOFF_CORNERS))
+
+handoff-abstract-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_abstract_check,$(HANDOFF_DIR)/txg.lef,$(HANDOFF_CHECK_DIR)/abstract.tsv) \
+	  | tee $(HANDOFF_CHECK_DIR)/abstract.txt
+
+# Each check must fail on a damaged copy of its view: the slow model with
+# one input's hold check lowered by 20 ps, and the abstract with one pin
+# moved from M4 to M5.
+HANDOFF_SELFTEST := $(HANDOFF_CHECK_DIR)/selftest
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_SELFTEST)
+	awk '/pin\("cpl_tdata\[0\]"\)/ { inside = 1 } \
+	  inside && /timing_type : hold_rising/ { hold = 1 } \
+	  hold && /values\(|^ *"/ { rest = $$0; $$0 = ""; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      $$0 = $$0 substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) - 20); rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = $$0 rest } \
+	  hold && /^      }$$/ { hold = 0; inside = 0 } { print }' \
+	  $(HANDOFF_DIR)/txg_SS.lib > $(HANDOFF_SELFTEST)/txg_SS.lib
+	! cmp -s $(HANDOFF_DIR)/txg_SS.lib $(HANDOFF_SELFTEST)/txg_SS.lib
+	awk '/^  PIN cpl_tdata\[0\]$$/ { inside = 1 } inside && /LAYER M4 ;/ { sub(/M4/, "M5"); inside = 0 } { print }' \
+	  $(HANDOFF_DIR)/txg.lef > $(HANDOFF_SELFTEST)/txg.lef
+	! cmp -s $(HANDOFF_DIR)/txg.lef $(HANDOFF_SELFTEST)/txg.lef
+	@if $(MAKE) --no-print-directory handoff-selftest-model > $(HANDOFF_SELFTEST)/model.txt 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/model.txt; echo "handoff-selftest: the damaged model passed"; exit 1; fi; \
+	grep 'FAIL' $(HANDOFF_SELFTEST)/model.txt; \
+	grep -q 'SS FAIL cpl_tdata\[0\]: hold slack' $(HANDOFF_SELFTEST)/model.txt \
+	  || { echo "handoff-selftest: the model check failed, but not on the damaged arc"; exit 1; }
+	@if $(call handoff_abstract_check,$(HANDOFF_SELFTEST)/txg.lef,$(HANDOFF_SELFTEST)/abstract.tsv) \
+	    > $(HANDOFF_SELFTEST)/abstract.txt 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/abstract.txt; echo "handoff-selftest: the damaged abstract passed"; exit 1; fi; \
+	grep 'FAIL' $(HANDOFF_SELFTEST)/abstract.txt; \
+	grep -q 'abstract FAIL pin cpl_tdata\[0\]: layers M5 in the abstract, M4 in the layout' $(HANDOFF_SELFTEST)/abstract.txt \
+	  || { echo "handoff-selftest: the abstract check failed, but not on the damaged pin"; exit 1; }
+	@echo "handoff-selftest: both checks failed as expected"
+
+.PHONY: handoff-selftest-model
+handoff-selftest-model:
+	$(call handoff_model_check,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST),SS)
 
 # ----------------------------------------------------------------------
 # Clock report

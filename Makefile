@@ -193,7 +193,8 @@ include model/model.mk
 # runs even when an earlier one failed, and the last line counts them. A
 # step that cannot run fails.
 CI_FLOW_STEPS  := check-cells-selftest synth final check-cells flow-check early routed \
-                  equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff
+                  equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff \
+                  handoff-selftest
 CI_BENCH_STEPS := signoff-ci coverage mutants
 
 .PHONY: ci

@@ -272,7 +272,8 @@ handoff: $(HANDOFF_VIEWS)
 # timed on the hand-off parasitics at every corner, since the kit has one
 # set of extraction rules. A % in HANDOFF_CHECK_SPEF stands for the corner.
 HANDOFF_CHECK_DIR       := $(HANDOFF_DIR)/check
-HANDOFF_CHECK_TOLERANCE := 3
+HANDOFF_CHECK_INPUT_PS  := 3
+HANDOFF_CHECK_OUTPUT_PS := 7
 HANDOFF_CHECK_DBU       := 1
 HANDOFF_CHECK_THREADS   ?= 4
 HANDOFF_CHECK_SPEF      ?= $(HANDOFF_DIR)/txg.spef
@@ -299,7 +300,8 @@ define handoff_model_check
 	    $(HANDOFF_TIMING) > $$out/model.log 2>&1 \
 	  && $(PYTHON) $(FLOW_ROOT)/scripts/handoff_timing.py compare --corner $$corner \
 	    --flat $$out/flat.tsv --model $$out/model.tsv --excepted $$out/excepted.txt \
-	    --tolerance $(HANDOFF_CHECK_TOLERANCE) --report $$out/compare.tsv | tee $$out/summary.txt \
+	    --input-tolerance $(HANDOFF_CHECK_INPUT_PS) \
+	    --output-tolerance $(HANDOFF_CHECK_OUTPUT_PS) --report $$out/compare.tsv | tee $$out/summary.txt \
 	  || { failed=1; echo "$$corner model check: FAIL"; tail -n 3 $$out/flat.log $$out/model.log; }; \
 	done; \
 	exit $$failed

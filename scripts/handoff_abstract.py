@@ -362,7 +362,8 @@ def main():
         if not difference.is_empty():
             failures.append(f"supply {name}: pins and {SUPPLY_PIN_LAYER} straps differ over "
                             f"{difference.area() / scale ** 2:.3f} um2, first at {difference.bbox()}")
-        notes.append(f"supply {name}: {pins.count()} {SUPPLY_PIN_LAYER} pin rectangles, straps matched")
+        else:
+            notes.append(f"supply {name}: {pins.count()} {SUPPLY_PIN_LAYER} pin rectangles, equal to the straps")
 
     # Cells and macros block the layers that their own views use
     for master, x, y, orient in layout.components:

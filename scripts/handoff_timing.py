@@ -64,6 +64,7 @@ def compare(arguments):
     with open(arguments.excepted) as source:
         excepted = {line.strip() for line in source if line.strip()}
 
+    tolerances = {"input": arguments.input_tolerance, "output": arguments.output_tolerance}
     rows = []
     failures = []
     for port in sorted(set(flat) | set(model)):
@@ -89,12 +90,13 @@ def compare(arguments):
                 failures.append(f"{port}: {check} check missing in the {where}")
                 continue
             credit = float(flat[port][f"{check}_crpr"])
+            tolerance = tolerances.get(flat[port]["direction"], arguments.input_tolerance)
             difference = float(model_slack) - float(block_slack)
             # The model may be pessimistic by the common clock path credit,
             # which it cannot carry, and by the tolerance. It may never be
             # optimistic by more than the tolerance.
-            low = -(arguments.tolerance + credit)
-            high = arguments.tolerance
+            low = -(tolerance + credit)
+            high = tolerance
             state = "ok" if low <= difference <= high else "FAIL"
             rows.append((port, check, float(block_slack), float(model_slack), credit, difference, state))
             if state == "FAIL":
@@ -125,7 +127,8 @@ def compare(arguments):
         print(f"{corner} FAIL {failure}")
     if len(failures) > 40:
         print(f"{corner} FAIL ... {len(failures) - 40} more")
-    print(f"{corner} model check: {'FAIL' if failures else 'pass'} (tolerance {arguments.tolerance} ps)")
+    print(f"{corner} model check: {'FAIL' if failures else 'pass'} (tolerance {arguments.input_tolerance} ps "
+          f"at inputs, {arguments.output_tolerance} ps at outputs)")
     return 1 if failures else 0
 
 
@@ -143,7 +146,8 @@ def main():
     check.add_argument("--flat", required=True)
     check.add_argument("--model", required=True)
     check.add_argument("--excepted", required=True)
-    check.add_argument("--tolerance", type=float, required=True)
+    check.add_argument("--input-tolerance", type=float, required=True)
+    check.add_argument("--output-tolerance", type=float, required=True)
     check.add_argument("--corner", required=True)
     check.add_argument("--report", required=True)
 

@@ -138,6 +138,93 @@ model the slow corner's clock-to-output delays. The models leave out the
 exceptions that name internal pins (the crossing bounds), so paths through
 the synchronizers are not in them.
 
+The views are built from the layout that ``HANDOFF_LAYOUT`` names, which is
+the final routed layout unless an ECO database takes its place.
+
+5.1 Timing model against the layout
+-----------------------------------
+
+``make handoff`` times each corner's model in a wrapper that instances the
+block once, with the port delays, drivers and loads of mode ``func`` and the
+5% derates that a top applies to every instance. The flat block is timed in
+a session of its own for the same corner, on the routed netlist, the
+hand-off parasitics and the block's own constraints. The setup and hold slack
+of every port is compared, and a port whose check exists on one side only
+fails.
+
+The block's budgets count from a register clock pin inside it, which the
+model hides. The wrapper therefore takes that pin's clock arrival in the
+flat run as a number: the late arrival for a late launch, the early one for
+an early launch or capture. The model's delay arcs carry no derate, while
+its setup and hold checks hold the block's own, so a top must derate the
+instance as it derates any cell. Without that the outputs read 13 to 32 ps
+optimistic at SS.
+
+The difference is the model's slack minus the block's. It is allowed in the
+range below, where the credit is the common clock path credit that the flat
+path takes against the reference register. The model cannot carry that
+credit, so it may be pessimistic by it, but it may never be optimistic by
+more than the tolerance.
+
+=========  =========  =======================================
+Ports      Tolerance  Allowed difference
+=========  =========  =======================================
+inputs     3 ps       -(3 ps + credit) to +3 ps
+outputs    7 ps       -(7 ps + credit) to +7 ps
+=========  =========  =======================================
+
+Each tolerance adds the model's table interpolation to 2 ps for the
+timers' other differences (the distributed port net against the model's
+lumped pin capacitance, slews, and tables rounded to 0.01 ps). The
+interpolation bound is h^2/8 times the table's largest curvature over the
+interval in use (h). Input checks are read at clock slews of about 25 ps
+and data slews of 10 to 20 ps, where the bound is 0.3 ps on each axis.
+Output arcs are read at about 10 fF, where the bound is 4.8 ps at SS, 3.1 ps
+at TT and 2.5 ps at FF. The reset ports ``rst_n`` and ``ring_rst_n`` are not
+compared, because their paths are bounded by ``set_max_delay`` to the
+synchronizers, which the model leaves out. The clock ports have no data
+check, and ``scan_en`` and ``test_mode`` are held constant in this mode.
+
+The results on the hand-off views of the four-lane layout (commit b87b2b6)
+are listed below. Every difference beyond the tolerance is the common path
+credit, up to 35 ps at SS on the tag outputs, and the rest stays within
+1.8 ps.
+
+======  =====  ============  ==================  ====================  ====================  ======
+Corner  Check  Largest (ps)  At port             Most optimistic (ps)  At port               Result
+======  =====  ============  ==================  ====================  ====================  ======
+SS      setup  -35.7         ``tag_free_valid``  +0.2                  ``ring_in_data[20]``  pass
+SS      hold   -35.7         ``tag_id[5]``       +1.5                  ``cpl_tdata[22]``     pass
+TT      setup  -16.3         ``scan_out[10]``    +0.3                  ``ring_in_data[20]``  pass
+TT      hold   -16.2         ``scan_out[10]``    +1.5                  ``cpl_tdata[22]``     pass
+FF      setup  -25.0         ``tag_id[3]``       +0.3                  ``ring_in_data[20]``  pass
+FF      hold   -24.9         ``tag_id[2]``       +1.6                  ``cpl_tdata[22]``     pass
+======  =====  ============  ==================  ====================  ====================  ======
+
+5.2 Abstract against the layout
+-------------------------------
+
+The abstract is compared with the routed DEF. Pin names, directions, uses,
+layers and rectangles must be equal within 1 nm (one database unit), so the
+edge that each pin meets is equal too, and every signal pin must reach the
+block's edge on M1 to M7. The ``VDD`` and ``VSS`` pins must be exactly the M9
+straps of their nets, and M8 and M9 must carry no signal wire. The
+obstructions, together with the pins, must cover every shape of the layout
+on M1 to M9 (wires, special wires, cells and macros on the layers of their
+own views). A wider obstruction is allowed, since the abstract blocks every
+layer in use over the whole die, M9 included, so the top meets the block at
+its pins alone. On the four-lane views the 1,454 signal pins and both supply
+nets matched, with 19 straps each, and every layer was covered.
+
+5.3 Self-test
+-------------
+
+``make handoff-selftest`` damages a copy of each view and expects its
+comparison to fail on the damage. In the slow model the hold check of
+``cpl_tdata[0]`` is lowered by 20 ps, and in the abstract that pin is moved
+from M4 to M5. On the four-lane views the model check failed on that hold
+check alone (+20.0 ps) and the abstract check on that pin's layer alone.
+
 =========
 6 Power
 =========

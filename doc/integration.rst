@@ -201,6 +201,14 @@ FF      setup  -25.0         ``tag_id[3]``       +0.3                  ``ring_in
 FF      hold   -24.9         ``tag_id[2]``       +1.6                  ``cpl_tdata[22]``     pass
 ======  =====  ============  ==================  ====================  ====================  ======
 
+Note that the comparison holds the model to the flat run's own choice of
+reference register. Timers can pick different registers near the mean
+arrival, and the budgets then take that register's own early and late
+arrivals. On the sign-off layout of the same commit, the flat port slacks of
+this check and of sign-off differ by up to 46 ps in output hold at SS
+(``scan_out[12]``) and 3.6 ps at the input ``cpl_tdata[492]``, so the
+figures of sign-off, not of this check, are the block's timing.
+
 5.2 Abstract against the layout
 -------------------------------
 

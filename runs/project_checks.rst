@@ -23,7 +23,7 @@ Target                     Outcome     Time   Figure
                                               ``pkt_tvalid`` unknown
 ``equiv``                  pass        20 s   ``6_final.v`` equal to the RTL with scan_en and
                                               test_mode at 0, 20 macros at their pins
-``equiv-selftest``         fails       136 s  one inverter made a buffer: eqcheck exit 1 at a
+``equiv-selftest``         fails       136 s  one inverter made a buffer: equivalence exit 1 at a
                            as meant           pin behind it
 ``check-cells``            pass        14 s   six netlists, SLVT 10.82% of the routed cells
 =========================  ==========  =====  ==================================================

@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=lanes",
       "+test=review",
       "+test=second",
       "+test=malformed",

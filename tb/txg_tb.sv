@@ -298,6 +298,8 @@ module txg_tb;
   int           window_lost        = 0;
   int           window_gained      = 0;
   string        window_gaps[$];
+  bit           lanes_strict       = 1'b0;
+  int           lanes_judged[6]    = '{default: 0};
 
   // ring side
   ring_frame    ring_tx[$];
@@ -1368,6 +1370,12 @@ module txg_tb;
           window_lost += excess;
         else
           window_gained -= excess;
+        if (lanes_strict && packet.queue != QUEUES - 1) begin
+          lanes_judged[fragments > 4 ? 5 : fragments]++;
+          assert (excess == 0)
+          else fail($sformatf("beat %0d of queue %0d draws on %0d fragments and followed the beat before after %0d cycles, expected %0d at %0d lanes",
+                              b, packet.queue, fragments, beat_cycles[b] - window_previous, cost, lanes));
+        end
         if (excess != 0 && window_gaps.size() < 16)
           window_gaps.push_back($sformatf(" %0d%s%0d(k%0d q%0d%sq%0d)", window_previous + 1 - window_first,
                                           excess > 0 ? "+" : "-", excess > 0 ? excess : -excess, fragments,
@@ -1560,11 +1568,16 @@ module txg_tb;
   endtask
 
   task automatic run_latency();
+    power_up();
+    latency_cases();
+    final_checks();
+  endtask
+
+  task automatic latency_cases();
     int worst;
     int offsets[$];
     int lengths[$];
 
-    power_up();
     host_idle_pct = 0;
     seg_ready_pct = 100;
     worst         = 0;
@@ -1631,7 +1644,6 @@ module txg_tb;
 
     wait_idle();
     $display("FIGURE first_beat_cycles %0d", worst);
-    final_checks();
   endtask
 
   // four-fragment packets with fixed offsets in every queue
@@ -2348,6 +2360,184 @@ module txg_tb;
     wait_idle(4000);
   endtask
 
+  // ----------------------------------------------------------------------
+  // Lane timing
+  // ----------------------------------------------------------------------
+
+  // A leader packet on the last queue streams until it waits on its held
+  // last fragment. Every other packet is written meanwhile, and the leader's
+  // last fragment is released, so that the other packets follow it from the
+  // buffer and each of their beats must come exactly ceil(k / lanes) cycles
+  // after the beat before.
+  task automatic lanes_round(string name, int batch, int packets, int fragments, bit multi_beat);
+    int rate;
+    host_hold = 1'b1;
+    enqueue_packet(QUEUES - 1, '{500, 500, 500, 500}, '{-1}, random_header(1988), -1, batch);
+    for (int q = 0; q < packets; q++) begin
+      int lens[$];
+      int count;
+      int total;
+      count = fragments > 0 ? fragments : rng.range(1, 4);
+      lens.delete();
+      if (fragments == 0) begin
+        repeat (count) lens.push_back(rng.range(1, 200));
+      end else if (multi_beat) begin
+        // the last beat draws on the first fragment's tail and all the others
+        lens.push_back(64 * rng.range(1, 3) + HEADER_BYTES + rng.range(1, 60 / count));
+        repeat (count - 1) lens.push_back(rng.range(1, 60 / count));
+      end else begin
+        repeat (count) lens.push_back(rng.range(1, 76 / count));
+      end
+      total = 0;
+      foreach (lens[i])
+        total += lens[i];
+      if (total <= HEADER_BYTES) begin
+        lens[count - 1] += HEADER_BYTES + 1 - total;
+        total            = HEADER_BYTES + 1;
+      end
+      enqueue_packet(q, lens, '{-1}, random_header(total - HEADER_BYTES), -1, batch);
+    end
+    wait_requested();
+    host_hold = 1'b0;
+
+    foreach (host_reads[i])
+      if (host_reads[i].tag / SLOTS == QUEUES - 1 && !model.live[host_reads[i].tag].last) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    foreach (host_reads[i])
+      if (host_reads[i].tag / SLOTS != QUEUES - 1) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    tick(40);
+
+    lanes_strict = 1'b1;
+    fork
+      measure_batch(batch, name, rate);
+      begin
+        tick(1);
+        host_release();
+      end
+    join
+    lanes_strict = 1'b0;
+    wait_idle();
+  endtask
+
+  // One packet alone, with the completion of one fragment held until the
+  // others are written. Returns the cycles from that fragment's last
+  // completion beat to the packet's first beat.
+  task automatic lanes_latency(int lens[$], int addrs[$], int held, output int cycles);
+    int          total;
+    txg_fragment late;
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(7, lens, addrs, random_header(total - HEADER_BYTES), -1, 0);
+    late = req_lists[7][held];
+    wait_requested();
+    host_hold = 1'b0;
+    foreach (host_reads[i])
+      if (model.live[host_reads[i].tag] != late) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    tick(40);
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    host_release();
+    for (int t = 0; t < 300 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    cycles = latency_valid < 0 ? 1000 : latency_valid - latency_cpl;
+  endtask
+
+  // A beat drawing on more than four fragments waits for slots to be
+  // refilled, so its completions cannot all be in the buffer. Its last
+  // fragment's completion is the one that the first beat waits on.
+  task automatic lanes_beyond_four(int lens[$], output int cycles);
+    int total;
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    wait_idle();
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    enqueue_packet(7, lens, '{-1}, random_header(total - HEADER_BYTES), -1, 0);
+    for (int t = 0; t < 600 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    cycles = latency_valid < 0 ? 1000 : latency_valid - latency_cpl;
+  endtask
+
+  task automatic run_lanes();
+    int worst;
+    power_up();
+    $display("lanes %0d", lanes);
+    latency_cases();
+
+    host_idle_pct    = 0;
+    host_latency_min = 0;
+    host_latency_max = 0;
+    seg_ready_pct    = 100;
+
+    // spacing of beats drawn from the buffer
+    for (int fragments = 1; fragments <= 4; fragments++) begin
+      lanes_round($sformatf("one_beat_k%0d", fragments), 10 + fragments, 30, fragments, 1'b0);
+      lanes_round($sformatf("last_beat_k%0d", fragments), 20 + fragments, 30, fragments, 1'b1);
+    end
+    lanes_round("mixed", 30, 30, 0, 1'b0);
+    lanes_round("mixed_again", 31, 30, 0, 1'b0);
+    for (int k = 1; k <= 4; k++) begin
+      $display("lanes judged %0d beats drawing on %0d fragments", lanes_judged[k], k);
+      if (lanes_judged[k] < 20)
+        fail($sformatf("only %0d beats drawing on %0d fragments were judged", lanes_judged[k], k));
+    end
+
+    // first beat after the last fragment's completion, each fragment held in turn
+    worst = 0;
+    for (int fragments = 1; fragments <= 4; fragments++)
+      for (int held = 0; held < fragments; held++) begin
+        int lens[$];
+        int addrs[$];
+        int cycles;
+        lens.delete();
+        addrs.delete();
+        for (int i = 0; i < fragments; i++) begin
+          lens.push_back(76 / fragments);
+          addrs.push_back(i % 2 ? 63 : 60);
+        end
+        lanes_latency(lens, addrs, held, cycles);
+        $display("lanes latency %0d fragments at offsets 60 and 63, fragment %0d last, first beat after %0d cycles",
+                 fragments, held, cycles);
+        worst = cycles > worst ? cycles : worst;
+      end
+    $display("FIGURE lanes_first_beat_cycles %0d", worst);
+
+    // more than four fragments in one beat
+    begin
+      int patterns[$][$];
+      patterns = '{'{3, 3, 3, 3, 3, 100}, '{2, 2, 2, 2, 2, 2, 150}, '{9, 9, 9, 9, 9, 9, 9, 9}};
+      foreach (patterns[i]) begin
+        int cycles;
+        lanes_beyond_four(patterns[i], cycles);
+        $display("lanes beat drawing on %0d fragments, first beat %0d cycles after the last completion",
+                 beat_fragments(patterns[i], 0), cycles);
+        assert (cycles <= 14)
+        else fail($sformatf("beat drawing on %0d fragments left %0d cycles after its last completion",
+                            beat_fragments(patterns[i], 0), cycles));
+      end
+    end
+    final_checks();
+  endtask
+
   task automatic run_random();
     power_up();
     host_latency_max = 80;
@@ -2408,6 +2598,7 @@ module txg_tb;
       "resets":    run_resets();
       "crossing":  run_crossing();
       "random":    run_random();
+      "lanes":     run_lanes();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.owed_packets() != 0)

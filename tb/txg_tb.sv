@@ -276,6 +276,31 @@ module txg_tb;
   int           latency_cpl        = -1;
   int           latency_valid      = -1;
 
+  // lane rule: a beat drawing on k fragments is allowed ceil(k / lanes) cycles
+  class packet_layout;
+    int           lens[$];
+    byte unsigned bytes[$];
+  endclass
+
+  localparam int LANES_DEFAULT = 1;
+
+  int           lanes              = LANES_DEFAULT;
+  packet_layout layouts[QUEUES][$];
+  int           beat_cycles[$];
+  bit           beat_counted[$];
+  int           window_first       = -1;
+  int           window_previous    = -1;
+  int           window_previous_queue = -1;
+  int           window_first_cost  = 0;
+  int           window_allowed     = 0;
+  int           window_beats       = 0;
+  int           window_most_fragments = 0;
+  int           window_lost        = 0;
+  int           window_gained      = 0;
+  string        window_gaps[$];
+  bit           lanes_strict       = 1'b0;
+  int           lanes_judged[6]    = '{default: 0};
+
   // ring side
   ring_frame    ring_tx[$];
   ring_frame    ring_d1            = null;
@@ -603,6 +628,8 @@ module txg_tb;
         if (!seg_busy) begin
           seg_current = new();
           seg_busy    = 1'b1;
+          beat_cycles.delete();
+          beat_counted.delete();
         end else if (pkt_tuser[84:0] !== seg_current.user[0][84:0]) begin
           fail("pkt_tuser fields changed inside a packet");
         end
@@ -610,6 +637,8 @@ module txg_tb;
         seg_current.keep.push_back(pkt_tkeep);
         seg_current.user.push_back(pkt_tuser);
         seg_current.last.push_back(pkt_tlast);
+        beat_cycles.push_back(cycle);
+        beat_counted.push_back(rate_armed);
         if (rate_armed) begin
           if (rate_first < 0)
             rate_first = cycle;
@@ -627,6 +656,8 @@ module txg_tb;
           message = model.compare(seg_current, matched);
           if (message != "")
             fail(message);
+          if (matched != null)
+            lane_packet_done(matched);
           if (rate_armed && matched != null && matched.batch == rate_batch) begin
             rate_remaining--;
             if (rate_remaining == 0) begin
@@ -1133,6 +1164,7 @@ module txg_tb;
       if (req_ordered)
         req_order.push_back(fragment);
     end
+    layout_note(queue, lens, bytes);
   endfunction
 
   function automatic void split(int total, int count, ref int lens[$]);
@@ -1240,6 +1272,151 @@ module txg_tb;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Lane rule
+  // ----------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes < 1 || lanes > 4)
+      fail($sformatf("lane count %0d outside 1 to 4", lanes));
+  end
+
+  function automatic void layout_note(int queue, int lens[$], byte unsigned bytes[$]);
+    packet_layout layout;
+    layout       = new();
+    layout.lens  = lens;
+    layout.bytes = bytes;
+    layouts[queue].push_back(layout);
+  endfunction
+
+  // Beat 0 also draws on the fragments that hold only header bytes,
+  // because the lanes take the header out of its 76-byte window.
+  function automatic int beat_fragments(int lens[$], int beat);
+    int low;
+    int high;
+    int start;
+    int count;
+    low   = beat == 0 ? 0 : 64 * beat + HEADER_BYTES;
+    high  = 64 * beat + HEADER_BYTES + 63;
+    start = 0;
+    count = 0;
+    foreach (lens[i]) begin
+      if (lens[i] > 0 && start <= high && start + lens[i] - 1 >= low)
+        count++;
+      start += lens[i];
+    end
+    return count;
+  endfunction
+
+  function automatic int lane_cycles(int fragments);
+    return (fragments + lanes - 1) / lanes;
+  endfunction
+
+  // Packets of one queue leave in request order, and dropped or reset
+  // ones never leave, so the first layout with the same bytes is the one.
+  function automatic packet_layout layout_take(txg_packet packet);
+    int queue;
+    queue = packet.queue;
+    foreach (layouts[queue][i])
+      if (layouts[queue][i].bytes == packet.bytes) begin
+        packet_layout layout;
+        layout = layouts[queue][i];
+        for (int j = 0; j <= i; j++)
+          void'(layouts[queue].pop_front());
+        return layout;
+      end
+    return null;
+  endfunction
+
+  function automatic void window_open();
+    window_first          = -1;
+    window_previous       = -1;
+    window_previous_queue = -1;
+    window_first_cost     = 0;
+    window_allowed        = 0;
+    window_beats          = 0;
+    window_most_fragments = 0;
+    window_lost           = 0;
+    window_gained         = 0;
+    window_gaps.delete();
+  endfunction
+
+  // Each beat after the first must follow the one before by exactly its
+  // allowance. A gap is printed as its cycle in the window, then the cycles
+  // beyond (+) or below (-) the allowance.
+  function automatic void lane_packet_done(txg_packet packet);
+    packet_layout layout;
+    layout = layout_take(packet);
+    if (layout == null) begin
+      fail($sformatf("bench fault: no fragment layout for the packet on queue %0d", packet.queue));
+      return;
+    end
+    foreach (beat_cycles[b]) begin
+      int fragments;
+      int cost;
+      int excess;
+      if (!beat_counted[b])
+        continue;
+      fragments = beat_fragments(layout.lens, b);
+      cost      = lane_cycles(fragments);
+      if (fragments > window_most_fragments)
+        window_most_fragments = fragments;
+      if (window_first < 0) begin
+        window_first      = beat_cycles[b];
+        window_first_cost = cost;
+      end else begin
+        excess = beat_cycles[b] - window_previous - cost;
+        if (excess > 0)
+          window_lost += excess;
+        else
+          window_gained -= excess;
+        if (lanes_strict && packet.queue != QUEUES - 1) begin
+          lanes_judged[fragments > 4 ? 5 : fragments]++;
+          assert (excess == 0)
+          else fail($sformatf("beat %0d of queue %0d draws on %0d fragments and followed the beat before after %0d cycles, expected %0d at %0d lanes",
+                              b, packet.queue, fragments, beat_cycles[b] - window_previous, cost, lanes));
+        end
+        if (excess != 0 && window_gaps.size() < 16)
+          window_gaps.push_back($sformatf(" %0d%s%0d(k%0d q%0d%sq%0d)", window_previous + 1 - window_first,
+                                          excess > 0 ? "+" : "-", excess > 0 ? excess : -excess, fragments,
+                                          window_previous_queue, b == 0 ? ">" : "=", packet.queue));
+      end
+      window_allowed        += cost;
+      window_beats++;
+      window_previous       = beat_cycles[b];
+      window_previous_queue = packet.queue;
+    end
+  endfunction
+
+  int lane_total_allowed = 0;
+  int lane_total_cycles  = 0;
+
+  // The window opens with the read cycles of its first beat, so that every
+  // beat's allowance lies inside it.
+  function automatic void window_close(string name, bit counts);
+    int    span;
+    real   percent;
+    string gaps;
+    if (window_first < 0) begin
+      $display("lane_rule %s: no beats", name);
+      return;
+    end
+    span    = window_previous - window_first + window_first_cost;
+    percent = 100.0 * window_allowed / span;
+    gaps    = "";
+    foreach (window_gaps[i])
+      gaps = {gaps, window_gaps[i]};
+    $display("lane_rule %s %0.1f (%0d beats allowed %0d cycles at %0d lanes, took %0d; %0d lost, %0d gained; gaps%s)",
+             name, percent, window_beats, window_allowed, lanes, span, window_lost, window_gained, gaps);
+    if (counts) begin
+      if (window_most_fragments > 4)
+        fail($sformatf("bench fault: window %s holds a beat drawing on %0d fragments", name, window_most_fragments));
+      lane_total_allowed += window_allowed;
+      lane_total_cycles  += span;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Measurements
   // ----------------------------------------------------------------------
 
@@ -1259,6 +1436,7 @@ module txg_tb;
     rate_beats     = 0;
     rate_steady_beats = 0;
     rate_gaps.delete();
+    window_open();
     rate_armed     = 1'b1;
     seg_ready_pct  = 100;
     start          = cycle;
@@ -1289,6 +1467,7 @@ module txg_tb;
     $display("rate %s %0d (%0d beats in %0d cycles after %0d of restart; whole window %0d beats in %0d cycles, gaps at cycle+length%s)",
              name, rate, span > 2 * RATE_WARMUP ? rate_steady_beats : rate_beats, steady,
              span > 2 * RATE_WARMUP ? RATE_WARMUP : 0, rate_beats, span, gaps);
+    window_close(name, 1'b1);
   endtask
 
   function automatic int model_batch_packets(int batch);
@@ -1373,6 +1552,10 @@ module txg_tb;
     percent = 100.0 * total_rate_beats / total_rate_cycles;
     $display("FIGURE beat_rate_pct %0.1f", percent);
 
+    // rounded down, so that a miss never prints as the goal
+    percent = $floor(1000.0 * lane_total_allowed / lane_total_cycles) / 10.0;
+    $display("FIGURE lane_rule_rate_pct %0.1f", percent);
+
     // streaming traffic for activity
     same_cycle_pct   = 30;
     seg_ready_pct    = 90;
@@ -1385,11 +1568,16 @@ module txg_tb;
   endtask
 
   task automatic run_latency();
+    power_up();
+    latency_cases();
+    final_checks();
+  endtask
+
+  task automatic latency_cases();
     int worst;
     int offsets[$];
     int lengths[$];
 
-    power_up();
     host_idle_pct = 0;
     seg_ready_pct = 100;
     worst         = 0;
@@ -1456,7 +1644,6 @@ module txg_tb;
 
     wait_idle();
     $display("FIGURE first_beat_cycles %0d", worst);
-    final_checks();
   endtask
 
   // four-fragment packets with fixed offsets in every queue
@@ -2173,6 +2360,184 @@ module txg_tb;
     wait_idle(4000);
   endtask
 
+  // ----------------------------------------------------------------------
+  // Lane timing
+  // ----------------------------------------------------------------------
+
+  // A leader packet on the last queue streams until it waits on its held
+  // last fragment. Every other packet is written meanwhile, and the leader's
+  // last fragment is released, so that the other packets follow it from the
+  // buffer and each of their beats must come exactly ceil(k / lanes) cycles
+  // after the beat before.
+  task automatic lanes_round(string name, int batch, int packets, int fragments, bit multi_beat);
+    int rate;
+    host_hold = 1'b1;
+    enqueue_packet(QUEUES - 1, '{500, 500, 500, 500}, '{-1}, random_header(1988), -1, batch);
+    for (int q = 0; q < packets; q++) begin
+      int lens[$];
+      int count;
+      int total;
+      count = fragments > 0 ? fragments : rng.range(1, 4);
+      lens.delete();
+      if (fragments == 0) begin
+        repeat (count) lens.push_back(rng.range(1, 200));
+      end else if (multi_beat) begin
+        // the last beat draws on the first fragment's tail and all the others
+        lens.push_back(64 * rng.range(1, 3) + HEADER_BYTES + rng.range(1, 60 / count));
+        repeat (count - 1) lens.push_back(rng.range(1, 60 / count));
+      end else begin
+        repeat (count) lens.push_back(rng.range(1, 76 / count));
+      end
+      total = 0;
+      foreach (lens[i])
+        total += lens[i];
+      if (total <= HEADER_BYTES) begin
+        lens[count - 1] += HEADER_BYTES + 1 - total;
+        total            = HEADER_BYTES + 1;
+      end
+      enqueue_packet(q, lens, '{-1}, random_header(total - HEADER_BYTES), -1, batch);
+    end
+    wait_requested();
+    host_hold = 1'b0;
+
+    foreach (host_reads[i])
+      if (host_reads[i].tag / SLOTS == QUEUES - 1 && !model.live[host_reads[i].tag].last) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    foreach (host_reads[i])
+      if (host_reads[i].tag / SLOTS != QUEUES - 1) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    tick(40);
+
+    lanes_strict = 1'b1;
+    fork
+      measure_batch(batch, name, rate);
+      begin
+        tick(1);
+        host_release();
+      end
+    join
+    lanes_strict = 1'b0;
+    wait_idle();
+  endtask
+
+  // One packet alone, with the completion of one fragment held until the
+  // others are written. Returns the cycles from that fragment's last
+  // completion beat to the packet's first beat.
+  task automatic lanes_latency(int lens[$], int addrs[$], int held, output int cycles);
+    int          total;
+    txg_fragment late;
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(7, lens, addrs, random_header(total - HEADER_BYTES), -1, 0);
+    late = req_lists[7][held];
+    wait_requested();
+    host_hold = 1'b0;
+    foreach (host_reads[i])
+      if (model.live[host_reads[i].tag] != late) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+    wait_unheld_reads();
+    tick(40);
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    host_release();
+    for (int t = 0; t < 300 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    cycles = latency_valid < 0 ? 1000 : latency_valid - latency_cpl;
+  endtask
+
+  // A beat drawing on more than four fragments waits for slots to be
+  // refilled, so its completions cannot all be in the buffer. Its last
+  // fragment's completion is the one that the first beat waits on.
+  task automatic lanes_beyond_four(int lens[$], output int cycles);
+    int total;
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    wait_idle();
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    enqueue_packet(7, lens, '{-1}, random_header(total - HEADER_BYTES), -1, 0);
+    for (int t = 0; t < 600 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    cycles = latency_valid < 0 ? 1000 : latency_valid - latency_cpl;
+  endtask
+
+  task automatic run_lanes();
+    int worst;
+    power_up();
+    $display("lanes %0d", lanes);
+    latency_cases();
+
+    host_idle_pct    = 0;
+    host_latency_min = 0;
+    host_latency_max = 0;
+    seg_ready_pct    = 100;
+
+    // spacing of beats drawn from the buffer
+    for (int fragments = 1; fragments <= 4; fragments++) begin
+      lanes_round($sformatf("one_beat_k%0d", fragments), 10 + fragments, 30, fragments, 1'b0);
+      lanes_round($sformatf("last_beat_k%0d", fragments), 20 + fragments, 30, fragments, 1'b1);
+    end
+    lanes_round("mixed", 30, 30, 0, 1'b0);
+    lanes_round("mixed_again", 31, 30, 0, 1'b0);
+    for (int k = 1; k <= 4; k++) begin
+      $display("lanes judged %0d beats drawing on %0d fragments", lanes_judged[k], k);
+      if (lanes_judged[k] < 20)
+        fail($sformatf("only %0d beats drawing on %0d fragments were judged", lanes_judged[k], k));
+    end
+
+    // first beat after the last fragment's completion, each fragment held in turn
+    worst = 0;
+    for (int fragments = 1; fragments <= 4; fragments++)
+      for (int held = 0; held < fragments; held++) begin
+        int lens[$];
+        int addrs[$];
+        int cycles;
+        lens.delete();
+        addrs.delete();
+        for (int i = 0; i < fragments; i++) begin
+          lens.push_back(76 / fragments);
+          addrs.push_back(i % 2 ? 63 : 60);
+        end
+        lanes_latency(lens, addrs, held, cycles);
+        $display("lanes latency %0d fragments at offsets 60 and 63, fragment %0d last, first beat after %0d cycles",
+                 fragments, held, cycles);
+        worst = cycles > worst ? cycles : worst;
+      end
+    $display("FIGURE lanes_first_beat_cycles %0d", worst);
+
+    // more than four fragments in one beat
+    begin
+      int patterns[$][$];
+      patterns = '{'{3, 3, 3, 3, 3, 100}, '{2, 2, 2, 2, 2, 2, 150}, '{9, 9, 9, 9, 9, 9, 9, 9}};
+      foreach (patterns[i]) begin
+        int cycles;
+        lanes_beyond_four(patterns[i], cycles);
+        $display("lanes beat drawing on %0d fragments, first beat %0d cycles after the last completion",
+                 beat_fragments(patterns[i], 0), cycles);
+        assert (cycles <= 14)
+        else fail($sformatf("beat drawing on %0d fragments left %0d cycles after its last completion",
+                            beat_fragments(patterns[i], 0), cycles));
+      end
+    end
+    final_checks();
+  endtask
+
   task automatic run_random();
     power_up();
     host_latency_max = 80;
@@ -2233,6 +2598,7 @@ module txg_tb;
       "resets":    run_resets();
       "crossing":  run_crossing();
       "random":    run_random();
+      "lanes":     run_lanes();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.owed_packets() != 0)

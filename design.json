@@ -85,7 +85,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_beat_rate_pct",
+    "figure": "bench_lane_rule_rate_pct",
     "claimed": null
   },
   "lineage": {

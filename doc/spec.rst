@@ -669,9 +669,13 @@ Run             Content
                 small packets, windows that start after ``pkt_tready`` has
                 filled the output, and the activity for power
 ``lanes``       beats of one to four fragments and of more than four short
-                fragments, each timed against the lane rule
-``latency``     uncontended single-fragment packets at offsets 0, 53 to 63 and
-                60, lengths up to 200 bytes
+                fragments, each timed against the lane rule, and uncontended
+                single-fragment packets at offsets 0, 53 to 63 and 60, lengths
+                up to 200 bytes
+``onelane``     first beats of several pieces with each fragment late in turn,
+                stalls in every cycle of a beat while other queues write the
+                RAMs, split last beats, a packet of eight fragments behind a
+                slow host, and a packet of more than 65,535 bytes
 ``review``      the directed cases of the design review (deadlock sequence,
                 header at offset 504, drop rules, length error)
 ``resets``      each reset alone in mid-traffic, both together, at their

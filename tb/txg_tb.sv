@@ -461,15 +461,18 @@ module txg_tb;
       return_started  = 1'b0;
     end
 
-    // Returns after a reset start by the fourth cycle, counted from the first
-    // cycle with req_ready high, and an idle block ends them within 132.
-    if (core_judge && core_down && core_reset_left == 0 && req_ready === 1'b1 && !return_started) begin
-      return_started  = 1'b1;
-      return_tracking = 1'b0;
-      return_first    = cycle;
-      return_left     = 0;
-      return_extra    = 0;
-      return_seen     = 1'b0;
+    // Returns after a core reset
+    // Counted from the edge that drives rst_n high. The logic leaves the
+    // reset by the third edge after it, so the fourth cycle after the reset
+    // is seen seven edges on. An idle block has then returned every due slot
+    // by the 132nd cycle after the release, and each other return in the
+    // window takes one cycle more.
+    if (core_judge && !return_started && core_reset_left == 0 && cycle > core_release_edge) begin
+      return_started = 1'b1;
+      return_first   = core_release_edge;
+      return_left    = 0;
+      return_extra   = 0;
+      return_seen    = 1'b0;
       for (int t = 0; t < TAGS; t++) begin
         return_set[t] = model.state[t] == TAG_RETURN && model.outstanding[t] == OUT_CLEAR;
         return_left += return_set[t];
@@ -494,12 +497,14 @@ module txg_tb;
       end
     end
     if (return_tracking) begin
-      if (!return_seen && cycle >= return_first + 4)
+      if (!return_seen && cycle >= return_first + 7) begin
         fail("no free slot returned by the fourth cycle after a core reset");
+        return_seen = 1'b1;
+      end
       if (return_left == 0) begin
         return_tracking = 1'b0;
       end else if (cycle >= return_first + 132 + return_extra) begin
-        fail($sformatf("%0d free slots not returned within 132 cycles of a core reset", return_left));
+        fail($sformatf("%0d free slots not returned within 132 cycles of the release of a core reset", return_left));
         return_tracking = 1'b0;
       end
     end

@@ -161,8 +161,15 @@ A slot is returned once its fragment has been consumed, which happens when
 its last byte has been read into the output pipeline or its packet has been
 dropped. A return can therefore come before the packet's last beat leaves on
 ``pkt_*``. A slot held by a read from before a core reset is returned when
-its outstanding bit clears (section 8). Returns leave one per cycle, in any
-order.
+its outstanding bit clears (section 8). Returns leave one per cycle. The tags
+form eight groups of sixteen, and group g holds the tags of queues 4g to
+4g + 3. The groups take turns. After a return from group g, the next return
+comes from the first of groups g + 1 to 7 and then 0 to g that has a slot
+waiting in the cycle before that return. The order inside a group is free. A
+slot waits from shortly after its fragment is consumed, and at the latest
+from the cycle in which the last beat of its packet leaves, until its tag is
+shown. After a core reset every slot due is waiting from the first cycle
+after the reset.
 
 After a core reset the ring engine starts with no credits. The block returns
 every slot whose tag is not outstanding, one per cycle, from no later than the
@@ -387,7 +394,8 @@ two requests meet on one address or resource.
 |                                     | is done and rewritten only after it is          |
 |                                     | consumed.                                       |
 +-------------------------------------+-------------------------------------------------+
-| Several slots returned at once      | They leave one per cycle in any order.          |
+| Several slots returned at once      | They leave one per cycle, the groups in turn as |
+|                                     | section 4.3 gives, in any order inside a group. |
 +-------------------------------------+-------------------------------------------------+
 | A return and a tag of one queue in  | Both count, each to the credits of its          |
 | one cycle                           | queue.                                          |

@@ -92,6 +92,7 @@ package txg_ref_pkg;
     int           fragments;
     bit           complete;
     byte unsigned bytes[$];
+    txg_fragment  parts[$];
 
     bit           drop;
     bit           error;
@@ -254,6 +255,12 @@ package txg_ref_pkg;
     int           packets_sent;
     int           beats_sent;
 
+    // Return order: the cycle from which each slot is known to wait, or -1,
+    // and the group of the last return, or -1 after a core reset.
+    int           now;
+    int           wait_from[TAGS];
+    int           return_group;
+
     function new();
       for (int t = 0; t < TAGS; t++) begin
         state[t]       = TAG_RETURN;
@@ -261,8 +268,10 @@ package txg_ref_pkg;
         live[t]        = null;
       end
       clear_queues();
+      clear_waits();
       packets_sent = 0;
       beats_sent   = 0;
+      now          = 0;
     endfunction
 
     function void clear_queues();
@@ -338,6 +347,7 @@ package txg_ref_pkg;
       foreach (fragment.data[i])
         building[fragment.queue].bytes.push_back(fragment.data[i]);
       building[fragment.queue].fragments++;
+      building[fragment.queue].parts.push_back(fragment);
 
       if (fragment.last) begin
         building[fragment.queue].finish();
@@ -357,6 +367,8 @@ package txg_ref_pkg;
 
     // tag returned on tag_free; returns an error text or ""
     function string tag_free(int tag);
+      string message;
+      message = group_turn(tag);
       if (state[tag] == TAG_FREE)
         return $sformatf("tag 0x%02h returned twice", tag);
       if (outstanding[tag] == OUT_SET)
@@ -364,7 +376,7 @@ package txg_ref_pkg;
       outstanding[tag] = OUT_CLEAR;
       state[tag]       = TAG_FREE;
       live[tag]        = null;
-      return "";
+      return message;
     endfunction
 
     // core reset: slots and queues clear, outstanding bits stay
@@ -374,6 +386,75 @@ package txg_ref_pkg;
         live[t]  = null;
       end
       clear_queues();
+      clear_waits();
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Free-tag return order
+    // ----------------------------------------------------------------------
+
+    // The tags form eight groups of sixteen (queues 4g to 4g + 3), which
+    // take turns. A slot is known to wait from the cycle in which the last
+    // beat of its packet leaves, or from the first cycle after a core reset.
+    // It may wait earlier, so only known waits are held against a return.
+
+    function void clear_waits();
+      for (int t = 0; t < TAGS; t++)
+        wait_from[t] = -1;
+      return_group = -1;
+    endfunction
+
+    function void clock(int cycle);
+      now = cycle;
+    endfunction
+
+    // every slot due after a core reset waits from the given cycle on
+    function void reset_waits(int from);
+      for (int t = 0; t < TAGS; t++)
+        if (state[t] == TAG_RETURN && outstanding[t] == OUT_CLEAR)
+          wait_from[t] = from;
+    endfunction
+
+    // the slots of a packet whose last beat has left, unless returned already
+    function void packet_left(txg_packet packet);
+      foreach (packet.parts[i])
+        if (packet.parts[i].tag >= 0 && live[packet.parts[i].tag] == packet.parts[i])
+          wait_from[packet.parts[i].tag] = now;
+    endfunction
+
+    // A return in cycle now is picked in the cycle before it, so a slot
+    // counts against it when it waited in that cycle.
+    function int waiting_in_group(int group);
+      for (int t = 16 * group; t < 16 * group + 16; t++)
+        if (wait_from[t] >= 0 && wait_from[t] < now)
+          return t;
+      return -1;
+    endfunction
+
+    function string group_turn(int tag);
+      int    group;
+      int    skipped;
+      int    waiting;
+      string message;
+
+      group   = tag / 16;
+      message = "";
+      if (return_group >= 0) begin
+        for (int step = 1; step < 8; step++) begin
+          skipped = (return_group + step) % 8;
+          if (skipped == group)
+            break;
+          waiting = waiting_in_group(skipped);
+          if (waiting >= 0) begin
+            message = $sformatf("tag 0x%02h of group %0d returned after a return from group %0d, while tag 0x%02h of group %0d waited from cycle %0d",
+                                tag, group, return_group, waiting, skipped, wait_from[waiting]);
+            break;
+          end
+        end
+      end
+      return_group   = group;
+      wait_from[tag] = -1;
+      return message;
     endfunction
 
     // FLUSH written: every bit may be cleared from now on
@@ -405,6 +486,7 @@ package txg_ref_pkg;
         return $sformatf("packet on queue %0d left before its last fragment was requested (%s)", queue, head.describe());
       void'(expected[queue].pop_front());
       matched = head;
+      packet_left(head);
 
       if (packet.data.size() != head.beats())
         return $sformatf("packet on queue %0d has %0d beats, expected %0d (%s)", queue, packet.data.size(), head.beats(), head.describe());

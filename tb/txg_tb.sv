@@ -477,10 +477,12 @@ module txg_tb;
         return_set[t] = model.state[t] == TAG_RETURN && model.outstanding[t] == OUT_CLEAR;
         return_left += return_set[t];
       end
+      model.reset_waits(return_first + 4);
       return_tracking = return_left > 0;
     end
 
     // returned tags; a slot is free in the cycle in which its tag is shown
+    model.clock(cycle);
     lowest_before = (req_valid && req_busy) ? model.lowest_free(req_current.queue) : -1;
     if (core_judge && tag_free_valid === 1'b1) begin
       message = model.tag_free(tag_free_id);

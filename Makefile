@@ -179,6 +179,35 @@ signoff: $(SYNTH_NETLIST) final
 	done; \
 	exit $$failed
 
+# ----------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------
+
+# Each proof reads the RTL and a copy with one sign-off mutant applied,
+# matches their signals by name and proves by induction that every output
+# agrees from any common state. The broken copy changes what the regfiles
+# take and must fail, so that a proof that passes on anything is seen.
+PROOF_DIR := build/proofs
+
+define ctx_write_side
+read_slang $(1) tests/proofs/ctx_write.sv --top ctx_write; hierarchy -top ctx_write; proc; flatten; opt_clean; rename ctx_write $(2)
+endef
+
+define ctx_write_proof
+$(call ctx_write_side,rtl/txg_req_in.sv,gold); design -stash gold; $(call ctx_write_side,$(1),gate); design -copy-from gold -as gold gold; equiv_make -blacklist tests/proofs/ctx_write.blacklist gold gate equiv; hierarchy -top equiv; equiv_simple -seq 4; equiv_induct -seq 4; equiv_status -assert
+endef
+
+.PHONY: proofs
+proofs:
+	mkdir -p $(PROOF_DIR)
+	$(PYTHON) tests/proofs/mutants.py ctx_data_enable $(PROOF_DIR)/ctx_data_enable.sv
+	yosys -q -l $(PROOF_DIR)/ctx_data_enable.log -p '$(call ctx_write_proof,$(PROOF_DIR)/ctx_data_enable.sv)'
+	grep -q 'Equivalence successfully proven' $(PROOF_DIR)/ctx_data_enable.log
+	$(PYTHON) tests/proofs/mutants.py ctx_data_broken $(PROOF_DIR)/ctx_data_broken.sv
+	! yosys -q -l $(PROOF_DIR)/ctx_data_broken.log -p '$(call ctx_write_proof,$(PROOF_DIR)/ctx_data_broken.sv)'
+	grep -q 'unproven .equiv cells' $(PROOF_DIR)/ctx_data_broken.log
+	@echo "proofs: ctx_data_enable proved, ctx_data_broken failed as expected"
+
 -include flow/flow.mk
 include model/model.mk
 -include tb/gates.mk

@@ -671,3 +671,38 @@ line write touches at most four RAMs, and that no write reaches a live word of
 another fragment. A grid check at the first floorplan confirms that every rail
 connects to the mesh. A four-state simulation shows that no control output is
 unknown after reset.
+
+Sign-off draws 30 mutants over all modules and 20 more in the control logic,
+and the testbench must catch 26 and 14 of them. The survivors of the current
+draw are listed below. A survivor marked equivalent has a proof, which
+``make proofs`` runs together with a broken copy that must fail. The others
+are open, with the reason that no run catches them.
+
+======  ================================  ==========================================  =====================
+Mutant  Change                            Reason                                      Status
+======  ================================  ==========================================  =====================
+109     ``txg_req_in``, ``span_valid``    ``ctx_wr_data`` loads in every cycle. The   equivalent, proof
+        stuck at 1 as the enable of       regfiles take write data only with          ``ctx_data_enable``
+        ``ctx_wr_data``                   ``ctx_wr_en``, and with the data compared
+                                          only under that enable every output of the
+                                          request intake agrees by induction.
+20      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open
+        stuck at 1 in ``queue_hit``       leads the logic's reset, a request that is
+                                          offered allocates a slot, which the reset
+                                          clears a cycle later. A request offered in
+                                          that cycle latches another slot number, so
+                                          ``tag_id`` differs while ``tag_valid`` is
+                                          low, where *TXG Interface Specification*,
+                                          section 7, gives it no meaning.
+24      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open
+        ``b1_valid`` inverted             in the first cycle after it, so one group
+                                          that the scheduler did not plan enters
+                                          stages 3 and 4. No run has shown it at a
+                                          port, and no proof covers those stages.
+25      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open
+        taken as ``head`` for             ``have_last``, which then misses a last
+        ``run_last[1]``                   fragment one place behind the head, and
+                                          the contexts of fresh slots are read once
+                                          more. No run has shown a difference at a
+                                          port.
+======  ================================  ==========================================  =====================

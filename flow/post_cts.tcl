@@ -231,22 +231,6 @@ read_sdc $::env(FLOW_SDC)
 # Sign-off holds them by case analysis in each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Only paths from inputs missed hold in sign-off's first run on this
-# grid, by up to 17 ps where the flow's report gave 3, because its
-# extraction put the port flops' clock later than the estimates do. The
-# repairs therefore see every input's earliest arrival 20 ps sooner than
-# the constraints give, and the constraints written for the later steps
-# keep it. Sign-off reads the constraint files themselves.
-set input_hold_guard 20
-set core_inputs [get_ports {cpl_tvalid cpl_tdata[*] cpl_tkeep[*] cpl_tuser[*] cpl_tlast
-                            req_valid req_queue[*] req_addr[*] req_len[*] req_first req_last req_pkt_len[*]
-                            pkt_tready}]
-foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
-  lappend core_inputs [get_ports "scan_in\[$chain\]"]
-}
-set ring_inputs [get_ports {ring_in_valid ring_in_hop[*] ring_in_write ring_in_addr[*] ring_in_data[*] scan_in[15]}]
-set_input_delay -min -$input_hold_guard {*}[at_mean_arrival clk] $core_inputs
-set_input_delay -min -$input_hold_guard {*}[at_mean_arrival ring_clk] $ring_inputs
 report_stage 4_cts_before_repair
 
 # ----------------------------------------------------------------------

@@ -203,41 +203,110 @@ final: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v)
        $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png final-check
 
 # ----------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------
+
+# Violations left on the final layout are repaired on its database and
+# routed again in place. The stage writes its views even when nothing
+# violates, so that sign-off, the checks and the hand-off always read them.
+ECO_OUT       ?= $(FLOW_ROOT)/build/eco
+override ECO_OUT := $(abspath $(ECO_OUT))
+ECO_INPUT     ?= $(FLOW_RESULTS)/6_final.odb
+ECO_RESULTS   := $(ECO_OUT)/results/asap7/txg/base
+ECO_LOGS      := $(ECO_OUT)/logs/asap7/txg/base
+ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+
+# The hold margin covers the difference between the stage's extraction and
+# timing and sign-off's, 2.2 ps on the layout of runs/hold_inputs.rst.
+# A delay buffer goes only on a branch with at least ECO_DELAY_SETUP of
+# setup slack (ps).
+ECO_HOLD_MARGIN   ?= 5
+ECO_SETUP_MARGIN  ?= 0
+ECO_DELAY_CELL    ?= BUFx2_ASAP7_75t_R
+ECO_DELAY_ROUNDS  ?= 6
+ECO_DELAY_SETUP   ?= 40
+ECO_ROUTE_ITERATIONS ?= 64
+
+ECO_RUN        = FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+                 ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_RESULTS=$(ECO_RESULTS) ECO_PLATFORM=$(FLOW_PLATFORM) \
+                 ECO_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+                 ECO_SLOW_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_SS_nldm_*.lib) $(ECO_MACROS)" \
+                 ECO_FAST_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_FF_nldm_*.lib) $(ECO_MACROS)" \
+                 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+                 ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_ROUNDS=$(ECO_DELAY_ROUNDS) \
+                 ECO_DELAY_SETUP=$(ECO_DELAY_SETUP) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+                 $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/eco.tcl
+
+# The stream is merged by the flow's own step, in the stage's folder.
+ECO_MAKE       = $(MAKE) --no-print-directory -C $(ECO_OUT) -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(FLOW_CONFIG) \
+                   WORK_HOME=$(ECO_OUT) \
+                   FLOW_ROOT=$(FLOW_ROOT) \
+                   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+                   FLOW_SDC=$(abspath $(FLOW_SDC)) \
+                   OPENROAD_EXE=$(FLOW_PNR) \
+                   NUM_CORES=$(FLOW_THREADS)
+
+$(eval $(call content_stamp,flow-eco,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/stage_report.tcl))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_INPUT) $(STAMP_DIR)/flow-eco.sha256 $(LIB_STAMP)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ECO_RUN) > $(ECO_LOGS)/eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep 'FLW-096[04]' $(ECO_LOGS)/eco.log
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_MAKE) do-gds
+
+$(ECO_OUT)/6_final.png: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_LEFS)" FLOW_IMAGE_ROUTES=1 \
+	  $(FLOW_PICTURE) $(FLOW_ROOT)/flow/picture.tcl
+
+.PHONY: eco eco-check
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef eco-check
+
+eco-check: $(ECO_RESULTS)/6_final.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) \
+	  --lef $(FLOW_LEFS)
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# The views for chip integration come from the final layout: the routed
-# database and its DEF, the stream, the netlist, the parasitics, an
+# The views for chip integration come from the layout after the ECO stage:
+# the routed database and its DEF, the stream, the netlist, the parasitics, an
 # abstract, the constraints of each mode and a timing model at each
 # corner, and the cell list report of the final netlist.
 HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
-HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def \
-                  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+                  HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef \
                   $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/handoff.tcl
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txg_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txg_$(corner).lib)
 
 $(HANDOFF_DIR)/txg.odb $(HANDOFF_DIR)/txg.def $(HANDOFF_DIR)/txg.gds \
-$(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg.spef: $(HANDOFF_DIR)/txg.%: $(FLOW_RESULTS)/6_final.%
+$(HANDOFF_DIR)/txg.v $(HANDOFF_DIR)/txg.spef: $(HANDOFF_DIR)/txg.%: $(ECO_RESULTS)/6_final.%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/txg.lef: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/handoff.tcl
+$(HANDOFF_DIR)/txg.lef: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_lef.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_DIR)/txg_lef.log; exit 1; }
 
-$(HANDOFF_DIR)/txg_cells.rpt: $(FLOW_RESULTS)/6_final.v $(LIB_STAMP)
+$(HANDOFF_DIR)/txg_cells.rpt: $(ECO_RESULTS)/6_final.v $(LIB_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) $(FLOW_ROOT)/scripts/check_cells.py --top txg --report $@ $<
 
 # Each mode's constraints are written with the slow corner loaded, with
 # the port budgets against this layout's clock arrival.
-$(HANDOFF_DIR)/txg_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+$(HANDOFF_DIR)/txg_%.sdc: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef \
                           $(FLOW_ROOT)/constraints/txg_%.sdc $(FLOW_ROOT)/constraints/txg_common.sdc \
                           $(FLOW_ROOT)/flow/handoff.tcl $(LIB_STAMP)
 	mkdir -p $(HANDOFF_DIR)

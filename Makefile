@@ -81,7 +81,7 @@ $(SYNTH_NETLIST): $(LIB_STAMP) $(STAMP_DIR)/synth.sha256
 # Synthesis, every netlist that the layout flow writes, and each ECO.
 CHECK_NETLISTS += $(wildcard $(SYNTH_NETLIST))
 CHECK_NETLISTS += $(if $(FLOW_RESULTS),$(wildcard $(FLOW_RESULTS)/*.v))
-CHECK_NETLISTS += $(wildcard build/eco/*/*.v)
+CHECK_NETLISTS += $(if $(ECO_RESULTS),$(wildcard $(ECO_RESULTS)/*.v))
 
 .PHONY: check-cells check-cells-selftest
 check-cells: $(LIB_STAMP)
@@ -159,7 +159,7 @@ mutants: $(LIB_STAMP)
 # nets and router violations, and slack in both modes at every corner.
 ROUTED_CHECKS := lock,design,placement,macros,grid,routing,antenna,sdc,constrained,exceptions,corners,slack
 
-routed: final
+routed: eco
 	signoff run signoff/txg.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/txg.routed
 
 # The whole run, from the libraries through the final layout, and then the
@@ -167,7 +167,7 @@ routed: final
 # step runs even when an earlier one failed, and any failure fails the run.
 SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck clock-report handoff
 
-signoff: $(SYNTH_NETLIST) final
+signoff: $(SYNTH_NETLIST) eco
 	@failed=0; \
 	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) --out build/signoff/txg || failed=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
@@ -192,7 +192,7 @@ include model/model.mk
 # netlists, and the sign-off checks that need the sources alone. Each step
 # runs even when an earlier one failed, and the last line counts them. A
 # step that cannot run fails.
-CI_FLOW_STEPS  := check-cells-selftest synth final check-cells flow-check early routed \
+CI_FLOW_STEPS  := check-cells-selftest synth final eco check-cells flow-check early routed \
                   equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff
 CI_BENCH_STEPS := signoff-ci coverage mutants
 

@@ -5,9 +5,11 @@
 include = "signoff/txg.limits.toml"
 design  = "design.json"
 
-# A trial layout in another folder is judged with -D layout=FOLDER.
+# The layout is the ECO stage's output, which repairs the routed database
+# of the flow. A trial layout in another folder is judged with
+# -D layout=FOLDER.
 [vars]
-layout = "build/flow"
+layout = "build/eco"
 
 [files]
 synth = "build/synth/txg.v"

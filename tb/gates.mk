@@ -35,7 +35,7 @@ gates-models:
 # Scan shift
 # ----------------------------------------------------------------------
 
-SCAN_NETLIST        ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST        ?= $(ECO_RESULTS)/6_final.v
 SCAN_STITCH_REPORT  ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_DIR            := $(GATES_DIR)/scan
 SCAN_BROKEN         := $(SCAN_DIR)/broken.v

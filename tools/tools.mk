@@ -44,7 +44,7 @@ EQUIV_CMD      = $(EQUIV_EXE) --config
 EQUIV_THREADS ?= 8
 EQUIV_WALL    ?= 1800
 EQUIV_DIR      = build/equiv
-EQUIV_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+EQUIV_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 # The reference is written by synthesis from the RTL, and the stages of
 # the synthesis run that fed the layout guide the search.

@@ -38,4 +38,7 @@ pe, final (18c8e1c)      global route    +5.0    0       -3.6    0 (26)     -   
 pe, final (18c8e1c)      final           -1.9    -5.0    +5.5    -          0    40,610  layout_second.rst
 ci7 (08c3efb)            sign-off        +13.4   0       +5.1    -          0    40,259  signoff_third.rst
 ci9 (b87b2b6)            sign-off slack  +10.4   0       -19.6   -          -    -       late_group_readiness.rst
+eco ci9 (b87b2b6)        ECO             +10.1   0       +7.2    -          0    -       hold_inputs.rst
+eco ci9 (b87b2b6)        sign-off slack  +10.4   0       +7.5    -          -    -       hold_inputs.rst
+rerun (b87b2b6)          final           +7.5    0       +13.4   0 (493)    0    -       hold_inputs.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

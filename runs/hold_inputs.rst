@@ -101,8 +101,9 @@ Flow, final report, hold FF            -41.5 (allowance)   +13.4
 Flow, final report, setup SS           +12.4               +7.5
 ECO stage on entry, hold FF            -17.6               +13.4
 ECO stage on exit, hold FF             +7.2                +13.4 (unchanged)
-Sign-off, hold FF                      -19.6               see section 6
-Sign-off after the ECO, hold FF        +7.5                see section 6
+Sign-off, hold FF                      -19.6               +12.5
+Sign-off, setup SS                     +10.4               +7.9
+Sign-off after the ECO, hold FF        +7.5                +12.5 (no change)
 =====================================  ==================  ==================
 
 On the CI layout the ECO stage added two hold buffers (``hold1``,
@@ -141,9 +142,30 @@ The ECO stage read +7.2 ps at FF where sign-off reads +7.5 ps. The worst
 hold path at FF (``cpl_tvalid`` into ``u_cpl_in.skid_data[297]``) met by
 7.5 ps before the ECO too.
 
+On the rerun, ``signoff run signoff/txg.toml --only slack -j 4`` on the
+ECO's output passed (36 of 36 items). The table below compares the flow's
+final report with it at FF for input paths, in ps.
+
+=====================================================  =======  ========
+Path                                                   Flow     Sign-off
+=====================================================  =======  ========
+``cpl_tdata[179]`` to ``u_cpl_in.main_data[179]``      +27.6    +24.2
+``cpl_tdata[492]`` to ``u_cpl_in.skid_data[492]``      +41.2    +40.4
+``ring_in_data[29]`` to ``u_ring.ring_out_data[29]``   +13.6    +12.5
+worst hold, all endpoints                              +13.4    +12.5
+=====================================================  =======  ========
+
+The equivalence proof (``make equiv``) passed on the ECO's netlist of
+the CI layout against the RTL of b87b2b6, in 25 s.
+
 7. Not run
 ----------
 
-The whole sign-off and the equivalence proof have not run on the ECO's
-output. The CI layout's database was rebuilt from sign-off's DEF of it,
-since the flow's own database of that run was not kept.
+The whole sign-off has not run on the ECO's output, so placement, grid,
+DRC, LVS, power, IR drop and the electrical checks of the patched layout
+are unjudged. The CI layout's database was rebuilt from sign-off's DEF of
+it, since the flow's own database of that run was not kept. The ECO was
+tried only on four-lane layouts, not on the one-lane layout that is now
+being built. Its delay buffers were seen to work only with
+``repair_timing`` left out, and its setup repair has never had a setup
+violation to work on.

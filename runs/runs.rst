@@ -41,4 +41,5 @@ ci9 (b87b2b6)            sign-off slack  +10.4   0       -19.6   -          -   
 eco ci9 (b87b2b6)        ECO             +10.1   0       +7.2    -          0    -       hold_inputs.rst
 eco ci9 (b87b2b6)        sign-off slack  +10.4   0       +7.5    -          -    -       hold_inputs.rst
 rerun (b87b2b6)          final           +7.5    0       +13.4   0 (493)    0    -       hold_inputs.rst
+rerun (b87b2b6)          sign-off slack  +7.9    0       +12.5   -          -    -       hold_inputs.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -217,7 +217,8 @@ ECO_LOGS      := $(ECO_OUT)/logs/asap7/txg/base
 ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
 
 # The hold margin covers the difference between the stage's extraction and
-# timing and sign-off's, 2.2 ps on the layout of runs/hold_inputs.rst.
+# timing and sign-off's, which was 2.2 ps on a four-lane layout (run record
+# "Hold at the inputs and the ECO stage", section 2).
 # A delay buffer goes only on a branch with at least ECO_DELAY_SETUP of
 # setup slack (ps).
 ECO_HOLD_MARGIN   ?= 5

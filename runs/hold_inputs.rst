@@ -156,12 +156,14 @@ worst hold, all endpoints                              +13.4    +12.5
 =====================================================  =======  ========
 
 The equivalence proof (``make equiv``) passed on the ECO's netlist of
-the CI layout against the RTL of b87b2b6, in 25 s.
+the CI layout against the RTL of b87b2b6, in 25 s, and ``make handoff``
+built every hand-off view from the ECO's output.
 
 7. Not run
 ----------
 
-The whole sign-off has not run on the ECO's output, so placement, grid,
+Neither ``make ci`` nor the whole sign-off has run with the ECO stage in
+the chain, so placement, grid,
 DRC, LVS, power, IR drop and the electrical checks of the patched layout
 are unjudged. The CI layout's database was rebuilt from sign-off's DEF of
 it, since the flow's own database of that run was not kept. The ECO was

@@ -260,6 +260,7 @@ module txg_tb;
   bit [63:0]    seg_last_keep      = '0;
   bit           seg_last_last      = 1'b0;
   bit [102:0]   seg_last_user      = '0;
+  int           seg_beat_limit     = 80;
 
   // measurements
   bit           rate_armed         = 1'b0;
@@ -622,7 +623,7 @@ module txg_tb;
           if (cycle >= rate_first + RATE_WARMUP)
             rate_steady_beats++;
         end
-        if (pkt_tlast === 1'b1 || seg_current.data.size() > 80) begin
+        if (pkt_tlast === 1'b1 || seg_current.data.size() > seg_beat_limit) begin
           txg_packet matched;
           message = model.compare(seg_current, matched);
           if (message != "")

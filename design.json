@@ -68,7 +68,8 @@
       "+test=random",
       "+test=random +seed=2",
       "+test=second +seed=22",
-      "+test=workload +seed=95"
+      "+test=workload +seed=95",
+      "+test=onelane"
     ]
   },
   "spec": "doc/spec.rst",

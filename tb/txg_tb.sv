@@ -2216,6 +2216,549 @@ module txg_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // One-lane cases
+  // ----------------------------------------------------------------------
+
+  localparam int ONE_LANE = 1;
+
+  int lane_cpl_last[QUEUES];
+  int lane_cpl_count[QUEUES];
+  int lane_out_first[QUEUES];
+  int lane_out_last[QUEUES];
+  int lane_out_count[QUEUES];
+  int lane_out_beat       = 0;
+  bit lane_log            = 1'b0;
+  int lane_beat_cycle[$];
+  int lane_beat_queue[$];
+  int lane_beat_index[$];
+  bit lane_last_error[QUEUES];
+  int lane_last_beats[QUEUES];
+
+  // Transfers seen at the falling edge are taken at the next rising edge,
+  // which the core models count as cycle + 1.
+  always @(negedge clk) begin : lane_monitor
+    int queue;
+    if (cpl_tvalid && cpl_tready === 1'b1 && cpl_tlast) begin
+      queue                 = cpl_tuser[6:2];
+      lane_cpl_last[queue]  = cycle + 1;
+      lane_cpl_count[queue] = lane_cpl_count[queue] + 1;
+    end
+    if (pkt_tvalid === 1'b1 && pkt_tready) begin
+      queue = pkt_tuser[84:80];
+      if (lane_out_beat == 0)
+        lane_out_first[queue] = cycle + 1;
+      if (lane_log) begin
+        lane_beat_cycle.push_back(cycle + 1);
+        lane_beat_queue.push_back(queue);
+        lane_beat_index.push_back(lane_out_beat);
+      end
+      if (pkt_tlast === 1'b1) begin
+        lane_out_last[queue]   = cycle + 1;
+        lane_out_count[queue]  = lane_out_count[queue] + 1;
+        lane_last_error[queue] = pkt_tuser[85];
+        lane_last_beats[queue] = lane_out_beat + 1;
+        lane_out_beat          = 0;
+      end else begin
+        lane_out_beat++;
+      end
+    end
+  end
+
+  // fragments of the packet just enqueued on a queue
+  task automatic lane_take(int queue, int count, output txg_fragment fragments[$]);
+    fragments.delete();
+    for (int i = req_lists[queue].size() - count; i < req_lists[queue].size(); i++)
+      fragments.push_back(req_lists[queue][i]);
+  endtask
+
+  function automatic void lane_release(txg_fragment fragment);
+    foreach (host_reads[i])
+      if (host_reads[i].tag == fragment.tag && host_reads[i].hold) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+  endfunction
+
+  function automatic bit lane_read_open(txg_fragment fragment);
+    foreach (host_reads[i])
+      if (host_reads[i].tag == fragment.tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic lane_wait_reads(txg_fragment fragments[$], string name, int timeout = 3000);
+    int start;
+    bit open;
+    start = cycle;
+    forever begin
+      open = 1'b0;
+      foreach (fragments[i])
+        if (lane_read_open(fragments[i]))
+          open = 1'b1;
+      if (!open)
+        break;
+      tick(1);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: completions never delivered", name));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic int lane_sum(int lens[$]);
+    int total;
+    total = 0;
+    foreach (lens[i])
+      total += lens[i];
+    return total;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // First beat of several pieces, each fragment late in turn
+  // ----------------------------------------------------------------------
+
+  task automatic lane_latency(string name, int queue, int lens[$], int addrs[$], int late);
+    txg_fragment fragments[$];
+    txg_fragment early[$];
+    int          cycles;
+
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(queue, lens, addrs, random_header(lane_sum(lens) - HEADER_BYTES), -1, 0);
+    lane_take(queue, lens.size(), fragments);
+    wait_requested();
+    host_hold = 1'b0;
+    foreach (fragments[i])
+      if (i != late) begin
+        lane_release(fragments[i]);
+        early.push_back(fragments[i]);
+      end
+    lane_wait_reads(early, name);
+    tick(40);
+    if (model.owed_packets() != 1 || seg_busy)
+      fail($sformatf("%s: packet left before its late fragment was complete", name));
+
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    lane_release(fragments[late]);
+    for (int t = 0; t < 300 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    if (latency_valid < 0) begin
+      fail($sformatf("%s: no output beat after the late fragment", name));
+    end else begin
+      cycles = latency_valid - latency_cpl;
+      $display("LATENCY_MULTI case=%s late=%0d pieces=%0d cycles=%0d", name, late, lens.size(), cycles);
+    end
+    wait_idle();
+  endtask
+
+  task automatic lane_fault_latency();
+    int queue;
+    queue = 1;
+    for (int late = 0; late < 3; late++) begin
+      lane_latency($sformatf("f1_76_byte_late_%s", late == 0 ? "a" : late == 1 ? "b" : "c"), queue,
+                   '{12, 34, 30}, '{0, 63, 15}, late);
+      queue = (queue + 5) % QUEUES;
+    end
+    for (int late = 0; late < 4; late++) begin
+      lane_latency($sformatf("f1_header_5_4_3_payload_late_%0d", late), queue, '{5, 4, 3, 100}, '{40, 130, 250, 300},
+                   late);
+      queue = (queue + 5) % QUEUES;
+    end
+    for (int late = 0; late < 3; late++) begin
+      lane_latency($sformatf("f1_header_504_8_4_150_late_%0d", late), queue, '{8, 4, 150}, '{504, 0, 60}, late);
+      queue = (queue + 5) % QUEUES;
+    end
+    for (int late = 0; late < 2; late++) begin
+      lane_latency($sformatf("f1_header_504_8_200_late_%0d", late), queue, '{8, 200}, '{504, 30}, late);
+      queue = (queue + 5) % QUEUES;
+    end
+    lane_latency("f1_late_middle_12_2_2_60", queue, '{12, 2, 2, 60}, '{0, 20, 40, 100}, 1);
+    $display("case f1_multi_piece_latency done");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Beats of a packet with a 12-byte fragment at packet bytes 64 to 75
+  // ----------------------------------------------------------------------
+
+  // Cycles of each logged beat, from the beat before it. Packets before
+  // skip are left out, because a drain after a fill starts from full
+  // pipeline registers.
+  task automatic lane_beat_cycles(string name, int skip, int ks[$]);
+    int worst[$];
+    int over[$];
+    int count[$];
+    int packet;
+    foreach (ks[b]) begin
+      worst.push_back(0);
+      over.push_back(0);
+      count.push_back(0);
+    end
+    packet = -1;
+    foreach (lane_beat_cycle[i]) begin
+      int b;
+      int cycles;
+      b = lane_beat_index[i];
+      if (b == 0)
+        packet++;
+      if (i == 0 || packet < skip || b >= ks.size())
+        continue;
+      cycles = lane_beat_cycle[i] - lane_beat_cycle[i - 1];
+      count[b]++;
+      if (cycles > worst[b])
+        worst[b] = cycles;
+      if (cycles > (ks[b] + ONE_LANE - 1) / ONE_LANE)
+        over[b]++;
+    end
+    // A packet alone has no beat ahead of its first one to count from.
+    foreach (ks[b]) begin
+      if (count[b] == 0 && b == 0 && skip == 0)
+        $display("BEAT_CYCLES case=%s beat=0 k=%0d cycles=n/a (no beat ahead of it)", name, ks[b]);
+      else
+        $display("BEAT_CYCLES case=%s beat=%0d k=%0d cycles=%0d (largest of %0d beats, %0d above ceil(k / LANES))", name,
+                 b, ks[b], worst[b], count[b], over[b]);
+      if (count[b] == 0 && !(b == 0 && skip == 0))
+        fail($sformatf("%s: no beat %0d measured", name, b));
+    end
+    if (worst.size() > 1 && worst[1] > ks[1])
+      fail($sformatf("%s: beat 1 draws on %0d fragment but took %0d cycles", name, ks[1], worst[1]));
+    lane_beat_cycle.delete();
+    lane_beat_queue.delete();
+    lane_beat_index.delete();
+  endtask
+
+  task automatic lane_fault_window();
+    int offsets[3][3];
+    offsets = '{'{0, 0, 0}, '{0, 70, 130}, '{37, 500, 9}};
+
+    // one packet alone in the block
+    for (int v = 0; v < 3; v++) begin
+      txg_fragment fragments[$];
+      int          addrs[$];
+      wait_idle();
+      addrs = '{offsets[v][0], offsets[v][1], offsets[v][2]};
+      host_hold = 1'b1;
+      enqueue_packet(4, '{64, 12, 64}, addrs, random_header(128), -1, 0);
+      lane_take(4, 3, fragments);
+      wait_requested();
+      host_hold = 1'b0;
+      seg_ready_pct = 100;
+      lane_log = 1'b1;
+      host_release();
+      wait_idle();
+      lane_log = 1'b0;
+      lane_beat_cycles($sformatf("f5_alone_offsets_%0d_%0d_%0d", addrs[0], addrs[1], addrs[2]), 0, '{2, 1});
+    end
+
+    // every queue buffered, then drained
+    for (int v = 0; v < 3; v++) begin
+      for (int q = 0; q < QUEUES; q++)
+        enqueue_packet(q, '{64, 12, 64}, '{offsets[v][0], offsets[v][1], offsets[v][2]}, random_header(128), -1, 20 + v);
+      seg_ready_pct = 0;
+      wait_filled();
+      lane_log      = 1'b1;
+      seg_ready_pct = 100;
+      wait_idle();
+      lane_log = 1'b0;
+      lane_beat_cycles($sformatf("f5_32_queues_offsets_%0d_%0d_%0d", offsets[v][0], offsets[v][1], offsets[v][2]), 8, '{2, 1});
+    end
+
+    // packets of one queue back to back, so the 12-byte fragment's slot is
+    // refilled while its packet still has a beat to read
+    for (int i = 0; i < 12; i++)
+      enqueue_packet(6, '{64, 12, 64}, '{-1}, random_header(128), -1, 23);
+    wait_idle();
+    $display("case f5_fragment_in_bytes_64_to_75 done");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Last beat split over several pieces
+  // ----------------------------------------------------------------------
+
+  task automatic lane_alone(string name, int queue, int lens[$]);
+    txg_fragment fragments[$];
+    int          sent;
+    int          cycles;
+
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(queue, lens, '{-1}, random_header(lane_sum(lens) - HEADER_BYTES), -1, 0);
+    lane_take(queue, lens.size(), fragments);
+    wait_requested();
+    host_hold = 1'b0;
+    sent      = lane_out_count[queue];
+    host_release();
+    lane_wait_reads(fragments, name);
+    for (int t = 0; t < 200 && lane_out_count[queue] == sent; t++)
+      tick(1);
+    if (lane_out_count[queue] == sent) begin
+      fail($sformatf("%s: packet still waits 200 cycles after its completions with nothing behind it", name));
+      enqueue_random((queue + 1) % QUEUES, 1, 100, 0);
+    end else begin
+      cycles = lane_out_last[queue] - lane_cpl_last[queue];
+      $display("LEAVE case=%s cycles=%0d (last completion to last beat, nothing behind)", name, cycles);
+    end
+    wait_idle();
+  endtask
+
+  task automatic lane_pair(string name, int first_queue, int first_lens[$], int second_queue, int second_lens[$],
+                           int delay);
+    txg_fragment first[$];
+    txg_fragment second[$];
+
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(first_queue, first_lens, '{-1}, random_header(lane_sum(first_lens) - HEADER_BYTES), -1, 0);
+    lane_take(first_queue, first_lens.size(), first);
+    enqueue_packet(second_queue, second_lens, '{-1}, random_header(lane_sum(second_lens) - HEADER_BYTES), -1, 0);
+    lane_take(second_queue, second_lens.size(), second);
+    wait_requested();
+    host_hold = 1'b0;
+    foreach (first[i])
+      lane_release(first[i]);
+    lane_wait_reads(first, name);
+    tick(delay);
+    foreach (second[i])
+      lane_release(second[i]);
+    wait_idle();
+  endtask
+
+  task automatic lane_fault_close();
+    int shapes[3][$];
+    int followers[3][$];
+    shapes    = '{'{12, 40}, '{60, 30, 30}, '{100, 10, 10, 10}};
+    followers = '{'{12, 40}, '{200}, '{20, 20, 20, 16}};
+
+    seg_ready_pct = 100;
+    foreach (shapes[s])
+      lane_alone($sformatf("f4_idle_after_%0d_piece_last_beat", shapes[s].size()), 3, shapes[s]);
+
+    foreach (shapes[s])
+      for (int delay = 0; delay <= 14; delay++)
+        lane_pair($sformatf("f4_queue_3_then_4_delay_%0d", delay), 3, shapes[s], 4, followers[(s + delay) % 3], delay);
+
+    // the same queue, with both packets inside its four slots
+    for (int delay = 0; delay <= 14; delay++)
+      lane_pair($sformatf("f4_queue_3_twice_delay_%0d", delay), 3, '{12, 40}, 3, delay % 2 ? '{200} : '{30, 30}, delay);
+
+    // the other queue's packet done first, the split beat's packet after it
+    for (int delay = 0; delay <= 10; delay++)
+      lane_pair($sformatf("f4_queue_4_then_3_delay_%0d", delay), 4, '{20, 20, 20, 16}, 3, '{100, 10, 10, 10}, delay);
+    $display("case f4_split_last_beat done");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Output stalls while other queues write the RAMs
+  // ----------------------------------------------------------------------
+
+  task automatic lane_enqueue_pattern(int queue, int pattern);
+    case (pattern)
+      0:       enqueue_packet(queue, '{12, 64}, '{-1}, random_header(64), -1, 0);
+      1:       enqueue_packet(queue, '{200}, '{37}, random_header(188), -1, 0);
+      2:       enqueue_packet(queue, '{30, 30, 16}, '{-1}, random_header(64), -1, 0);
+      3:       enqueue_packet(queue, '{20, 20, 20, 16}, '{-1}, random_header(64), -1, 0);
+      default: enqueue_packet(queue, '{100, 10, 10, 10}, '{-1}, random_header(118), -1, 0);
+    endcase
+  endtask
+
+  function automatic int lane_pattern_size(int pattern);
+    case (pattern)
+      0:       return 2;
+      1:       return 1;
+      2:       return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // The block is filled with pkt_tready low, so that the pipeline is full
+  // back to the RAMs, and a second stall then starts a set number of cycles
+  // after pkt_tready rises. Completions of three other queues, whose heads
+  // are held back, write the RAMs through both stalls without reading them.
+  task automatic lane_stall_point(int pattern, int start, int length);
+    txg_fragment leader[$];
+    txg_fragment pieces[$];
+    txg_fragment writers[$];
+    txg_fragment part[$];
+    string       name;
+
+    name = $sformatf("f3_pattern_%0d_stall_at_%0d", pattern, start);
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(1, '{300}, '{-1}, random_header(288), -1, 0);
+    lane_take(1, 1, leader);
+    lane_enqueue_pattern(0, pattern);
+    lane_take(0, lane_pattern_size(pattern), pieces);
+    for (int q = 8; q < 11; q++) begin
+      enqueue_packet(q, '{40, 300, 300, 300}, '{-1}, random_header(928), -1, 0);
+      lane_take(q, 4, part);
+      for (int i = 1; i < 4; i++)
+        writers.push_back(part[i]);
+    end
+    wait_requested();
+    host_hold     = 1'b0;
+    seg_ready_pct = 0;
+    foreach (leader[i])
+      lane_release(leader[i]);
+    foreach (pieces[i])
+      lane_release(pieces[i]);
+    lane_wait_reads(leader, name);
+    lane_wait_reads(pieces, name);
+    tick(30);
+
+    seg_ready_pct = 100;
+    foreach (writers[i])
+      lane_release(writers[i]);
+    tick(start);
+    seg_stall_left = length;
+    tick(length + 60);
+    host_release();
+    wait_idle();
+  endtask
+
+  task automatic lane_fault_stall();
+    host_idle_pct = 0;
+    for (int pattern = 0; pattern < 5; pattern++)
+      for (int start = 0; start < 16; start++)
+        lane_stall_point(pattern, start, 2 + (start * 3 + pattern) % 11);
+    $display("case f3_stall_sweep done");
+
+    // random stalls over a stream of the same beat shapes and other traffic
+    seg_ready_pct = 60;
+    seg_stall_pct = 4;
+    seg_stall_min = 1;
+    seg_stall_max = 8;
+    for (int i = 0; i < 40; i++)
+      lane_enqueue_pattern(i % 2 ? 0 : 2, i % 5);
+    enqueue_traffic(40, 0);
+    wait_idle();
+    seg_ready_pct = 100;
+    seg_stall_pct = 0;
+    $display("case f3_random_stalls done");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Eight fragments on queue 0 with a slow host
+  // ----------------------------------------------------------------------
+
+  task automatic lane_fault_long_packet();
+    txg_fragment head[$];
+    txg_fragment others[$];
+    txg_fragment part[$];
+    int          worst;
+    int          worst_queue;
+    int          total;
+    int          start;
+    int          waits[QUEUES];
+
+    wait_idle();
+    host_hold   = 1'b1;
+    req_ordered = 1'b1;
+    enqueue_packet(0, '{12, 2, 2, 2, 2, 2, 2, 52}, '{0, 20, 40, 60, 80, 100, 120, 140}, random_header(64), -1, 0);
+    for (int q = 1; q < QUEUES; q++) begin
+      enqueue_packet(q, '{76 + q}, '{-1}, random_header(64 + q), -1, 0);
+      lane_take(q, 1, part);
+      others.push_back(part[0]);
+    end
+    req_order.delete();
+    for (int i = 0; i < 4; i++) begin
+      head.push_back(req_lists[0][i]);
+      req_order.push_back(req_lists[0][i]);
+    end
+    for (int q = 1; q < QUEUES; q++)
+      req_order.push_back(req_lists[q][0]);
+    for (int i = 4; i < 8; i++)
+      req_order.push_back(req_lists[0][i]);
+
+    start = cycle;
+    while (req_order.size() > 4 || req_busy || tag_due_queue >= 0) begin
+      tick(1);
+      if (cycle - start > 3000) begin
+        fail("f7: first requests never issued");
+        finish_run();
+      end
+    end
+    host_hold        = 1'b0;
+    host_latency_min = 100;
+    host_latency_max = 100;
+    foreach (head[i])
+      lane_release(head[i]);
+    lane_wait_reads(head, "f7");
+    tick(10);
+    foreach (others[i])
+      lane_release(others[i]);
+    wait_ordered(3000);
+    wait_idle();
+    req_ordered      = 1'b0;
+    host_latency_min = 2;
+    host_latency_max = 20;
+
+    worst = 0;
+    worst_queue = 0;
+    total = 0;
+    for (int q = 1; q < QUEUES; q++) begin
+      waits[q] = lane_out_first[q] - lane_cpl_last[q];
+      total += waits[q];
+      if (waits[q] > worst) begin
+        worst       = waits[q];
+        worst_queue = q;
+      end
+    end
+    $display("WAIT case=f7_eight_fragments_host_100 queue0_cycles=%0d others_largest=%0d (queue %0d) others_mean=%0d",
+             lane_out_first[0] - lane_cpl_last[0], worst, worst_queue, total / (QUEUES - 1));
+    $display("case f7_eight_fragments done");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Packets past 65,535 bytes
+  // ----------------------------------------------------------------------
+
+  task automatic lane_huge(string name, int queue, int count, int pkt_len);
+    int lens[$];
+    int addrs[$];
+    int sent;
+    int errors_before;
+    repeat (count) begin
+      lens.push_back(512);
+      addrs.push_back(0);
+    end
+    wait_idle();
+    sent           = lane_out_count[queue];
+    errors_before  = model.len_errors;
+    seg_beat_limit = 2000;
+    enqueue_packet(queue, lens, addrs, random_header(pkt_len - HEADER_BYTES), pkt_len, 0);
+    wait_idle(200000);
+    seg_beat_limit = 80;
+    if (lane_out_count[queue] == sent)
+      $display("LENGTH case=%s no packet left", name);
+    else
+      $display("LENGTH case=%s bytes=%0d req_pkt_len=%0d beats=%0d error=%0d expected_error=1", name, 512 * count,
+               pkt_len, lane_last_beats[queue], lane_last_error[queue]);
+    check_counters();
+    $display("LENGTH case=%s LEN_ERRORS model %0d (was %0d)", name, model.len_errors, errors_before);
+  endtask
+
+  task automatic lane_fault_length();
+    lane_huge("f8_128_by_512", 2, 128, 512);
+    lane_huge("f8_129_by_512", 2, 129, 512);
+    $display("case f8_length_past_16_bits done");
+  endtask
+
+  task automatic run_onelane();
+    power_up();
+    host_idle_pct = 0;
+    seg_ready_pct = 100;
+    lane_fault_latency();
+    lane_fault_window();
+    lane_fault_close();
+    lane_fault_stall();
+    lane_fault_long_packet();
+    lane_fault_length();
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Main sequence and watchdog
   // ----------------------------------------------------------------------
 
@@ -2234,6 +2777,7 @@ module txg_tb;
       "resets":    run_resets();
       "crossing":  run_crossing();
       "random":    run_random();
+      "onelane":   run_onelane();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.owed_packets() != 0)

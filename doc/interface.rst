@@ -231,9 +231,10 @@ these holds:
 A dropped packet sends no beat on ``pkt_*``, adds one to ``DROPPED``, and its
 slots are returned as usual. A packet that is sent while the sum of its
 fragment lengths differs from ``req_pkt_len`` has the error bit set on its
-last beat and adds one to ``LEN_ERRORS``. The packet always ends at its
-``req_last`` fragment, whatever ``req_pkt_len`` says. A dropped packet never
-counts in ``LEN_ERRORS``.
+last beat and adds one to ``LEN_ERRORS``. The sum is not cut to 16 bits, so
+a sent packet whose fragments hold more than 65,535 bytes always has the error
+bit. The packet always ends at its ``req_last`` fragment, whatever
+``req_pkt_len`` says. A dropped packet never counts in ``LEN_ERRORS``.
 
 5.4 Partial checksum
 --------------------

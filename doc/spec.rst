@@ -369,18 +369,23 @@ block holds 20 macros in all. The context format is given below.
 Bits       Field        Meaning
 =========  ===========  =======================================================
 [8:0]      ``addr``     host offset in the 512-byte window
-[18:9]     ``len``      length in bytes, 1 to 512
-[19]       ``first``    first fragment of its packet
-[20]       ``last``     last fragment of its packet
-[36:21]    ``pos``      byte position in the packet, or ``req_pkt_len`` when
-                        ``first`` is set (the position is then 0)
+[17:9]     ``len``      length in bytes less one, 0 to 511
+[18]       ``first``    first fragment of its packet
+[19]       ``last``     last fragment of its packet
+[36:20]    ``pos``      byte position in the packet, or ``req_pkt_len`` in
+                        bits [35:20] when ``first`` is set (the position is
+                        then 0)
 [43:37]    ``base``     word number of the fragment's first word
 [45:44]    ``seq``      order of the fragment in its queue
 =========  ===========  =======================================================
 
-Request intake keeps, for each queue, a 16-bit packet position, the 7-bit word
-pointer and a 2-bit sequence counter. The writer keeps, for each tag, a 3-bit
-host line counter loaded with ``addr[8:6]`` and the 7-bit offset
+Request intake keeps, for each queue, a 17-bit packet position, the 7-bit word
+pointer and a 2-bit sequence counter. Bits [15:0] of the position wrap, and
+bit 16 is set when they carry and stays set until the next first fragment. The
+length check compares the 17-bit end of the last fragment with
+``req_pkt_len``, so a packet of more than 65,535 bytes never matches.
+Placement reads only the low bits of the position. The writer keeps, for each
+tag, a 3-bit host line counter loaded with ``addr[8:6]`` and the 7-bit offset
 ``base`` - ``addr[8:4]`` mod 128.
 
 ============

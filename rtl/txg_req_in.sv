@@ -364,19 +364,23 @@ module txg_req_in (
 
   logic [31:0][6:0]  word_ptr;
   logic [31:0][1:0]  seq_count;
-  logic [31:0][15:0] pos_count;
+  logic [31:0][16:0] pos_count;
 
   logic [4:0]  span_queue;
   logic [6:0]  base;
   logic [1:0]  seq;
-  logic [15:0] pos;
-  logic [15:0] pos_field;
+  logic [16:0] pos;
+  logic [16:0] pos_sum;
+  logic [16:0] pos_field;
+  logic [8:0]  len_less_one;
 
   assign span_queue = span_tag[6:2];
   assign base = word_ptr[span_queue];
   assign seq = seq_count[span_queue];
   assign pos = pos_count[span_queue];
-  assign pos_field = span_first ? span_pkt_len : pos;
+  assign pos_sum = {1'b0, pos[15:0]} + 17'(span_len);
+  assign pos_field = span_first ? {1'b0, span_pkt_len} : pos;
+  assign len_less_one = 9'(span_len - 10'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,10 +390,12 @@ module txg_req_in (
     end else if (span_valid) begin
       word_ptr[span_queue] <= base + 7'(span_words);
       seq_count[span_queue] <= seq + 2'd1;
+      // Bit 16 of the position stays set once a packet passes 65,535
+      // bytes, so its end can never match a 16-bit req_pkt_len again.
       if (span_first) begin
-        pos_count[span_queue] <= 16'(span_len);
+        pos_count[span_queue] <= 17'(span_len);
       end else begin
-        pos_count[span_queue] <= pos + 16'(span_len);
+        pos_count[span_queue] <= {pos[16] | pos_sum[16], pos_sum[15:0]};
       end
     end
   end
@@ -409,7 +415,7 @@ module txg_req_in (
     if (span_valid) begin
       ctx_wr_queue <= span_queue;
       ctx_wr_slot <= span_tag[1:0];
-      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, span_len, span_addr};
+      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, len_less_one, span_addr};
       alloc_tag <= span_tag;
       alloc_last <= span_last;
       alloc_seq <= seq;

@@ -262,7 +262,9 @@ module txg_sched #(
 
   // align is the fragment's start in its queue's byte ring less its
   // packet position, so a lane rotates it by align + 64 * beat. A first
-  // fragment's position field holds req_pkt_len; its position is 0.
+  // fragment's position field holds req_pkt_len; its position is 0. The
+  // context holds the length less one, and only the length check reads
+  // bit 16 of the position.
   logic [3:0][1:0]  new_seq;
   logic [3:0]       new_last;
   logic [3:0][7:0]  new_align;
@@ -278,36 +280,38 @@ module txg_sched #(
   logic [15:0]      new_pkt_len;
   logic [1:0]       new_head;
 
-  assign new_pkt_len = raw_pick ? raw_ctx[raw_slot][36:21] : pkt_len;
+  assign new_pkt_len = raw_pick ? raw_ctx[raw_slot][35:20] : pkt_len;
   assign new_head = raw_ctx[raw_slot][45:44];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [3:0]  addr;
-      logic [9:0]  len;
-      logic [15:0] pos;
+      logic [8:0]  len_less_one;
+      logic [16:0] pos;
       logic [6:0]  base;
       logic [10:0] align;
       logic [10:0] cont_byte;
       logic [10:0] edge_byte;
       logic [9:0]  last_offset;
       logic [17:0] last_rel;
-      logic [15:0] end_pos;
+      logic [16:0] end_sum;
+      logic [16:0] end_pos;
 
       addr = raw_ctx[s][3:0];
-      len = raw_ctx[s][18:9];
-      pos = raw_ctx[s][19] ? 16'd0 : raw_ctx[s][36:21];
+      len_less_one = raw_ctx[s][17:9];
+      pos = raw_ctx[s][18] ? 17'd0 : raw_ctx[s][36:20];
       base = raw_ctx[s][43:37];
 
       align = {base, addr} - pos[10:0];
       cont_byte = align + 11'd12;
       edge_byte = align + 11'd75;
-      last_offset = 10'(addr) + len - 10'd1;
-      last_rel = 18'(pos) + 18'(len) - 18'd13;
-      end_pos = pos + 16'(len);
+      last_offset = 10'(addr) + 10'(len_less_one);
+      last_rel = 18'(pos[15:0]) + 18'(len_less_one) - 18'd12;
+      end_sum = 17'(pos[15:0]) + 17'(len_less_one) + 17'd1;
+      end_pos = {pos[16] | end_sum[16], end_sum[15:0]};
 
       new_seq[s] = raw_ctx[s][45:44];
-      new_last[s] = raw_ctx[s][20];
+      new_last[s] = raw_ctx[s][19];
       new_align[s] = align[7:0];
       new_base[s] = base;
       new_cont_word[s] = cont_byte[10:4];
@@ -316,8 +320,8 @@ module txg_sched #(
       new_end_beat[s] = last_rel[17] ? 10'd0 : last_rel[15:6];
       new_at_edge[s] = ~last_rel[17] & (&last_rel[5:0]);
       new_lo[s] = pos[6:0];
-      new_hi[s] = pos[6:0] + len[6:0] - 7'd1;
-      new_error[s] = raw_ctx[s][20] & (end_pos != new_pkt_len);
+      new_hi[s] = pos[6:0] + len_less_one[6:0];
+      new_error[s] = raw_ctx[s][19] & (end_pos != {1'b0, new_pkt_len});
     end
   end
 

@@ -278,10 +278,16 @@ module txg_sched #(
   logic [3:0][6:0]  new_hi;
   logic [3:0]       new_error;
   logic [15:0]      new_pkt_len;
+  logic [16:0]      new_end_match;
   logic [1:0]       new_head;
 
   assign new_pkt_len = raw_pick ? raw_ctx[raw_slot][35:20] : pkt_len;
   assign new_head = raw_ctx[raw_slot][45:44];
+
+  // The length check matches position plus length less one against
+  // req_pkt_len - 1, to keep a carry-in off the adder. A req_pkt_len of
+  // 0 gives all ones, which no end can reach.
+  assign new_end_match = {1'b0, new_pkt_len} - 17'd1;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -295,7 +301,6 @@ module txg_sched #(
       logic [9:0]  last_offset;
       logic [17:0] last_rel;
       logic [16:0] end_sum;
-      logic [16:0] end_pos;
 
       addr = raw_ctx[s][3:0];
       len_less_one = raw_ctx[s][17:9];
@@ -307,8 +312,7 @@ module txg_sched #(
       edge_byte = align + 11'd75;
       last_offset = 10'(addr) + 10'(len_less_one);
       last_rel = 18'(pos[15:0]) + 18'(len_less_one) - 18'd12;
-      end_sum = 17'(pos[15:0]) + 17'(len_less_one) + 17'd1;
-      end_pos = {pos[16] | end_sum[16], end_sum[15:0]};
+      end_sum = 17'(pos[15:0]) + 17'(len_less_one);
 
       new_seq[s] = raw_ctx[s][45:44];
       new_last[s] = raw_ctx[s][19];
@@ -321,7 +325,7 @@ module txg_sched #(
       new_at_edge[s] = ~last_rel[17] & (&last_rel[5:0]);
       new_lo[s] = pos[6:0];
       new_hi[s] = pos[6:0] + len_less_one[6:0];
-      new_error[s] = raw_ctx[s][19] & (end_pos != {1'b0, new_pkt_len});
+      new_error[s] = raw_ctx[s][19] & (pos[16] | (end_sum != new_end_match));
     end
   end
 

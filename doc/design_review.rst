@@ -19,14 +19,15 @@ Rows R1 to R9 come from the first review and rows S1 to S5 from the second.
 |    | beat rate falls to 50% or 25%.              |          |                                            |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | R2 | Lane numbering restarted for each packet,   | high     | Every lane sees the whole read register    | ``workload`` run                |
-|    | so back-to-back 65-byte packets at offset   |          | and a beat's pieces are read in one cycle, |                                 |
-|    | 60 all used lane 0 and ran at 67%.          |          | so no lane state carries across packets.   |                                 |
+|    | so back-to-back 65-byte packets at offset   |          | and serves the next piece whatever its     |                                 |
+|    | 60 all used lane 0 and ran at 67%.          |          | packet, so no lane state carries across    |                                 |
+|    |                                             |          | packets.                                   |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | R3 | Stripping the header after the merge made   | high     | Lanes place bytes at packet position less  | ``workload`` run                |
 |    | a 60-byte frame two merged beats, so small  |          | 12, and the header bytes take a side path  |                                 |
 |    | frames ran at 50%.                          |          | to the check.                              |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
-| R4 | The first beat at offset 60 needed three    | high     | The whole first beat is read in one cycle, | ``latency`` run                 |
+| R4 | The first beat at offset 60 needed three    | high     | The whole first beat is read in one cycle, | ``lanes`` run                   |
 |    | line reads, 15 cycles against 14, and the   |          | done is set with the last write, and the   |                                 |
 |    | checksum had no second stage.               |          | budget of 13 stages counts two checksum    |                                 |
 |    |                                             |          | stages.                                    |                                 |

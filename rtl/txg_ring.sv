@@ -64,14 +64,19 @@ module txg_ring (
     .q   (snap_req_core)
   );
 
-  // Both acknowledges reset to 1, so a handshake that a core reset cuts
-  // off completes on the ring side without a flush or a new snapshot.
+  // The flush acknowledge has no reset, so a FLUSH written while the core
+  // is in reset completes and clears the outstanding bits. Start-up relies
+  // on this to make the free-slot set known by the end of the first reset.
+  always_ff @(posedge clk) begin
+    flush_ack <= flush_req_core;
+  end
+
+  // The snapshot acknowledge resets to 1, so a refresh that a core reset
+  // cuts off completes on the ring side without a new snapshot.
   always_ff @(posedge clk) begin
     if (rst) begin
-      flush_ack <= 1'b1;
       snap_ack <= 1'b1;
     end else begin
-      flush_ack <= flush_req_core;
       snap_ack <= snap_req_core;
     end
   end

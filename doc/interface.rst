@@ -291,9 +291,9 @@ The read-only registers are mirrors of the core's state. A read returns a
 value that the core held at most 16 ``ring_clk`` cycles earlier, except
 during a core reset, when the mirrors keep the values taken before it. A write of
 ``CONTROL`` with bit 0 set starts a flush, unless one is already running,
-and a write with bit 0 clear has no effect. While the core is out of reset,
-the outstanding bits are cleared and bit 0 reads 0 again within 8
-``ring_clk`` cycles of the write.
+and a write with bit 0 clear has no effect. The outstanding bits are
+cleared, and bit 0 reads 0 again, within 8 ``ring_clk`` cycles of the write,
+also while the core is in reset.
 
 ===========
 7 Resets
@@ -339,6 +339,41 @@ reset, a frame presented in the first ``ring_clk`` cycle is served.
 ``CONTROL`` reads 0, and the read-only registers read 0 until their first
 refresh, at most 16 ``ring_clk`` cycles after the reset.
 
+7.1 Start-up
+------------
+
+The outstanding bits have no reset, so at power-up they hold any value, and
+the slots that a core reset returns are taken from them. The core is therefore
+kept in reset at power-up until a FLUSH has cleared them. A FLUSH runs to its
+end while the core is in reset, so with the sequence below every output of
+the block is defined from the first cycle after the first core reset.
+
+The steps and their minimum lengths are listed below. Both clocks run
+throughout.
+
+====  ===========================================  ==============================
+Step  Action                                       Minimum
+====  ===========================================  ==============================
+1     ``rst_n`` and ``ring_rst_n`` low from        ``ring_rst_n`` low for 4
+      power-up                                     ``ring_clk`` cycles
+2     ``ring_rst_n`` high, ``rst_n`` still low     3 ``ring_clk`` edges until the
+                                                   node serves frames
+3     write ``CONTROL`` with bit 0 set (FLUSH)     1 ``ring_clk`` cycle
+4     ``rst_n`` still low, ``CONTROL`` read until  8 ``ring_clk`` cycles from the
+      bit 0 reads 0                                write
+5     ``rst_n`` high                               none
+====  ===========================================  ==============================
+
+``rst_n`` is thus low for at least 16 ``ring_clk`` cycles (160 ns) at
+power-up. After step 5 the block returns all 128 slots, one per cycle, as
+section 4.3 gives, and the ring engine may start. A read of ``CONTROL`` that
+returns 0 shows that the bits are clear, so ``rst_n`` may rise in any cycle
+after it.
+
+If the core leaves its first reset before the FLUSH, the block still returns
+every slot exactly once, but the slots returned before the FLUSH, and the
+cycles in which they leave, depend on the power-up state of the bits.
+
 ===============================
 8 Outstanding tags and FLUSH
 ===============================
@@ -349,7 +384,8 @@ issued on ``tag_*``. It is cleared from the cycle after the last beat of the
 tag is accepted on ``cpl_*``, and every bit is cleared by a FLUSH. No reset
 clears it, alone or together with the other, because the PCIe controller
 shares neither reset and its reads survive both. After power-up the bits are
-unknown, and ``STATUS`` bit 0 shows whether any is set.
+unknown until the FLUSH of the start-up sequence (section 7.1), and ``STATUS``
+bit 0 shows whether any is set.
 
 After a core reset a slot whose tag is outstanding is held by the stale read.
 It is neither allocated nor free. Beats of that tag are accepted and
@@ -396,8 +432,7 @@ two requests meet on one address or resource.
 |                                     | registers return their mirrors, which keep      |
 |                                     | the last values taken before the reset until    |
 |                                     | the first refresh after it. A FLUSH written     |
-|                                     | then may be lost, and ``CONTROL`` bit 0 reads   |
-|                                     | 0 afterwards either way.                        |
+|                                     | then clears the outstanding bits as usual.      |
 +-------------------------------------+-------------------------------------------------+
 | A FLUSH and a tag issue in one      | The issue wins, and the issued tag stays        |
 | cycle                               | outstanding.                                    |
@@ -414,9 +449,9 @@ two requests meet on one address or resource.
 | A core reset in the cycle after the | The bit was cleared by the accepted beat, and   |
 | last beat of a tag                  | the slot is returned after the reset.           |
 +-------------------------------------+-------------------------------------------------+
-| A core reset during a FLUSH         | The bits are cleared before the reset or not    |
-|                                     | at all, and ``CONTROL`` bit 0 reads 0 once      |
-|                                     | the reset has ended.                            |
+| A core reset during a FLUSH         | The reset does not stop the FLUSH. The bits     |
+|                                     | are cleared, and ``CONTROL`` bit 0 reads 0,     |
+|                                     | within 8 ``ring_clk`` cycles of the write.      |
 +-------------------------------------+-------------------------------------------------+
 | A ring reset during a FLUSH         | The bits are cleared or not, and ``CONTROL``    |
 |                                     | bit 0 reads 0.                                  |
@@ -439,11 +474,11 @@ The ring engine must meet these rules:
 * It sends the host read of every tag it has received, even across a core
   reset, so that the last beat of every tag arrives.
 
-Firmware must write FLUSH after power-up, once the host has no reads in
-flight and before the ring engine sends requests. It must write FLUSH again,
-once the host's reads have ended, after any event that cancels reads for
-issued tags, such as a reset of the ring engine that drops tags or a reset of
-the PCIe controller. It must never write FLUSH while reads are in flight.
+Firmware must write FLUSH at power-up while the core is still in reset, as
+section 7.1 gives. It must write FLUSH again, once the host's reads have
+ended, after any event that cancels reads for issued tags, such as a reset of
+the ring engine that drops tags or a reset of the PCIe controller. It must
+never write FLUSH while reads are in flight.
 
 The host must send completions only for issued tags, as section 3 gives. The
 segmentation block shares ``rst_n`` with the block and may hold ``pkt_tready``

@@ -128,14 +128,13 @@ module xcheck_tb;
   // Control output check
   // --------------------------------------------------------------------
 
-  // Valids and readies are judged in every cycle. The fields that a valid
-  // qualifies carry no meaning while it is low, so they are judged only
-  // while it is high. Ring frame fields are 0 on an invalid frame and are
-  // judged in every ring cycle, and ring_out_data is data. scan_out follows
-  // the last flop of each chain in functional mode and is left to the scan
-  // test.
+  // Valids and readies are judged in every cycle from the release of the
+  // first core reset. The fields that a valid qualifies carry no meaning
+  // while it is low, so they are judged only while it is high. Ring frame
+  // fields are 0 on an invalid frame and are judged in every ring cycle,
+  // and ring_out_data is data. scan_out follows the last flop of each chain
+  // in functional mode and is left to the scan test.
   bit    core_judge  = 1'b0;
-  bit    free_judge  = 1'b0;
   bit    ring_judge  = 1'b0;
   int    core_cycle  = 0;
   int    unknown_count [string];
@@ -169,8 +168,6 @@ module xcheck_tb;
       judge("pkt_tvalid",     $isunknown(pkt_tvalid),     1'b1, core_cycle);
       judge("pkt_tlast",      $isunknown(pkt_tlast),      pkt_tvalid === 1'b1, core_cycle);
       judge("pkt_tkeep",      $isunknown(pkt_tkeep),      pkt_tvalid === 1'b1, core_cycle);
-    end
-    if (core_judge && free_judge) begin
       judge("tag_free_valid", $isunknown(tag_free_valid), 1'b1, core_cycle);
       judge("tag_free_id",    $isunknown(tag_free_id),    tag_free_valid === 1'b1, core_cycle);
     end
@@ -196,7 +193,7 @@ module xcheck_tb;
   int         beats         = 0;
 
   always @(posedge clk) begin
-    if (free_judge && tag_free_valid === 1'b1 && !$isunknown(tag_free_id)) begin
+    if (core_judge && tag_free_valid === 1'b1 && !$isunknown(tag_free_id)) begin
       returns++;
       returned[tag_free_id] = 1'b1;
     end
@@ -327,41 +324,39 @@ module xcheck_tb;
     logic [31:0] value;
     int          failed;
 
-    // Power-up: both resets at their minimum length
-    fork
-      begin
-        core_ticks(CORE_RESET_CYCLES);
-        rst_n <= 1'b1;
-        core_judge = 1'b1;
-      end
-      begin
-        ring_ticks(RING_RESET_CYCLES);
-        ring_rst_n <= 1'b1;
-        ring_judge = 1'b1;
-      end
-    join
+    // Power-up: both resets, the ring's at its minimum length. The core
+    // stays in reset until FLUSH has cleared the outstanding bits, which
+    // have no reset, so the free-slot set is known when the reset ends.
+    ring_ticks(RING_RESET_CYCLES);
+    ring_rst_n <= 1'b1;
+    ring_judge = 1'b1;
 
     // The node leaves its reset two or three ring edges after the port.
     ring_ticks(RING_RESET_CYCLES);
 
-    // Start-up by firmware. The outstanding bits are unknown until FLUSH.
-    // The pending returns load from them at reset and stay unknown in a
-    // four-state run until the next core reset, so tag_free_* is judged
-    // only after it.
+    // Start-up by firmware while the core is in reset
     ring_access(1'b0, REG_ID, '0, value);
     if (value !== ID_VALUE) begin
       fail($sformatf("ID reads %h", value));
     end
     ring_access(1'b1, REG_CONTROL, 32'd1, value);
     ring_poll(REG_CONTROL, 16, "CONTROL");
-    ring_poll(REG_STATUS, 24, "STATUS");
 
-    // Core reset with every outstanding bit known
-    core_reset();
-    free_judge = 1'b1;
+    // End of the first core reset, every slot returned once
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_judge = 1'b1;
     core_ticks(300);
     if (returns != 128 || returned != '1) begin
-      fail($sformatf("%0d tags returned after the core reset, %0d distinct, expected 128", returns, $countones(returned)));
+      fail($sformatf("%0d tags returned after the first core reset, %0d distinct, expected 128", returns, $countones(returned)));
+    end
+    ring_poll(REG_STATUS, 24, "STATUS");
+
+    // Core reset alone, every slot returned again
+    core_reset();
+    core_ticks(300);
+    if (returns != 256) begin
+      fail($sformatf("%0d tags returned after the second core reset, expected 256", returns));
     end
 
     // A few single-fragment packets

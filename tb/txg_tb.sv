@@ -276,6 +276,29 @@ module txg_tb;
   int           latency_cpl        = -1;
   int           latency_valid      = -1;
 
+  // lane rule: a beat drawing on k fragments is allowed ceil(k / lanes) cycles
+  class packet_layout;
+    int           lens[$];
+    byte unsigned bytes[$];
+  endclass
+
+  localparam int LANES_DEFAULT = 1;
+
+  int           lanes              = LANES_DEFAULT;
+  packet_layout layouts[QUEUES][$];
+  int           beat_cycles[$];
+  bit           beat_counted[$];
+  int           window_first       = -1;
+  int           window_previous    = -1;
+  int           window_previous_queue = -1;
+  int           window_first_cost  = 0;
+  int           window_allowed     = 0;
+  int           window_beats       = 0;
+  int           window_most_fragments = 0;
+  int           window_lost        = 0;
+  int           window_gained      = 0;
+  string        window_gaps[$];
+
   // ring side
   ring_frame    ring_tx[$];
   ring_frame    ring_d1            = null;
@@ -603,6 +626,8 @@ module txg_tb;
         if (!seg_busy) begin
           seg_current = new();
           seg_busy    = 1'b1;
+          beat_cycles.delete();
+          beat_counted.delete();
         end else if (pkt_tuser[84:0] !== seg_current.user[0][84:0]) begin
           fail("pkt_tuser fields changed inside a packet");
         end
@@ -610,6 +635,8 @@ module txg_tb;
         seg_current.keep.push_back(pkt_tkeep);
         seg_current.user.push_back(pkt_tuser);
         seg_current.last.push_back(pkt_tlast);
+        beat_cycles.push_back(cycle);
+        beat_counted.push_back(rate_armed);
         if (rate_armed) begin
           if (rate_first < 0)
             rate_first = cycle;
@@ -627,6 +654,8 @@ module txg_tb;
           message = model.compare(seg_current, matched);
           if (message != "")
             fail(message);
+          if (matched != null)
+            lane_packet_done(matched);
           if (rate_armed && matched != null && matched.batch == rate_batch) begin
             rate_remaining--;
             if (rate_remaining == 0) begin
@@ -1133,6 +1162,7 @@ module txg_tb;
       if (req_ordered)
         req_order.push_back(fragment);
     end
+    layout_note(queue, lens, bytes);
   endfunction
 
   function automatic void split(int total, int count, ref int lens[$]);
@@ -1240,6 +1270,145 @@ module txg_tb;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Lane rule
+  // ----------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes < 1 || lanes > 4)
+      fail($sformatf("lane count %0d outside 1 to 4", lanes));
+  end
+
+  function automatic void layout_note(int queue, int lens[$], byte unsigned bytes[$]);
+    packet_layout layout;
+    layout       = new();
+    layout.lens  = lens;
+    layout.bytes = bytes;
+    layouts[queue].push_back(layout);
+  endfunction
+
+  // Beat 0 also draws on the fragments that hold only header bytes,
+  // because the lanes take the header out of its 76-byte window.
+  function automatic int beat_fragments(int lens[$], int beat);
+    int low;
+    int high;
+    int start;
+    int count;
+    low   = beat == 0 ? 0 : 64 * beat + HEADER_BYTES;
+    high  = 64 * beat + HEADER_BYTES + 63;
+    start = 0;
+    count = 0;
+    foreach (lens[i]) begin
+      if (lens[i] > 0 && start <= high && start + lens[i] - 1 >= low)
+        count++;
+      start += lens[i];
+    end
+    return count;
+  endfunction
+
+  function automatic int lane_cycles(int fragments);
+    return (fragments + lanes - 1) / lanes;
+  endfunction
+
+  // Packets of one queue leave in request order, and dropped or reset
+  // ones never leave, so the first layout with the same bytes is the one.
+  function automatic packet_layout layout_take(txg_packet packet);
+    int queue;
+    queue = packet.queue;
+    foreach (layouts[queue][i])
+      if (layouts[queue][i].bytes == packet.bytes) begin
+        packet_layout layout;
+        layout = layouts[queue][i];
+        for (int j = 0; j <= i; j++)
+          void'(layouts[queue].pop_front());
+        return layout;
+      end
+    return null;
+  endfunction
+
+  function automatic void window_open();
+    window_first          = -1;
+    window_previous       = -1;
+    window_previous_queue = -1;
+    window_first_cost     = 0;
+    window_allowed        = 0;
+    window_beats          = 0;
+    window_most_fragments = 0;
+    window_lost           = 0;
+    window_gained         = 0;
+    window_gaps.delete();
+  endfunction
+
+  // Each beat after the first must follow the one before by exactly its
+  // allowance. A gap is printed as its cycle in the window, then the cycles
+  // beyond (+) or below (-) the allowance.
+  function automatic void lane_packet_done(txg_packet packet);
+    packet_layout layout;
+    layout = layout_take(packet);
+    if (layout == null) begin
+      fail($sformatf("bench fault: no fragment layout for the packet on queue %0d", packet.queue));
+      return;
+    end
+    foreach (beat_cycles[b]) begin
+      int fragments;
+      int cost;
+      int excess;
+      if (!beat_counted[b])
+        continue;
+      fragments = beat_fragments(layout.lens, b);
+      cost      = lane_cycles(fragments);
+      if (fragments > window_most_fragments)
+        window_most_fragments = fragments;
+      if (window_first < 0) begin
+        window_first      = beat_cycles[b];
+        window_first_cost = cost;
+      end else begin
+        excess = beat_cycles[b] - window_previous - cost;
+        if (excess > 0)
+          window_lost += excess;
+        else
+          window_gained -= excess;
+        if (excess != 0 && window_gaps.size() < 16)
+          window_gaps.push_back($sformatf(" %0d%s%0d(k%0d q%0d%sq%0d)", window_previous + 1 - window_first,
+                                          excess > 0 ? "+" : "-", excess > 0 ? excess : -excess, fragments,
+                                          window_previous_queue, b == 0 ? ">" : "=", packet.queue));
+      end
+      window_allowed        += cost;
+      window_beats++;
+      window_previous       = beat_cycles[b];
+      window_previous_queue = packet.queue;
+    end
+  endfunction
+
+  int lane_total_allowed = 0;
+  int lane_total_cycles  = 0;
+
+  // The window opens with the read cycles of its first beat, so that every
+  // beat's allowance lies inside it.
+  function automatic void window_close(string name, bit counts);
+    int    span;
+    real   percent;
+    string gaps;
+    if (window_first < 0) begin
+      $display("lane_rule %s: no beats", name);
+      return;
+    end
+    span    = window_previous - window_first + window_first_cost;
+    percent = 100.0 * window_allowed / span;
+    gaps    = "";
+    foreach (window_gaps[i])
+      gaps = {gaps, window_gaps[i]};
+    $display("lane_rule %s %0.1f (%0d beats allowed %0d cycles at %0d lanes, took %0d; %0d lost, %0d gained; gaps%s)",
+             name, percent, window_beats, window_allowed, lanes, span, window_lost, window_gained, gaps);
+    if (counts) begin
+      if (window_most_fragments > 4)
+        fail($sformatf("bench fault: window %s holds a beat drawing on %0d fragments", name, window_most_fragments));
+      lane_total_allowed += window_allowed;
+      lane_total_cycles  += span;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Measurements
   // ----------------------------------------------------------------------
 
@@ -1259,6 +1428,7 @@ module txg_tb;
     rate_beats     = 0;
     rate_steady_beats = 0;
     rate_gaps.delete();
+    window_open();
     rate_armed     = 1'b1;
     seg_ready_pct  = 100;
     start          = cycle;
@@ -1289,6 +1459,7 @@ module txg_tb;
     $display("rate %s %0d (%0d beats in %0d cycles after %0d of restart; whole window %0d beats in %0d cycles, gaps at cycle+length%s)",
              name, rate, span > 2 * RATE_WARMUP ? rate_steady_beats : rate_beats, steady,
              span > 2 * RATE_WARMUP ? RATE_WARMUP : 0, rate_beats, span, gaps);
+    window_close(name, 1'b1);
   endtask
 
   function automatic int model_batch_packets(int batch);
@@ -1372,6 +1543,10 @@ module txg_tb;
     end
     percent = 100.0 * total_rate_beats / total_rate_cycles;
     $display("FIGURE beat_rate_pct %0.1f", percent);
+
+    // rounded down, so that a miss never prints as the goal
+    percent = $floor(1000.0 * lane_total_allowed / lane_total_cycles) / 10.0;
+    $display("FIGURE lane_rule_rate_pct %0.1f", percent);
 
     // streaming traffic for activity
     same_cycle_pct   = 30;

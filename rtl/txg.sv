@@ -188,6 +188,8 @@ module txg #(
   logic                len_error_event;
 
   // Output back-pressure
+  logic                read_valid;
+  logic                decide_valid;
   logic                pipe_stop;
   logic                pipe_hold;
 
@@ -352,6 +354,7 @@ module txg #(
     .wr_urgent       (wr_urgent),
     .pipe_stop       (pipe_stop),
     .pipe_hold       (pipe_hold),
+    .read_valid      (read_valid),
     .lane_load       (lane_load),
     .lane_coarse     (lane_coarse),
     .lane_fine       (lane_fine),
@@ -434,6 +437,7 @@ module txg #(
     .beat_mask       (beat_mask),
     .beat_queue      (beat_queue),
     .beat_pay_len    (beat_pay_len),
+    .decide_valid    (decide_valid),
     .hdr_valid       (hdr_valid),
     .hdr_last        (hdr_last),
     .hdr_error       (hdr_error),
@@ -456,26 +460,31 @@ module txg #(
   );
 
   txg_pkt_out u_pkt_out (
-    .clk        (clk),
-    .rst        (rst),
-    .port_hold  (port_hold),
-    .test_mode  (test_mode),
-    .in_valid   (hdr_valid),
-    .in_last    (hdr_last),
-    .in_error   (hdr_error),
-    .in_data    (hdr_data),
-    .in_keep    (hdr_keep),
-    .in_fields  (hdr_fields),
-    .in_queue   (hdr_queue),
-    .in_csum    (csum),
-    .pipe_stop  (pipe_stop),
-    .pipe_hold  (pipe_hold),
-    .pkt_tvalid (pkt_tvalid),
-    .pkt_tready (pkt_tready),
-    .pkt_tdata  (pkt_tdata),
-    .pkt_tkeep  (pkt_tkeep),
-    .pkt_tlast  (pkt_tlast),
-    .pkt_tuser  (pkt_tuser)
+    .clk          (clk),
+    .rst          (rst),
+    .port_hold    (port_hold),
+    .test_mode    (test_mode),
+    .in_valid     (hdr_valid),
+    .in_last      (hdr_last),
+    .in_error     (hdr_error),
+    .in_data      (hdr_data),
+    .in_keep      (hdr_keep),
+    .in_fields    (hdr_fields),
+    .in_queue     (hdr_queue),
+    .in_csum      (csum),
+    .read_valid   (read_valid),
+    .grp_valid    (grp_valid),
+    .grp_beat_end (grp_beat_end),
+    .merge_valid  (beat_valid),
+    .decide_valid (decide_valid),
+    .pipe_stop    (pipe_stop),
+    .pipe_hold    (pipe_hold),
+    .pkt_tvalid   (pkt_tvalid),
+    .pkt_tready   (pkt_tready),
+    .pkt_tdata    (pkt_tdata),
+    .pkt_tkeep    (pkt_tkeep),
+    .pkt_tlast    (pkt_tlast),
+    .pkt_tuser    (pkt_tuser)
   );
 
   // --------------------------------------------------------------------

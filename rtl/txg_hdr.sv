@@ -17,6 +17,7 @@ module txg_hdr (
   input  logic [16:0]         beat_pay_len,
   input  logic                beat_error,
 
+  output logic                decide_valid,
   output logic                hdr_valid,
   output logic [63:0][7:0]    hdr_data,
   output logic [63:0]         hdr_keep,
@@ -95,7 +96,6 @@ module txg_hdr (
   logic        take;
   logic        dropping;
   logic        drop_beat;
-  logic        decide_valid;
   logic        decide_last;
   logic        decide_error;
   logic [79:0] decide_fields;

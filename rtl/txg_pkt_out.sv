@@ -17,6 +17,12 @@ module txg_pkt_out (
   input  logic                in_error,
   input  logic [15:0]         in_csum,
 
+  input  logic                read_valid,
+  input  logic                grp_valid,
+  input  logic                grp_beat_end,
+  input  logic                merge_valid,
+  input  logic                decide_valid,
+
   output logic                pipe_stop,
   output logic                pipe_hold,
 
@@ -167,31 +173,54 @@ module txg_pkt_out (
   // Stop and hold
   // --------------------------------------------------------------------
 
-  // The scheduler issues no read while pipe_stop is set, but the two
-  // reads already in the RAMs still land in the read register, so the
-  // stages behind it are held only from two cycles after pipe_stop
-  // rises. They move again as soon as pipe_stop falls. With the output
-  // register counted, four beats fit, which covers the three that can
-  // still arrive once pipe_stop is decided.
+  // A read cannot be held in the RAMs, so pipe_hold must never rise while
+  // one lands, two cycles after its issue. A read may therefore issue only
+  // if the buffer has room for every beat that can arrive in the next
+  // three cycles, which are those of the merge, decision and delay stages.
+  // The stages are then held only when the buffer is full, or when it has
+  // a beat waiting and no read is in flight, so a stall keeps the stages
+  // full and the drain restarts from the buffer and the stages together.
   logic [2:0] count;
+  logic [2:0] count_stay;
   logic [2:0] count_next;
-  logic       stop_next;
-  logic       stop_late;
+  logic [1:0] near_beats;
+  logic       in_valid_next;
+  logic       pop;
+  logic       stop_stay;
+  logic       stop_pop;
+  logic       hold_stay;
+  logic       hold_pop;
 
-  assign count_next = count + 3'(push) - 3'(out_valid & pkt_tready);
-  assign stop_next = count_next >= 3'd2;
+  assign pop = out_valid & pkt_tready;
+  assign count_stay = count + 3'(push);
+  assign count_next = count_stay - 3'(pop);
+
+  // Beats in the last three stages in the next cycle
+  always_comb begin
+    if (pipe_hold) begin
+      near_beats = 2'(in_valid) + 2'(decide_valid) + 2'(merge_valid);
+      in_valid_next = in_valid;
+    end else begin
+      near_beats = 2'(decide_valid) + 2'(merge_valid) + 2'(grp_valid & grp_beat_end);
+      in_valid_next = decide_valid;
+    end
+  end
+
+  // pkt_tready arrives late, so both outcomes are formed ahead of it
+  assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'd5;
+  assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'd6;
+  assign hold_stay = in_valid_next & ((count_stay >= 3'd4) | ((count_stay >= 3'd2) & ~read_valid));
+  assign hold_pop = in_valid_next & ((count_stay >= 3'd5) | ((count_stay >= 3'd3) & ~read_valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       pipe_stop <= 1'b0;
-      stop_late <= 1'b0;
       pipe_hold <= 1'b0;
     end else begin
       count <= count_next;
-      pipe_stop <= stop_next;
-      stop_late <= pipe_stop;
-      pipe_hold <= stop_late & stop_next;
+      pipe_stop <= pop ? stop_pop : stop_stay;
+      pipe_hold <= pop ? hold_pop : hold_stay;
     end
   end
 

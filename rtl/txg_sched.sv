@@ -32,6 +32,7 @@ module txg_sched #(
 
   input  logic                         pipe_stop,
   input  logic                         pipe_hold,
+  output logic                         read_valid,
 
   output logic [LANES-1:0]             lane_load,
   output logic [LANES-1:0][3:0]        lane_coarse,
@@ -954,6 +955,8 @@ module txg_sched #(
     b1_pay_len <= c1_pay_len;
     b1_error <= c1_error;
   end
+
+  assign read_valid = c1_valid;
 
   // Stage 3 takes a read in the cycle its data enters the read register,
   // which is never a held cycle.

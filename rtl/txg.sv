@@ -188,7 +188,7 @@ module txg #(
   logic                len_error_event;
 
   // Output back-pressure
-  logic                read_valid;
+  logic                read_busy;
   logic                decide_valid;
   logic                pipe_stop;
   logic                pipe_hold;
@@ -354,7 +354,7 @@ module txg #(
     .wr_urgent       (wr_urgent),
     .pipe_stop       (pipe_stop),
     .pipe_hold       (pipe_hold),
-    .read_valid      (read_valid),
+    .read_busy       (read_busy),
     .lane_load       (lane_load),
     .lane_coarse     (lane_coarse),
     .lane_fine       (lane_fine),
@@ -472,7 +472,7 @@ module txg #(
     .in_fields    (hdr_fields),
     .in_queue     (hdr_queue),
     .in_csum      (csum),
-    .read_valid   (read_valid),
+    .read_busy    (read_busy),
     .grp_valid    (grp_valid),
     .grp_beat_end (grp_beat_end),
     .merge_valid  (beat_valid),

@@ -17,7 +17,7 @@ module txg_pkt_out (
   input  logic                in_error,
   input  logic [15:0]         in_csum,
 
-  input  logic                read_valid,
+  input  logic                read_busy,
   input  logic                grp_valid,
   input  logic                grp_beat_end,
   input  logic                merge_valid,
@@ -180,6 +180,8 @@ module txg_pkt_out (
   // The stages are then held only when the buffer is full, or when it has
   // a beat waiting and no read is in flight, so a stall keeps the stages
   // full and the drain restarts from the buffer and the stages together.
+  // A late group waiting in stage 3 blocks the scheduler until it moves,
+  // so it also keeps the stages moving.
   logic [2:0] count;
   logic [2:0] count_stay;
   logic [2:0] count_next;
@@ -209,8 +211,8 @@ module txg_pkt_out (
   // pkt_tready arrives late, so both outcomes are formed ahead of it
   assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'd5;
   assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'd6;
-  assign hold_stay = in_valid_next & ((count_stay >= 3'd4) | ((count_stay >= 3'd2) & ~read_valid));
-  assign hold_pop = in_valid_next & ((count_stay >= 3'd5) | ((count_stay >= 3'd3) & ~read_valid));
+  assign hold_stay = in_valid_next & ((count_stay >= 3'd4) | ((count_stay >= 3'd2) & ~read_busy));
+  assign hold_pop = in_valid_next & ((count_stay >= 3'd5) | ((count_stay >= 3'd3) & ~read_busy));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -32,7 +32,7 @@ module txg_sched #(
 
   input  logic                         pipe_stop,
   input  logic                         pipe_hold,
-  output logic                         read_valid,
+  output logic                         read_busy,
 
   output logic [LANES-1:0]             lane_load,
   output logic [LANES-1:0][3:0]        lane_coarse,
@@ -956,7 +956,8 @@ module txg_sched #(
     b1_error <= c1_error;
   end
 
-  assign read_valid = c1_valid;
+  // A read in the RAMs, or a late group that waits in stage 3 for its plan
+  assign read_busy = c1_valid | (c2_valid & c2_late);
 
   // Stage 3 takes a read in the cycle its data enters the read register,
   // which is never a held cycle.

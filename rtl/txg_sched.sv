@@ -956,8 +956,8 @@ module txg_sched #(
     b1_error <= c1_error;
   end
 
-  // A read in the RAMs, or a late group that waits in stage 3 for its plan
-  assign read_busy = c1_valid | (c2_valid & c2_late);
+  // A read in the RAMs, or a late group that is not planned yet
+  assign read_busy = c1_valid | late_busy;
 
   // Stage 3 takes a read in the cycle its data enters the read register,
   // which is never a held cycle.

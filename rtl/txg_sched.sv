@@ -32,6 +32,7 @@ module txg_sched #(
 
   input  logic                         pipe_stop,
   input  logic                         pipe_hold,
+  output logic                         read_busy,
 
   output logic [LANES-1:0]             lane_load,
   output logic [LANES-1:0][3:0]        lane_coarse,
@@ -962,6 +963,9 @@ module txg_sched #(
     b1_pay_len <= c1_pay_len;
     b1_error <= c1_error;
   end
+
+  // A read in the RAMs, or a late group that is not planned yet
+  assign read_busy = c1_valid | late_busy;
 
   // Stage 3 takes a read in the cycle its data enters the read register,
   // which is never a held cycle.

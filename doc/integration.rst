@@ -49,24 +49,24 @@ both resets. The block tracks them with outstanding bits that no reset clears
 3 Start-up sequence
 ======================
 
-Firmware brings each copy up in the order below.
+Firmware brings each copy up in the order below, which *TXG Interface
+Specification*, section 7.1, gives with the minimum length of each step.
 
-1. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum lengths
-   with both clocks running, then release them in either order.
-2. Read ``ID`` (index 0) of each copy over the ring and check 0x54584701.
-3. With no host read in flight, write 1 to ``CONTROL`` (index 1) of each copy.
-4. Read ``CONTROL`` until bit 0 reads 0, then ``STATUS`` (index 4) until
-   bit 0 reads 0.
-5. Start the ring engine. It begins with no credits and gains one for every
+1. Hold ``rst_n`` and ``ring_rst_n`` low from power-up with both clocks
+   running, ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+2. Release ``ring_rst_n`` and keep ``rst_n`` low.
+3. Read ``ID`` (index 0) of each copy over the ring and check 0x54584701.
+4. With no host read in flight, write 1 to ``CONTROL`` (index 1) of each
+   copy, and read it until bit 0 reads 0 (at least 8 ``ring_clk`` cycles).
+5. Release ``rst_n``, which has then been low for at least 160 ns.
+6. Start the ring engine. It begins with no credits and gains one for every
    slot that the block returns on ``tag_free_*``, 128 for each copy.
 
-The outstanding bits are unknown after power-up, and step 3 clears them and
-returns the slots that they held. A four-state simulation of this sequence
-shows ``tag_free_valid`` and ``tag_free_id`` unknown from the reset on,
-because the set of slots to return is loaded from the unknown bits; the
-hardware returns each slot exactly once. A chip-level simulation that
-checks these outputs for unknowns should assert ``rst_n`` once more after
-step 4. After a core reset alone no FLUSH is
+The outstanding bits are unknown after power-up. A FLUSH runs to its end
+while the core is in reset, so step 4 clears them before the core leaves its
+first reset, and every output, ``tag_free_*`` included, is defined from the
+first cycle after it. The project's four-state check runs this sequence and
+judges every control output from that cycle. After a core reset alone no FLUSH is
 needed, as long as the ring engine has sent the host read of every tag it
 received. After any event that loses reads for issued tags, such as a reset
 of the PCIe controller, firmware waits until the host has no read in flight

@@ -117,9 +117,11 @@ No reset clears the outstanding bits, alone or together. They are set when a
 tag is issued, cleared when the last beat of that tag is accepted at the port,
 and cleared all at once by ``CONTROL.FLUSH``. The clear from the port
 handshake uses logic that the core reset does not clear, so a last beat
-accepted in the cycle before a reset is never lost. In the core side of each
-crossing the acknowledge flop resets to 1, so a FLUSH that a core reset cuts
-off has either happened before the reset or not at all.
+accepted in the cycle before a reset is never lost. The core side of the
+FLUSH crossing has no reset, so a FLUSH runs to its end while the core is in
+reset. The start-up sequence uses this to clear the bits before the first
+core reset ends, which makes every output defined from the first cycle after
+it.
 
 The minimum lengths below are derived from the synchronizers, the cycles the
 logic needs to clear, and the neighbours that share each reset.

@@ -141,25 +141,27 @@ foreach m [lsort -integer [dict keys $rams]] {
 # Regfile block
 # ----------------------------------------------------------------------
 
-# The four context regfiles stand back to back a quarter of the way into
-# the band, between the request intake that writes them and the scheduler
-# that reads them. Closer to the west edge, the scheduler's path from the
-# regfiles to the read rows of the far RAMs grew by about 25 ps.
+# The four context regfiles stand in one row across the middle of the
+# band, as two back-to-back pairs with their pins facing outwards, so the
+# west to east traffic of the writer passes above and below a block only
+# 16.8 um high. Stacked two high with a gap between, they left that
+# traffic one slot, and its ends were the most congested part of the die.
+# The gap between the pairs takes the pins of both inner regfiles.
 set regfile_master [[dict get $regfiles 0] getMaster]
 set regfile_width  [um [$regfile_master getWidth]]
 set regfile_height [um [$regfile_master getHeight]]
-set regfile_gap    [expr {20 * $row_height}]
+set regfile_gap    [snap_near 16.0 $site_width]
+set regfile_row    [expr {4 * $regfile_width + $regfile_gap}]
 
 set band_middle [expr {($core_y0 + $core_y1) / 2.0}]
-set regfile_x   [snap_near [expr {$core_x0 + 0.25 * $core_width}] $site_width]
-set regfile_y   [snap_near [expr {$band_middle - $regfile_height - $regfile_gap / 2.0}] $row_height]
+set regfile_x   [snap_near [expr {$core_x0 + 0.225 * $core_width - $regfile_row / 2.0}] $site_width]
+set regfile_y   [snap_near [expr {$band_middle - $regfile_height / 2.0}] $row_height]
 
 foreach slot {0 1 2 3} {
-  set column [expr {$slot / 2}]
-  set x [expr {$regfile_x + $column * $regfile_width}]
-  set y [expr {$regfile_y + ($slot % 2) * ($regfile_height + $regfile_gap)}]
-  set orient [lindex {R0 MY} $column]
-  place_macro -macro_name [[dict get $regfiles $slot] getName] -location [list $x $y] -orientation $orient
+  set pair [expr {$slot / 2}]
+  set x [expr {$regfile_x + $pair * (2 * $regfile_width + $regfile_gap) + ($slot % 2) * $regfile_width}]
+  set orient [lindex {R0 MY} [expr {$slot % 2}]]
+  place_macro -macro_name [[dict get $regfiles $slot] getName] -location [list $x $regfile_y] -orientation $orient
 }
 
 # ----------------------------------------------------------------------

@@ -46,29 +46,60 @@ foreach inst [$block getInsts] {
 set band_margin 4.0
 set band_y0     [expr {$band_y0 + $band_margin}]
 set band_y1     [expr {$band_y1 - $band_margin}]
-set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+
+# ----------------------------------------------------------------------
+# Data buses
+# ----------------------------------------------------------------------
+
+# The 64 bytes of a bus stand in order at an even pitch, each byte with
+# its keep bit, and the control pins in the middle where the skid
+# buffer's enable tree starts. Left to the pin placer as one group, the
+# bits packed into half of the edge, and the input register spread up the
+# band away from them.
+proc bus_pins {prefix middle} {
+  set names {}
+  for {set byte 0} {$byte < 64} {incr byte} {
+    if {$byte == 32} {
+      lappend names {*}$middle
+    }
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+      lappend names ${prefix}_tdata\[$bit\]
+    }
+    lappend names ${prefix}_tkeep\[$byte\]
+  }
+  return $names
+}
+
+proc spread_pins {names x y0 y1} {
+  set pitch [expr {($y1 - $y0) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set y [expr {$y0 + ($index + 0.5) * $pitch}]
+    place_pin -pin_name $name -layer [lindex {M4 M6} [expr {$index % 2}]] -location [list $x $y] \
+      -force_to_die_boundary
+    incr index
+  }
+}
 
 # ----------------------------------------------------------------------
 # West edge
 # ----------------------------------------------------------------------
 
-# completions over the band, requests and tags level with the regfiles
-set_io_pin_constraint -pin_names [ports cpl_*] -region left:$band_y0-$band_y1
+# Requests and tags stand at the north end, next to the request intake
+# and the tracker, and the completions take the rest of the band.
+set request_height 16.0
 set_io_pin_constraint -pin_names [concat [ports req_*] [ports tag_*]] \
-  -region left:[expr {$band_middle - 12}]-[expr {$band_middle + 12}]
+  -region left:[expr {$band_y1 - $request_height}]-$band_y1
 
-set_io_pin_constraint -pin_names [ports cpl_tdata*] -group -order
-set_io_pin_constraint -pin_names [ports cpl_tkeep*] -group -order
+spread_pins [bus_pins cpl [concat cpl_tvalid cpl_tready cpl_tlast [lsort -dictionary [ports cpl_tuser*]]]] \
+  $die_x0 $band_y0 [expr {$band_y1 - $request_height - 1.0}]
 
 # ----------------------------------------------------------------------
 # East edge
 # ----------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [ports pkt_*] -region right:$band_y0-$band_y1
-
-set_io_pin_constraint -pin_names [ports pkt_tdata*] -group -order
-set_io_pin_constraint -pin_names [ports pkt_tkeep*] -group -order
-set_io_pin_constraint -pin_names [ports pkt_tuser*] -group -order
+spread_pins [bus_pins pkt [concat pkt_tvalid pkt_tready pkt_tlast [lsort -dictionary [ports pkt_tuser*]]]] \
+  $die_x1 $band_y0 $band_y1
 
 # ----------------------------------------------------------------------
 # North edge

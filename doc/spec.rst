@@ -502,11 +502,12 @@ cell, and no 4:1 select fits in one cell.
 The outline is 1.5:1, taller than wide, and the starting utilization is 58%,
 counted as cell and macro area over core area. The macro area is 16 x 16.72 x
 84 = 22,472 um\ :sup:`2` of RAM and 4 x 6.08 x 16.8 = 409 um\ :sup:`2` of
-regfile, 22,880 um\ :sup:`2` in all. With the cell estimate of section 6 the
-core needs (13,400 + 22,880) / 0.58 = 62,550 um\ :sup:`2`, and at 1.5:1 its
-width is (62,550 / 1.5)\ :sup:`1/2` = 204 um. The core is 204 x 306 um
-(58.1%), and the die adds a margin of about 2 um on every side. The area is
-set again from the cell area of the first synthesis.
+regfile, 22,880 um\ :sup:`2` in all. The one-lane synthesis gives 9,969
+um\ :sup:`2` of cells, so the core needs (9,969 + 22,880) / 0.58 = 56,636
+um\ :sup:`2`, and at 1.5:1 its width is (56,636 / 1.5)\ :sup:`1/2` = 194.3
+um. The core is 194.3 x 291.6 um (58.0%), and the die adds a margin of 2.16
+um on every side, which makes it 198.6 x 295.9 um. The floorplan derives
+the outline from the synthesized netlist in this way at every run.
 
 The sixteen RAMs stand in two rows along the north and south edges, eight in
 each, RAMs 0 to 7 in the north row and 8 to 15 in the south row, in order from
@@ -516,18 +517,23 @@ edge and the east RAM with its pins on its west edge. The RAM's read outputs
 lie in the half of its pin edge nearest its origin. The north row is therefore
 placed in MY (west RAM) and R0 (east RAM), and the south row in R180 and MX,
 so that the read outputs face the band between the rows in both. Four pairs
-take 4 x (2 x 16.72 + 12) = 182 um of the 204 um width, and the band between
-the rows is 306 - 2 x 84 = 138 um high. Each
-channel holds the read register words, the address select and the
-write-data buffers of its two RAMs.
+take 4 x (2 x 16.72 + 12) = 182 um of the 194.3 um width, which leaves 4.2 um
+between the backs of neighbouring pairs, and the band between the rows is
+291.6 - 2 x 84 = 123.6 um high. Each channel holds the read register
+words, the address select and the write-data buffers of its two RAMs.
 
 The band runs from west to east in the order of the data flow.
 ``txg_cpl_in``, ``txg_req_in``, ``txg_tracker``, the four context regfiles and
 ``txg_writer`` stand in the west. ``txg_sched``, the lanes and ``txg_merge``
 stand in the middle, and ``txg_hdr``, ``txg_csum`` and ``txg_pkt_out`` in the
 east. ``txg_ring`` stands at the north side of the band, near the middle. The
-cells fill about 34% of the area outside the macros, which leaves tracks for
-the read register's fan-out of 2,048 bits to four lanes.
+cells fill about 30% of the area outside the macros, which leaves tracks for
+the read register's fan-out of 2,048 bits to the lane.
+
+The four regfiles stand in one row across the middle of the band, as two
+back-to-back pairs with their pins facing outwards and 16 um between the
+pairs, so that the block is only 16.8 um high and the writer's west to east
+wires pass above and below it.
 
 The pins are placed by edge as listed below.
 
@@ -541,9 +547,12 @@ north      ``clk``, ``ring_clk``, ``rst_n``,           126         M5, M7
            ``ring_out_*``, ``scan_*``, ``test_mode``
 =========  ==========================================  ==========  ==========
 
-West and east pins stay within the height of the band. North pins route over
-the RAM row on M5 to M7, which the RAMs leave free because they block only M1
-to M4. Signals route on M1 to M7.
+West and east pins stay within the height of the band. The completion and
+packet buses stand in byte order at an even pitch, each byte with its keep
+bit, and their control and user pins in the middle. The requests and tags
+take the north 16 um of the west edge, next to the request intake. North
+pins route over the RAM row on M5 to M7, which the RAMs leave free because
+they block only M1 to M4. Signals route on M1 to M7.
 
 ===============
 9 Power grid

@@ -9,18 +9,21 @@ GDS, the scan shift simulation, the four-state check, the equivalence
 proof of the routed netlist and a whole sign-off run
 (``runs/signoff_second.rst``).
 
-The frozen outline is the one the floorplan derives from that RTL at a
-starting utilization of 58%, given in the table below.
+The outline is the one that the floorplan derives from the one-lane RTL of
+commit 7466e7d at a starting utilization of 58%, given in the table below
+from run fp3 (``runs/floorplan_one_lane.rst``). The four-lane outline of
+the frozen RTL was 209.034 x 311.580 um.
 
 ===========================  ===========================
 Item                         Value
 ===========================  ===========================
-Die                          209.034 x 311.580 um
-Die area                     65,131 um2
-Core                         204.7 x 307.3 um (62,900 um2)
+Die                          198.612 x 295.920 um
+Die area                     58,773 um2
+Core                         194.3 x 291.6 um (56,655 um2)
+Starting utilization         58.0% (cells and macros)
 RAMs and regfiles            16 ``fakeram_256x128``, 4 ``fakeregfile_32x46``
-Placed standard cells        107,228
-Scan flops                   19,037 in 16 chains
+Placed standard cells        77,292
+Scan flops                   16,589 in 16 chains
 ===========================  ===========================
 
 Later RTL changes need a reason from a report, a review or a failing

@@ -38,4 +38,10 @@ pe, final (18c8e1c)      global route    +5.0    0       -3.6    0 (26)     -   
 pe, final (18c8e1c)      final           -1.9    -5.0    +5.5    -          0    40,610  layout_second.rst
 ci7 (08c3efb)            sign-off        +13.4   0       +5.1    -          0    40,259  signoff_third.rst
 ci9 (b87b2b6)            sign-off slack  +10.4   0       -19.6   -          -    -       late_group_readiness.rst
+fp1 L1 (7466e7d)         placement       +14.1   0       -       -          -    35,190  floorplan_one_lane.rst
+fp1 L1 (7466e7d)         global route    +5.3    0       +1.6    0 (74)     -    36,455  floorplan_one_lane.rst
+fp2 L1 (76f2d69)         global route    +5.1    0       +15.0   0 (9)      -    36,411  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         placement       +17.4   0       -       -          -    35,211  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         global route    +5.0    0       -11.2   0 (10)     -    36,358  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         final           +6.7    0       -1.5    -          0    36,358  floorplan_one_lane.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -42,4 +42,10 @@ eco ci9 (b87b2b6)        ECO             +10.1   0       +7.2    -          0   
 eco ci9 (b87b2b6)        sign-off slack  +10.4   0       +7.5    -          -    -       hold_inputs.rst
 rerun (b87b2b6)          final           +7.5    0       +13.4   0 (493)    0    -       hold_inputs.rst
 rerun (b87b2b6)          sign-off slack  +7.9    0       +12.5   -          -    -       hold_inputs.rst
+fp1 L1 (7466e7d)         placement       +14.1   0       -       -          -    35,190  floorplan_one_lane.rst
+fp1 L1 (7466e7d)         global route    +5.3    0       +1.6    0 (74)     -    36,455  floorplan_one_lane.rst
+fp2 L1 (76f2d69)         global route    +5.1    0       +15.0   0 (9)      -    36,411  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         placement       +17.4   0       -       -          -    35,211  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         global route    +5.0    0       -11.2   0 (10)     -    36,358  floorplan_one_lane.rst
+fp3 L1 (9e652b3)         final           +6.7    0       -1.5    -          0    36,358  floorplan_one_lane.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

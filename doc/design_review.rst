@@ -87,3 +87,93 @@ Rows R1 to R9 come from the first review and rows S1 to S5 from the second.
 No finding was left without a fix. The first review found no fault in a ring
 reset during a crossing or in scan shift with its clock gates, synchronizers
 and chains. The ``resets`` run and the scan shift simulation still test both.
+
+Review of the landed design
+===========================
+
+A review of the landed repository (its record, constraints, flow settings,
+layout picture and pending list) found the faults below. Rows L1 to L5 give
+them with their fixes.
+
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| ID | Failing case                                | Severity | Fix in the design                          | Covered by                      |
++====+=============================================+==========+============================================+=================================+
+| L1 | The first trial placed 74,294 cells at one  | high     | LANES is 1, the count nearest 78,000       | sizing record, ``lanes`` and    |
+|    | lane and 104,211 at four, yet LANES stayed  |          | (77,021 placed at one lane and 88,802 at   | ``workload`` runs               |
+|    | 4 (107,228 placed, 37% over 78,000),        |          | two on the current RTL). The throughput    |                                 |
+|    | because the throughput goal counted beats   |          | goal counts beats against ceil(k / LANES)  |                                 |
+|    | per cycle whatever the lane count.          |          | cycles.                                    |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| L2 | The flow repaired input hold against a 20   | high     | The guard is gone, the constraints are     | hold record, ECO stage, sign-   |
+|    | ps guard, which also stopped the repair on  |          | read again at global route and in the      | off slack of the final layout   |
+|    | paths whose setup is tight, and its final   |          | final report, and a scripted ECO stage     |                                 |
+|    | report kept the guard, so cpl_tdata[492]    |          | repairs what is left on the routed         |                                 |
+|    | reached sign-off at -19.6 ps at FF.         |          | database.                                  |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| L3 | The four-state check judged tag_free_* only | medium   | FLUSH runs to its end while the core is in | four-state check from the first |
+|    | after a second core reset, because the      |          | reset, and the start-up sequence writes it | reset, ``resets`` and           |
+|    | free-slot set loads from the outstanding    |          | before the first core reset ends. The bits | ``crossing`` runs               |
+|    | bits, which have no reset.                  |          | still have no reset, so S1 and S3 hold.    |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| L4 | beat_rate_pct left out the 16 cycles after  | medium   | The figure counts whole windows. Reads go  | ``workload`` run, seeds 1, 3    |
+|    | back-pressure, where the drain lost 5 to 7  |          | on while the output buffer has room for    | and 100                         |
+|    | cycles, because reads stopped once two      |          | every beat that can reach it. Seed 3 still |                                 |
+|    | beats were buffered.                        |          | loses 1 to 4 cycles a window (listed).     |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| L5 | The Liberty timing models were never read   | medium   | Each corner's model is timed in a one-     | hand-off checks and their self- |
+|    | back, so an arc error would reach chip      |          | instance wrapper and compared port by port | test                            |
+|    | integration unseen.                         |          | with the flat block, and the abstract is   |                                 |
+|    |                                             |          | compared with the DEF.                     |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+
+Review of the one-lane change
+=============================
+
+The change to one lane was reviewed from the specification alone, with the
+cases worked cycle by cycle. Every case became part of the ``onelane`` run.
+Rows O1 to O8 give the findings, of which O3, O4 and O5 showed gaps in the
+specification but no fault in the design.
+
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| ID | Failing case                                | Severity | Fix in the design                          | Covered by                      |
++====+=============================================+==========+============================================+=================================+
+| O1 | At one lane a first beat of k pieces whose  | high     | Not fixed. The first beat takes about      | ``onelane`` and ``lanes`` runs  |
+|    | head fragment completes last left 16, 17    |          | three cycles more than the k - 1 extra     |                                 |
+|    | and 18 cycles after that completion for k = |          | read cycles of the lane rule. The miss is  |                                 |
+|    | 2, 3 and 4, against the bound of 14.        |          | listed with its figures.                   |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O2 | A goal fixed at 100 beats per 100 cycles    | medium   | The goal counts beats against the cycles   | ``workload`` and ``lanes`` runs |
+|    | cannot tell a one-lane block that is slower |          | that the lane rule allows. The             |                                 |
+|    | than the lane rule from one that meets it,  |          | specification states the packet rate when  |                                 |
+|    | and a 65-byte packet whose header is its    |          | the header is its own fragment.            |                                 |
+|    | own fragment takes three read cycles, under |          |                                            |                                 |
+|    | the 400 Gb/s packet rate.                   |          |                                            |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O3 | If the read register were held during a     | high     | No fault: a read is issued only when its   | ``onelane`` run, stalls in      |
+|    | stall, a write to the same RAMs would reach |          | data leaves the read register before a     | every cycle of beats of one to  |
+|    | a half-merged beat.                         |          | stall can begin, and an assertion checks   | four pieces while other queues  |
+|    |                                             |          | that no read lands in a held cycle. The    | write                           |
+|    |                                             |          | specification now says so.                 |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O4 | The specification gave no rule for when the | medium   | No fault in the RTL: the scheduler marks   | ``onelane`` run, split last     |
+|    | merge closes a beat of several read cycles, |          | the first and last read cycle of each      | beats followed by idle and by   |
+|    | so a split last beat could wait for, or     |          | beat. The specification states the rule.   | another packet                  |
+|    | take bytes of, the next packet.             |          |                                            |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O5 | A piece defined over the 76-byte window     | medium   | No fault: beat 1 draws on the next         | ``onelane`` run                 |
+|    | would read a fragment that lies in packet   |          | fragment alone and takes one cycle.        |                                 |
+|    | bytes 64 to 75 again for beat 1.            |          |                                            |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O6 | The size derivation still rested on four    | medium   | The specification gives the measured       | sizing record                   |
+|    | lanes and contradicted the choice of one.   |          | counts at one and two lanes.               |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O7 | A packet of more than four fragments holds  | medium   | The specification states the wait and      | ``onelane`` run, eight          |
+|    | the read path for a host round trip while   |          | leaves such packets out of the throughput  | fragments behind a 100-cycle    |
+|    | its later fragments are requested, and the  |          | target.                                    | host                            |
+|    | specification said that a started packet    |          |                                            |                                 |
+|    | never waits.                                |          |                                            |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+| O8 | 129 fragments of 512 bytes with req_pkt_len | low      | The context stores the length less one,    | ``onelane`` run                 |
+|    | 512 wrapped the 16-bit packet position, so  |          | and the position has a 17th bit that stays |                                 |
+|    | the length error was missed.                |          | set once it passes 65,535.                 |                                 |
++----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+

@@ -162,20 +162,30 @@ ROUTED_CHECKS := lock,design,placement,macros,grid,routing,antenna,sdc,constrain
 routed: eco
 	signoff run signoff/txg.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/txg.routed
 
-# The whole run, from the libraries through the final layout, and then the
-# project's own checks of the same layout and the hand-off views. Every
-# step runs even when an earlier one failed, and any failure fails the run.
-SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck clock-report handoff
+# The whole run, from the libraries through the final layout, with the
+# project's own checks of the same layout and the hand-off views beside
+# it. The checks run one after another while sign-off runs, each with its
+# log in build/signoff/scripts, and any failure fails the run.
+# SIGNOFF_ARGS adds options such as --record.
+SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck proofs clock-report handoff
+SIGNOFF_ARGS    ?=
 
 signoff: $(SYNTH_NETLIST) eco
-	@failed=0; \
-	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) --out build/signoff/txg || failed=1; \
+	@mkdir -p build/signoff/scripts; rm -f build/signoff/scripts/*.result; \
+	( for step in $(SIGNOFF_SCRIPTS); do \
+	    if $(MAKE) --no-print-directory $$step > build/signoff/scripts/$$step.log 2>&1; then \
+	      echo pass > build/signoff/scripts/$$step.result; \
+	    else \
+	      echo FAIL > build/signoff/scripts/$$step.result; \
+	    fi; \
+	  done ) & scripts=$$!; \
+	failed=0; \
+	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/txg || failed=1; \
+	wait $$scripts; \
 	for step in $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "signoff $$step: pass"; \
-	  else \
-	    echo "signoff $$step: FAIL"; failed=1; \
-	  fi; \
+	  result=$$(cat build/signoff/scripts/$$step.result 2>/dev/null || echo FAIL); \
+	  echo "signoff $$step: $$result"; \
+	  test "$$result" = pass || failed=1; \
 	done; \
 	exit $$failed
 

@@ -112,3 +112,25 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Activity of the sustained workload, not of its second seed.
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------
+
+# Outstanding bits and resets
+[[fault]]
+patch = "tests/faults/outstanding_core_reset.patch"
+fails = "bench:test=resets"
+
+[[fault]]
+patch = "tests/faults/both_resets_clear_outstanding.patch"
+fails = "bench:test=resets"
+
+# Port gates in reset
+[[fault]]
+patch = "tests/faults/cpl_ready_ungated.patch"
+fails = "bench:test=resets"
+
+[[fault]]
+patch = "tests/faults/port_hold_late.patch"
+fails = "bench:test=resets"

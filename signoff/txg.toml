@@ -134,3 +134,17 @@ fails = "bench:test=resets"
 [[fault]]
 patch = "tests/faults/port_hold_late.patch"
 fails = "bench:test=resets"
+
+# Done bit and pick
+[[fault]]
+patch = "tests/faults/done_before_write.patch"
+fails = "bench:test=review"
+
+[[fault]]
+patch = "tests/faults/pick_before_last_request.patch"
+fails = "bench:test=review"
+
+# Header side path
+[[fault]]
+patch = "tests/faults/header_after_merge.patch"
+fails = "bench:test=malformed"

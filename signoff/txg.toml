@@ -148,3 +148,7 @@ fails = "bench:test=review"
 [[fault]]
 patch = "tests/faults/header_after_merge.patch"
 fails = "bench:test=malformed"
+
+[[fault]]
+patch = "tests/faults/header_first_fragment_only.patch"
+fails = "bench:test=review"

@@ -135,6 +135,10 @@ fails = "bench:test=resets"
 patch = "tests/faults/port_hold_late.patch"
 fails = "bench:test=resets"
 
+[[fault]]
+patch = "tests/faults/reset_unsynchronized.patch"
+fails = "bench:test=resets"
+
 # Done bit and pick
 [[fault]]
 patch = "tests/faults/done_before_write.patch"

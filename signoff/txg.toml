@@ -120,39 +120,39 @@ workload = "test=workload"
 # Outstanding bits and resets
 [[fault]]
 patch = "tests/faults/outstanding_core_reset.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/faults/both_resets_clear_outstanding.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 # Port gates in reset
 [[fault]]
 patch = "tests/faults/cpl_ready_ungated.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/faults/port_hold_late.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/faults/reset_unsynchronized.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 # Done bit and pick
 [[fault]]
 patch = "tests/faults/done_before_write.patch"
-fails = "bench:test=review"
+fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/pick_before_last_request.patch"
-fails = "bench:test=review"
+fails = "bench:run/test=review"
 
 # Header side path
 [[fault]]
 patch = "tests/faults/header_after_merge.patch"
-fails = "bench:test=malformed"
+fails = "bench:run/test=malformed"
 
 [[fault]]
 patch = "tests/faults/header_first_fragment_only.patch"
-fails = "bench:test=review"
+fails = "bench:run/test=review"

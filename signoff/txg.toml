@@ -114,3 +114,47 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Activity of the sustained workload, not of its second seed.
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------
+
+# Outstanding bits and resets
+[[fault]]
+patch = "tests/faults/outstanding_core_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/both_resets_clear_outstanding.patch"
+fails = "bench:run/test=resets"
+
+# Port gates in reset
+[[fault]]
+patch = "tests/faults/cpl_ready_ungated.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/port_hold_late.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_unsynchronized.patch"
+fails = "bench:run/test=resets"
+
+# Done bit and pick
+[[fault]]
+patch = "tests/faults/done_before_write.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/pick_before_last_request.patch"
+fails = "bench:run/test=review"
+
+# Header side path
+[[fault]]
+patch = "tests/faults/header_after_merge.patch"
+fails = "bench:run/test=malformed"
+
+[[fault]]
+patch = "tests/faults/header_first_fragment_only.patch"
+fails = "bench:run/test=review"

@@ -281,6 +281,8 @@ module txg_sched #(
   logic [15:0]      new_pkt_len;
   logic [16:0]      new_end_match;
   logic [1:0]       new_head;
+  logic [3:0]       new_within;
+  logic             new_fits;
 
   assign new_pkt_len = raw_pick ? raw_ctx[raw_slot][35:20] : pkt_len;
   assign new_head = raw_ctx[raw_slot][45:44];
@@ -330,6 +332,18 @@ module txg_sched #(
     end
   end
 
+  // A last fragment within 16 words of the picked head puts the whole
+  // packet into one read of all sixteen RAMs.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [6:0] distance;
+      distance = new_last_word[s] - new_base[raw_slot];
+      new_within[s] = raw_mask[s] & new_last[s] & (distance[6:4] == 3'd0);
+    end
+  end
+
+  assign new_fits = |new_within;
+
   // --------------------------------------------------------------------
   // Next-packet buffer and re-read register
   // --------------------------------------------------------------------
@@ -351,6 +365,7 @@ module txg_sched #(
   logic [NEXT_DEPTH-1:0][3:0][6:0]   next_lo;
   logic [NEXT_DEPTH-1:0][3:0][6:0]   next_hi;
   logic [NEXT_DEPTH-1:0][3:0]        next_error;
+  logic [NEXT_DEPTH-1:0]             next_fits;
   logic [1:0]                        next_read;
   logic [1:0]                        next_write;
   logic                              next_push;
@@ -376,6 +391,7 @@ module txg_sched #(
     logic [3:0][6:0]  entry_lo;
     logic [3:0][6:0]  entry_hi;
     logic [3:0]       entry_error;
+    logic             entry_fits;
 
     txg_clock_gate u_gate (
       .clk         (clk),
@@ -401,6 +417,7 @@ module txg_sched #(
       entry_lo <= new_lo;
       entry_hi <= new_hi;
       entry_error <= new_error;
+      entry_fits <= new_fits;
     end
 
     assign next_queue[i] = entry_queue;
@@ -419,6 +436,7 @@ module txg_sched #(
     assign next_lo[i] = entry_lo;
     assign next_hi[i] = entry_hi;
     assign next_error[i] = entry_error;
+    assign next_fits[i] = entry_fits;
   end
 
   // Done bits of a waiting packet follow the tracker
@@ -559,6 +577,7 @@ module txg_sched #(
   // loading, and is planned when its data reaches the lane register.
   logic       c2_valid;
   logic       c2_late;
+  logic       chain_next;
 
   assign issue_ok = ~pipe_stop & ~wr_urgent;
   assign walk = active & ~late_busy & issue_ok & served[0];
@@ -728,6 +747,58 @@ module txg_sched #(
     end
   end
 
+  // Chained late groups
+  // The late read fills the read register from the packet's first word,
+  // so it holds every piece of beat 0, and the whole packet when its last
+  // word is within 16 words of its first. The group after a late group is
+  // then served from that register in the next cycle, planned as the late
+  // group is. A normal read after a chain reaches the lanes three cycles
+  // after its last group, so a chain that cannot reach the packet's end
+  // stops inside beat 0, where that gap does not delay a later beat.
+  logic                  late_fits;
+  logic [1:0]            chain_from;
+  logic [1:0]            chain_beat;
+  logic [LANES-1:0]      chain_served;
+  logic                  chain_open;
+  logic [LANES-1:0][3:0] chain_coarse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_fits <= 1'b0;
+    end else if (switch_now) begin
+      late_fits <= next_fits[next_read];
+    end
+  end
+
+  // The next group starts at the first piece left in the window, in the
+  // beat after this one if this group completes its beat.
+  assign chain_from = consumed_count;
+  assign chain_beat = beat[1:0] + 2'(advance);
+
+  always_comb begin
+    logic link;
+    link = 1'b1;
+    chain_open = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      logic [2:0] index;
+      index = 3'(chain_from) + 3'(i);
+      if (index > 3'd3) begin
+        link = 1'b0;
+      end else if (i == 0) begin
+        link = run_ready[index[1:0]];
+      end else begin
+        link = link & ~run_stop[2'(index - 3'd1)] & run_ready[index[1:0]];
+      end
+      chain_served[i] = link;
+      if (link & run_stop[index[1:0]]) begin
+        chain_open = 1'b0;
+      end
+      chain_coarse[i] = 4'(8'(run_align[index[1:0]] + {chain_beat, 6'd0}) >> 4);
+    end
+  end
+
+  assign chain_next = (LANES < 4) & late_walk & ~pkt_done & chain_served[0] & (late_fits | (~complete & chain_open));
+
   // --------------------------------------------------------------------
   // Cursor update
   // --------------------------------------------------------------------
@@ -776,7 +847,7 @@ module txg_sched #(
       end
       if (late_issue) begin
         late_busy <= 1'b1;
-      end else if (late_walk) begin
+      end else if (late_walk & ~chain_next) begin
         late_busy <= 1'b0;
       end
     end
@@ -798,10 +869,13 @@ module txg_sched #(
           win_ready[e] <= 1'b0;
         end else if (late_busy & ~late_walk) begin
           // A late group read its words when the window loaded, and a
-          // stall can hold it in stage 3 for many cycles. Readiness stays
-          // as loaded until the group is planned, so that it never
-          // serves a fragment written after its read.
+          // stall can hold it or a chained group in stage 3 for many
+          // cycles. Readiness stays as loaded, less the pieces served,
+          // until the last of them is planned, so that the register is
+          // never taken for a fragment written after its read.
           win_ready[e] <= win_ready[e];
+        end else if (chain_next) begin
+          win_ready[e] <= win_ready[e] & ~consumed[2'(2'(e) - head)];
         end else if (extra_load & (|extra_hit[e])) begin
           win_ready[e] <= |(extra_hit[e] & cur_done);
         end else if (step & consumed[2'(2'(e) - head)]) begin
@@ -968,8 +1042,10 @@ module txg_sched #(
   assign read_busy = c1_valid | late_busy;
 
   // Stage 3 takes a read in the cycle its data enters the read register,
-  // which is never a held cycle.
+  // which is never a held cycle. A chained group follows its late group
+  // there, with no read in flight.
   read_lands_unheld: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(b1_valid && pipe_hold));
+  chain_without_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_next && (b1_valid || c1_valid)));
   always_ff @(posedge clk) begin
     if (rst) begin
       c2_valid <= 1'b0;
@@ -978,8 +1054,8 @@ module txg_sched #(
       c2_valid <= 1'b1;
       c2_late <= b1_late;
     end else if (~pipe_hold) begin
-      c2_valid <= 1'b0;
-      c2_late <= 1'b0;
+      c2_valid <= chain_next;
+      c2_late <= chain_next;
     end
   end
 
@@ -987,15 +1063,21 @@ module txg_sched #(
 
   txg_clock_gate u_c2_gate (
     .clk         (clk),
-    .enable      (b1_valid),
+    .enable      (b1_valid | chain_next),
     .test_enable (test_mode),
     .gated_clk   (c2_clk)
   );
 
   always_ff @(posedge c2_clk) begin
     for (int j = 0; j < LANES; j++) begin
-      c2_use[j] <= b1_late | b1_use[j];
-      c2_rotate[j] <= b1_late ? {late_coarse[j], 4'd0} : b1_rotate[j];
+      c2_use[j] <= ~b1_valid | b1_late | b1_use[j];
+      if (b1_late) begin
+        c2_rotate[j] <= {late_coarse[j], 4'd0};
+      end else if (b1_valid) begin
+        c2_rotate[j] <= b1_rotate[j];
+      end else begin
+        c2_rotate[j] <= {chain_coarse[j], 4'd0};
+      end
     end
     c2_start <= b1_start;
     c2_end <= b1_end;

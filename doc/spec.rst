@@ -325,6 +325,18 @@ Stage  Unit                             Work
 13     ``txg_csum``, ``txg_pkt_out``    checksum stage 2, output register
 =====  ===============================  ======================================
 
+A packet picked while the scheduler is idle has its RAM rows registered in
+stage 5 straight from its context data, all sixteen RAMs from its first
+word, and its first group is planned in stage 8, when that data enters the
+lane register. The read register then holds every piece of beat 0, and the
+whole packet when its last word is within 16 words of its first. The
+scheduler serves the following groups from it, one per read cycle, as long
+as each piece was done when the packet was picked. At one lane a first beat
+of k pieces whose first fragment completes last therefore leaves k - 1
+cycles after a single-piece one. The first normal read after such a chain
+reaches the lanes three cycles after the chain's last group, so a chain that
+cannot reach the packet's end stops inside beat 0.
+
 3.6 Header check and checksum
 -----------------------------
 

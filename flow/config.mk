@@ -53,6 +53,10 @@ export CORE_UTILIZATION    ?= 58
 export CORE_ASPECT_RATIO    = 1.5
 export CORE_MARGIN          = 2.16
 
+# Frozen with the RTL at commit 223163b, whose synthesis (9,976.6 um2 of
+# cells, 22,880.3 um2 of macros) gave this core at 58% and 1.5:1.
+export CORE_FROZEN          = 194.346 291.600
+
 export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS       = $(FLOW_ROOT)/flow/pins.tcl

@@ -74,9 +74,15 @@ set ram_height [um [$ram_master getHeight]]
 set channel    12.0
 set pair_width [expr {2 * $ram_width + $channel}]
 
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width  [snap_near [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}] $site_width]
-set core_height [snap_near [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] [expr {2 * $row_height}]]
+# The frozen outline is the one derived at the RTL freeze. A core is
+# derived from the netlist only when none is frozen.
+if {[info exists ::env(CORE_FROZEN)] && $::env(CORE_FROZEN) ne ""} {
+  lassign $::env(CORE_FROZEN) core_width core_height
+} else {
+  set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+  set core_width  [snap_near [expr {sqrt($core_target / $::env(CORE_ASPECT_RATIO))}] $site_width]
+  set core_height [snap_near [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] [expr {2 * $row_height}]]
+}
 
 if {$core_width < 4 * $pair_width} {
   utl::error FLW 905 [format "core is %.1f um wide, the RAM row needs %.1f um" $core_width [expr {4 * $pair_width}]]
@@ -91,8 +97,9 @@ set core_y1  [expr {$core_y0 + $core_height}]
 set die_x1   [expr {$core_x1 + $margin_x}]
 set die_y1   [expr {$core_y1 + $margin_y}]
 
-utl::info FLW 910 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_x1 $die_y1]
+utl::info FLW 910 [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_x1 $die_y1]
 
 # The stock step made rows and tracks for its own outline.
 foreach grid [$block getTrackGrids] {

@@ -5,8 +5,6 @@
 source $::env(FLOW_ROOT)/flow/stage_report.tcl
 source $::env(FLOW_ROOT)/flow/port_buffers.tcl
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------
 # Input port buffers
 # ----------------------------------------------------------------------
@@ -42,66 +40,6 @@ repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------
-# Completion inputs
-# ----------------------------------------------------------------------
-
-# On global routes the completion port registers read their clock about
-# 35 ps later at FF than the extracted layout gives, so the repairs here
-# put hold buffers on the cpl_tdata and cpl_tkeep paths that the final
-# layout does not need (31 to 36 ps of hold left at FF), at about 35 ps of
-# setup each at SS. Those added on global routes are taken out again, and
-# the hold of these paths rests on the buffers of the tree step, checked
-# on the extracted layout by the ECO stage.
-proc input_cone {port depth} {
-  set found {}
-  set nets  [list [[ord::get_db_block] findBTerm $port]]
-  set nets  [list [[lindex $nets 0] getNet]]
-  for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lappend found $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-set route_hold_buffers [dict create]
-foreach bterm [$block getBTerms] {
-  if {![regexp {^cpl_t(data|keep)\[} [$bterm getName]]} {
-    continue
-  }
-  foreach inst [input_cone [$bterm getName] 12] {
-    set name [$inst getName]
-    if {[regexp {^hold[0-9]+$} $name] && ![dict exists $::tree_hold_buffers $name]} {
-      dict set route_hold_buffers $name 1
-    }
-  }
-}
-utl::info FLW 954 "[dict size $route_hold_buffers] hold buffers of global route taken off the completion inputs"
-if {[dict size $route_hold_buffers] > 0} {
-  global_route -start_incremental
-  remove_buffers {*}[dict keys $route_hold_buffers]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 write_guides $::env(RESULTS_DIR)/route.guide
 
 report_stage 5_1_grt

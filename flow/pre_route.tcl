@@ -20,16 +20,3 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
-
-# ----------------------------------------------------------------------
-# Hold buffers of the tree step
-# ----------------------------------------------------------------------
-
-# post_route.tcl tells the hold buffers that the repairs on global routes
-# add from those that the tree step placed.
-set ::tree_hold_buffers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    dict set ::tree_hold_buffers [$inst getName] 1
-  }
-}

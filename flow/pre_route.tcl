@@ -20,3 +20,15 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
+
+# ----------------------------------------------------------------------
+# Repair margin on global routes
+# ----------------------------------------------------------------------
+
+# The completion input paths lost 5 to 11 ps of setup from global route
+# to the extracted layout, where the repairs here had left them at the
+# 5 ps margin of the tree step. Their hold, read 15 to 25 ps too tight on
+# these routes, took that setup for buffers. The repairs of this step, the
+# hold repair of post_route.tcl too, keep 20 ps of setup in hand, so that
+# hold buffers stop short of it and the extracted layout checks the rest.
+set ::env(SETUP_SLACK_MARGIN) 20

@@ -241,6 +241,12 @@ source $::env(FLOW_ROOT)/flow/port_buffers.tcl
 buffer_inputs
 estimate_parasitics -placement
 
+# The completion input paths take hold buffers here against placement
+# estimates, which read their hold 15 to 25 ps tighter than the extracted
+# layout, and five of them on one path cost 160 ps at SS. The repair keeps
+# 15 ps of setup in hand, so that hold stops short of it and global route
+# repairs the rest on better wires.
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -48,4 +48,13 @@ fp2 L1 (76f2d69)         global route    +5.1    0       +15.0   0 (9)      -   
 fp3 L1 (9e652b3)         placement       +17.4   0       -       -          -    35,211  floorplan_one_lane.rst
 fp3 L1 (9e652b3)         global route    +5.0    0       -11.2   0 (10)     -    36,358  floorplan_one_lane.rst
 fp3 L1 (9e652b3)         final           +6.7    0       -1.5    -          0    36,358  floorplan_one_lane.rst
+base L1 (6850fba)        final           -7.1    -80.1   +9.7    -          0    36,381  input_setup.rst
+base L1 (6850fba)        ECO             +0.1    0       +9.8    -          -    -       input_setup.rst
+in1 L1 (b7d9d7e)         final           -7.1    -45.5   -4.0    -          -    -       input_setup.rst
+in2 L1 (32203f6)         global route    +11.5   0       +1.1    0          -    -       input_setup.rst
+in2 L1 (32203f6)         final           +5.4    0       +4.6    -          -    36,380  input_setup.rst
+in3 L1 (b52ab50)         clock tree      +15.8   0       +0.9    -          -    -       input_setup.rst
+in3 L1 (b52ab50)         global route    +13.3   0       +2.1    0 (25)     -    36,418  input_setup.rst
+in3 L1 (b52ab50)         final           +6.2    0       +3.8    -          0    36,418  input_setup.rst
+in3 L1 (b52ab50)         ECO             +6.2    0       +3.8    -          -    -       input_setup.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

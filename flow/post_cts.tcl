@@ -243,7 +243,7 @@ estimate_parasitics -placement
 
 # The completion input paths take hold buffers here against placement
 # estimates, which read their hold 15 to 25 ps tighter than the extracted
-# layout, and five of them on one path cost 160 ps at SS. The repair keeps
+# layout, and four of them on one path cost 144 ps at SS. The repair keeps
 # 15 ps of setup in hand, so that hold stops short of it and global route
 # repairs the rest on better wires.
 set ::env(SETUP_SLACK_MARGIN) 15

@@ -100,10 +100,38 @@ to ``u_cpl_in.skid_keep[44]`` (+6.2 ps), which still carries five hold
 buffers, and its worst hold path is ``cpl_tdata[210]`` to
 ``u_cpl_in.skid_data[210]`` (+3.8 ps).
 
-5. Open
+5. Sign-off
+-----------
+
+``signoff run signoff/txg.toml --only lock,design,slack,clocks,electrical
+-j 3`` ran on the ECO stage's output of b52ab50::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  electrical   13 of 13 items passed, 442 s
+    PASS  slack        36 of 36 items passed, 443 s
+
+The table below compares sign-off's worst slack in the functional mode,
+in ps, with its run on the ECO stage's output of 6850fba (slack only).
+
+=========  ===============================  ===============================
+Check      6850fba                          b52ab50
+=========  ===============================  ===============================
+setup, SS  +3.8 (``cpl_tdata[334]``)        +10.6 (``cpl_tkeep[44]``)
+hold, FF   +11.1 (``cpl_tvalid``)           +5.6 (``cpl_tvalid``)
+hold, SS   not read                         +25.0
+=========  ===============================  ===============================
+
+Sign-off times each corner alone, and a session with SS alone picked
+another reference register on 6850fba (``u_xbar.g_column[3].column[101]``)
+than the flow's session with both corners. Sign-off reads setup 4 ps
+better than the flow's report.
+
+6. Open
 -------
 
 The aim of 10 ps of setup at SS in the flow's final report is not met:
-+6.2 ps is the best figure. The margins are set inside the hook scripts,
++6.2 ps is the best figure, though sign-off reads +10.6 ps. The clocks
+check had not ended when this record was written. The margins are set inside the hook scripts,
 not beside the other repair settings, and the hold left at FF in the
 flow's report fell from +9.7 to +3.8 ps.

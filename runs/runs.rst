@@ -57,4 +57,5 @@ in3 L1 (b52ab50)         clock tree      +15.8   0       +0.9    -          -   
 in3 L1 (b52ab50)         global route    +13.3   0       +2.1    0 (25)     -    36,418  input_setup.rst
 in3 L1 (b52ab50)         final           +6.2    0       +3.8    -          0    36,418  input_setup.rst
 in3 L1 (b52ab50)         ECO             +6.2    0       +3.8    -          -    -       input_setup.rst
+in3 L1 (b52ab50)         sign-off slack  +10.6   0       +5.6    -          -    -       input_setup.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

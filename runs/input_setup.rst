@@ -132,6 +132,6 @@ better than the flow's report.
 
 The aim of 10 ps of setup at SS in the flow's final report is not met:
 +6.2 ps is the best figure, though sign-off reads +10.6 ps. The clocks
-check had not ended when this record was written. The margins are set inside the hook scripts,
+check ran for 25 minutes without a result and was stopped, so it is unjudged. The margins are set inside the hook scripts,
 not beside the other repair settings, and the hold left at FF in the
 flow's report fell from +9.7 to +3.8 ps.

@@ -90,7 +90,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
 
-# Both corners are repaired at every step, in ps. The hold margin covers
+# Both corners are repaired at every step, in ps. The setup margin below
+# serves placement; the tree step and global route keep more setup in
+# hand (post_cts.tcl and pre_route.tcl give why). The hold margin covers
 # the fast corner's extracted wires and the typical-only macro views. A
 # setup margin of 10 left 7,800 hold misses unrepaired after the tree,
 # since the repair takes back hold buffers that cost setup below the

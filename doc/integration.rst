@@ -11,12 +11,82 @@ fragment requests from the ring engine and host read completions from the
 PCIe controller, and sends packets to the segmentation block. The chip has
 two copies, which share one netlist and one set of views, because the
 register ring addresses each copy by its place on the chain and the block has
-no strap pin. The core is about 204 x 306 um, taller than wide, and holds 20
-SRAM macros. The ports and registers are specified in *TXG Interface
-Specification*.
+no strap pin. The block is a hard macro of 198.6 x 295.9 um with 20 SRAM
+macros inside, built with one fragment lane (``LANES`` = 1). The ports and
+registers are specified in *TXG Interface Specification*.
+
+The figures in these notes come from the runs below, and each figure names
+its run by the short name in the first column.
+
+=====  ==========================================================  ========  ======================
+Run    Content                                                     Commit    Outcome used here
+=====  ==========================================================  ========  ======================
+t16    layout of the current tree through routing and the ECO      20733cd   final report, scan
+       stage                                                                 chains, DEF
+t16c   the project's clock report on the final layout of t16 at    20733cd   insertion delay, skew
+       SS, TT and FF, with extracted parasitics
+s16    sign-off's timing and clock checks on the final layout of   20733cd   slack check passed
+       t16
+h16    ``make handoff`` on the final layout of t16                 20733cd   views, model check
+                                                                             failed
+d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   not yet at power
+       before the one-lane floorplan change
+h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
+                                                                             checks passed
+s3     third whole sign-off run, on the four-lane layout           08c3efb   SIGNOFF PASS, power,
+                                                                             IR drop
+=====  ==========================================================  ========  ======================
+
+The layout of t16 is the layout of the current tree, since later commits
+change only documents. Figures of d1 come from an older layout of the same
+RTL and are estimates for the current one. Figures of h4 and s3 come from
+the four-lane block, whose outline, pins and lanes differ, and are kept for
+comparison.
+
+===============
+2 Placement
+===============
+
+The outline is a rectangle, taller than wide, with the origin at its lower
+left corner in orientation R0. The core is inset by 2.16 um on every side,
+and every cell and supply shape lies at least 2.13 um inside the die edge.
+Signal wires reach the die edge only at the pins, and along the south edge
+no shape comes nearer than 2.13 um. The figures below are those of t16.
+
+====================  ===========================  ==================
+Item                  Size                         Area
+====================  ===========================  ==================
+Die (abstract SIZE)   198.558 x 295.920 um         58,757 um\ :sup:`2`
+Core                  194.238 x 291.600 um         56,640 um\ :sup:`2`
+Core margin           2.16 um on each side
+RAM rows              84.0 um at north and south   22,472 um\ :sup:`2`
+Band between rows     y = 86.16 to 209.76 um
+Utilization           64.2% routed (58% at start)
+====================  ===========================  ==================
+
+The floorplan derives the outline from the synthesized cell area at every
+run, so the die moves by a few tens of nanometres between runs (198.612 um
+wide in d1). The chip floorplan must take the size from the abstract that
+is handed over, not from this table.
+
+The two copies may be placed in R0, MX, MY or R180. A mirror keeps every
+routing layer's direction, so the same views serve both copies, and the
+only effect is that the pin edges move with it (in MY the completion pins
+face east). R90 and R270 turn the preferred directions of the layers and
+are not allowed. The abstract of h16 carries no ``SYMMETRY`` statement, so a top
+tool that reads it strictly offers R0 alone until one is added. Which copy
+serves which port follows from the order of the register ring (section 5),
+never from a pin or a strap.
+
+The abstract blocks M1 to M9 over the whole die, so the top routes no
+signal and no supply over the block, and meets it at its pins alone. Only
+the ``Pad`` layer above M9 stays free, for the top's supply (section 8.2).
+The south edge has no pin, so another block, or the second copy in MX, may
+abut it directly. The west, east and north edges need a routing channel
+outside the die for their pins, and a neighbour must not abut them.
 
 ======================
-2 Clocks and resets
+3 Clocks and resets
 ======================
 
 The block takes the clocks listed below. Both must run while either reset is
@@ -45,36 +115,88 @@ The PCIe controller shares no reset with the block, so its reads survive
 both resets. The block tracks them with outstanding bits that no reset clears
 (*TXG Interface Specification*, section 8).
 
+3.1 Clock insertion delay and skew
+----------------------------------
+
+Each clock enters on the north edge and is built as one tree inside the
+block. The insertion delays below run from the clock pin to the register
+clock pins, with the early and late arrivals averaged, at each corner of
+t16c. The RAM and regfile clock pins hang on the register tree, and their
+arrivals are listed apart. The slew is the largest at any sink.
+
+======  ============  ================  ========  =========  ========  =========  =========
+Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
+======  ============  ================  ========  =========  ========  =========  =========
+SS      ``clk``       16,534 registers  390.4     405.0      478.7     88.3       58.9
+SS      ``clk``       24 macro pins     384.4     398.4      406.9     22.4       91.0
+SS      ``ring_clk``  86 registers      150.1     150.8      152.0     1.9        21.9
+TT      ``clk``       16,534 registers  269.9     281.6      327.7     57.9       43.2
+TT      ``clk``       24 macro pins     272.9     282.4      290.3     17.4       81.1
+TT      ``ring_clk``  86 registers      105.6     106.3      107.4     1.8        15.7
+FF      ``clk``       16,534 registers  202.3     213.2      244.9     42.6       37.5
+FF      ``clk``       24 macro pins     207.7     218.0      227.0     19.3       76.3
+FF      ``ring_clk``  86 registers      80.3      81.2       82.3      2.0        13.1
+======  ============  ================  ========  =========  ========  =========  =========
+
+The skew of ``clk`` is set by 256 flops of the read register (the words of
+RAMs 5 and 6), whose branch arrives about 70 ps after the mean at SS. In
+the timing of s16 the other 16,278 registers span 30.4 ps at SS, and the
+reference register of the port budgets takes its clock at 407.6 ps on
+``clk`` and 152.3 ps on ``ring_clk``. s16 passed setup and hold in mode
+``func`` at every corner with this tree, so the late branch breaks no path
+inside the block. The
+port registers (2,081 on ``clk``) lie within 72.1 ps of the mean at SS and
+29.2 ps at FF in t16c. The worst of them is the first flop of scan chain
+9, a read register flop that ``scan_in[9]`` reaches.
+
+The top must balance its own clock to the block's ``clk`` pin against the
+neighbours' registers with these insertion delays. The timing model takes
+the tree inside its arcs (section 7), so a top that times with the model
+needs no separate latency figure.
+
 ======================
-3 Start-up sequence
+4 Start-up sequence
 ======================
 
-Firmware brings each copy up in the order below, which *TXG Interface
-Specification*, section 7.1, gives with the minimum length of each step.
+Firmware brings each copy up in the order below, which is that of *TXG
+Interface Specification*, section 7.1, with the minimum length of each
+step. Both clocks run throughout.
 
-1. Hold ``rst_n`` and ``ring_rst_n`` low from power-up with both clocks
-   running, ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
-2. Release ``ring_rst_n`` and keep ``rst_n`` low.
-3. Read ``ID`` (index 0) of each copy over the ring and check 0x54584701.
-4. With no host read in flight, write 1 to ``CONTROL`` (index 1) of each
-   copy, and read it until bit 0 reads 0 (at least 8 ``ring_clk`` cycles).
-5. Release ``rst_n``, which has then been low for at least 160 ns.
-6. Start the ring engine. It begins with no credits and gains one for every
-   slot that the block returns on ``tag_free_*``, 128 for each copy.
+====  ================================================  ==============================
+Step  Action                                            Minimum
+====  ================================================  ==============================
+1     hold ``rst_n`` and ``ring_rst_n`` low from        ``ring_rst_n`` low for 4
+      power-up                                          ``ring_clk`` cycles
+2     release ``ring_rst_n`` and keep ``rst_n`` low     3 ``ring_clk`` edges until the
+                                                        node serves frames
+3     write 1 to ``CONTROL`` (index 1) of each copy     1 ``ring_clk`` cycle
+      (FLUSH), with no host read in flight
+4     keep ``rst_n`` low and read ``CONTROL`` until     8 ``ring_clk`` cycles from the
+      bit 0 reads 0                                     write
+5     release ``rst_n``                                 none
+6     start the ring engine with no credits             none
+====  ================================================  ==============================
+
+``rst_n`` is thus low for at least 16 ``ring_clk`` cycles (160 ns) at
+power-up, far longer than its own 8 ``clk`` cycles. A read of ``ID``
+(index 0) of each copy between steps 2 and 3 returns 0x54584701 and shows
+that both nodes serve frames. After step 5 each copy returns its 128 slots on
+``tag_free_*``, one per cycle, and the ring engine gains one credit for
+each.
 
 The outstanding bits are unknown after power-up. A FLUSH runs to its end
 while the core is in reset, so step 4 clears them before the core leaves its
 first reset, and every output, ``tag_free_*`` included, is defined from the
 first cycle after it. The project's four-state check runs this sequence and
-judges every control output from that cycle. After a core reset alone no FLUSH is
-needed, as long as the ring engine has sent the host read of every tag it
-received. After any event that loses reads for issued tags, such as a reset
-of the PCIe controller, firmware waits until the host has no read in flight
-and writes FLUSH again. FLUSH must never be written while reads are in
-flight.
+judges every control output from that cycle. After a core reset alone no
+FLUSH is needed, as long as the ring engine has sent the host read of every
+tag it received. After any event that loses reads for issued tags, such as a
+reset of the PCIe controller, firmware waits until the host has no read in
+flight and writes FLUSH again. FLUSH must never be written while reads are
+in flight.
 
 ===================
-4 Ring addressing
+5 Ring addressing
 ===================
 
 A ring frame carries a hop count, and each node decrements it as the frame
@@ -92,10 +214,218 @@ second copy        1               15
 =================  ==============  ==================
 
 Which copy serves which port follows only from the order of the chain, which
-the chip's ring wiring fixes.
+the chip's ring wiring fixes. ``ring_out_*`` of the first copy drives
+``ring_in_*`` of the second, and both groups stand in the middle of the
+north edge, so the top wire between them is short when the copies stand
+side by side.
+
+==========
+6 Pins
+==========
+
+The block has 1,454 signal pins and the two supply pins of section 8.2.
+Every signal pin is a rectangle on the die edge, on M4 and M6 on the west
+and east edges and on M5 and M7 on the north edge. The pin map of t16 is
+listed below, with positions along the edge from the die origin in R0.
+
+=====  ======================================  =====  ===============  ====================  ========
+Edge   Ports                                   Pins   Layers           Extent (um)           Pitch
+=====  ======================================  =====  ===============  ====================  ========
+west   ``cpl_*``                               586    M4 293, M6 293   y = 90.25 to 188.69   0.168 um
+west   ``req_*``                               44     M4 25, M6 19     y = 189.80 to 196.81  0.163 um
+west   ``tag_*`` and ``tag_free_*``            16     M4 11, M6 5      y = 199.12 to 205.74  0.44 um
+east   ``pkt_*``                               682    M4 341, M6 341   y = 90.25 to 205.65   0.169 um
+north  ``clk``, ``ring_clk``, ``rst_n``,       4      M5 2, M7 2       x = 97.17 to 105.23
+       ``ring_rst_n``
+north  ``ring_in_*``                           44     M5 29, M7 15     x = 105.32 to 122.41  0.40 um
+north  ``ring_out_*``                          44     M5 25, M7 19     x = 106.86 to 124.14  0.40 um
+north  ``scan_en``, ``test_mode``              2      M5 1, M7 1       x = 98.58 to 98.60
+north  ``scan_in``, ``scan_out``               32     M5 1, M7 31      x = 6.10 to 192.46    13.25 um
+                                                                                             per pair
+south  none                                    0
+=====  ======================================  =====  ===============  ====================  ========
+
+The pitch is the mean spacing of neighbouring pins of the group on both
+layers together. On the buses each layer alone has a pitch of 0.336 um on
+M4 and 0.320 to 0.384 um on M6. The completion and packet buses stand in
+byte order, each byte with its keep bit, and their valid, ready, last and
+user pins stand in the middle (y = 138.7 to 140.2 um west, 139.1 to
+156.9 um east). West and east pins lie within the band between the RAM
+rows. The pin shapes are 24 x 84 nm on M4 and M5, 32 x 70 nm on M6 and
+32 x 69 nm on M7, width by depth into the block.
+
+===================================
+7 Port budgets and timing model
+===================================
+
+The port budgets below are the locked budgets of mode ``func``. They count
+from the mean clock arrival at the block's registers, with a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load on every port, and every port
+is registered directly at the boundary. The input delay is the time that
+the chip may take outside the block, and the output delay the time that the
+chip needs outside it.
+
+=============================  ===========  ============  =============================
+Ports                          Input delay  Output delay  Left inside the block
+=============================  ===========  ============  =============================
+``cpl_*``                      355 ps       355 ps        336 ps in, 336 ps out
+``req_*``                      285 ps       320 ps        406 ps in, 371 ps out
+``tag_*``, ``tag_free_*``                   320 ps        371 ps out
+``pkt_*``                      285 ps       285 ps        406 ps in, 406 ps out
+``ring_in_*``, ``ring_out_*``  4 ns         4 ns          5.7 ns in, 5.7 ns out
+=============================  ===========  ============  =============================
+
+The ready outputs (``cpl_tready``, ``req_ready``) take their interface's
+output delay, and ``pkt_tready`` the input delay of ``pkt_*``. The last
+column is the period less the budget and the setup uncertainty (20 ps on
+``clk``, 300 ps on ``ring_clk``), counted from the same mean arrival.
+
+A top that times the block with its timing model sees these budgets as
+arcs from the ``clk`` or ``ring_clk`` pin. The model's setup and hold arcs
+at each input, and its clock-to-output arcs at each output, hold the clock
+tree of section 3.1, so the chip meets the block when its own path to or
+from each pin fits the period less the model's arc. ``make handoff``
+checks the model against the flat block port by port, as section 11.1
+gives, and accepts a difference only within the tolerances given there. The
+model carries no derate on its delay arcs, so the top must derate the
+instance as it derates any cell.
+
+==============
+8 Power
+==============
+
+8.1 Power and static IR drop
+----------------------------
+
+Power is analysed at TT (0.70 V, 25 C) with the activity of the testbench's
+sustained workload run in mode ``func``. The macro figures rest on the
+kit's typical-only SRAM and regfile models, so every figure in this section
+is an estimate. d1 had not reached its power analysis when these notes
+were written, so the figures below are those of s3, on the four-lane
+layout. The one-lane block has three lanes fewer, so its cell power will
+be lower, and the figures must be refreshed from d1.
+
+==========================================  ==========
+Group (s3, TT, workload activity)           Power (mW)
+==========================================  ==========
+clock network                               8.4
+registers                                   20.6
+logic                                       20.4
+macros (kit's typical models)               135.4
+total                                       184.8
+==========================================  ==========
+
+The static IR drop takes the cells' power from the same analysis. For each
+macro it adds the specification's figure (2.5 mW for each of the 16 RAMs
+and 0.4 mW for each of the 4 regfiles) to the kit model's own power (3.9 mW
+for a RAM and 7.7 mW for a regfile in s3). It assumes
+an ideal source along the whole length of every M9 strap of the net, at
+0.70 V, so it covers the block's own grid from its M9 pins down to the cell
+rails. The drop in the chip's grid above the pins, and in its vias onto the
+straps, adds to it, so the chip's budget must leave room for both within
+the specification's 3% per rail.
+
+The results of s3 are listed below against the specification's 21 mV (3%)
+per rail at TT.
+
+=====  ===============  ===========  ========
+Net    Worst drop (mV)  Worst drop   Average
+=====  ===============  ===========  ========
+VDD    10.3             1.47%        1.05 mV
+VSS    10.9             1.56%        1.03 mV
+=====  ===============  ===========  ========
+
+Mode ``shift`` was not analysed for power or IR drop. Shift runs both
+clocks at 200 MHz with every clock gate open, so the top must not take the
+functional figures for test.
+
+8.2 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
+vertically over the whole core. M8 and M9 carry only power, and signals use
+M1 to M7. The straps of t16 are listed below.
+
+=====  ======  ==========  =======  ============================  ================
+Net    Straps  Width (um)  Pitch    Strap centres, x (um)         Length, y (um)
+=====  ======  ==========  =======  ============================  ================
+VDD    18      1.60        10.8 um  8.56 + 10.8 n, n = 0 to 17    2.151 to 293.769
+VSS    18      1.60        10.8 um  3.16 + 10.8 n, n = 0 to 17    2.151 to 293.769
+=====  ======  ==========  =======  ============================  ================
+
+The chip's grid must join every strap along its length, because the IR
+analysis assumes that each strap is held at the supply over its whole
+length. M9 is blocked over the die, so the join comes from the ``Pad`` layer
+above it. Horizontal ``Pad`` straps of each net cross all 36 M9 straps, and
+a ``VIA9Pad`` array is placed wherever a ``Pad`` strap crosses a strap of
+its own net. The drop along a strap between two ``Pad`` straps adds to
+the block's figure, so the ``Pad`` pitch should stay near the 10.8 um of
+the block's own M8 mesh. Because the ``Pad`` straps cross every M9 strap,
+the same top grid serves a copy in any of the orientations of section 2,
+although a mirror in MY moves each strap to 198.558 um less its x above.
+
+=========
+9 Test
+=========
+
+The block has 16 scan chains. Chains 0 to 14 run on ``clk`` and chain 15 on
+``ring_clk``, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i.
+Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
+200 MHz. ``test_mode`` opens every clock gate. In functional use ``scan_en``
+and ``test_mode`` are tied to 0.
+
+The chain lengths of t16 are listed below. The ``SDFH`` scan flops have
+only an inverted output, so every chain inverts at each flop, and a chain
+with an odd number of flops gives its pattern back inverted.
+
+=====================================  ============  ======  ==============  ===============
+Chains                                 Clock         Flops   Pattern at end  Load at 200 MHz
+=====================================  ============  ======  ==============  ===============
+0 to 2, 4 to 6, 8 to 10, 12 and 13     ``clk``       1,102   true            5.51 us
+3, 7, 11 and 14                        ``clk``       1,103   inverted        5.52 us
+15                                     ``ring_clk``  86      true            0.43 us
+=====================================  ============  ======  ==============  ===============
+
+The chains hold all 16,620 flops of the block, 16,534 on ``clk`` and 86 on
+``ring_clk``. They are stitched by placement, so their contents change
+between layouts, and the test program must take the chain order from the
+netlist that is handed over.
+
+=====================
+10 Throughput
+=====================
+
+The block is built with one fragment lane. A beat that draws on k
+fragments takes ceil(k / ``LANES``) read cycles, which at one lane is k
+cycles. Beats that each draw on one fragment therefore leave at one beat per
+cycle, and every fragment boundary inside a beat costs one more cycle. A
+packet of b beats whose payload lies in one fragment with its header takes
+b cycles, and one whose header is a fragment of its own takes b + 1.
+
+The core clock of 1.40625 GHz covers 65-byte packets at 400 Gb/s when the
+header and the payload lie in one fragment. The table below gives the case.
+Line rate counts 20 bytes of preamble and gap for each packet.
+
+=============================================  ==========  ====================
+Case                                           Cycles      Packets per second
+=============================================  ==========  ====================
+65-byte packet, header and payload in one      2           703 million
+fragment
+65-byte packet, header as its own fragment     3           469 million
+400 Gb/s line rate, 65-byte packets                        588 million
+=============================================  ==========  ====================
+
+With the header as its own fragment, two-beat packets keep line rate from
+87 bytes, because 3 cycles of 711.1 ps need at least 107 bytes on the line.
+Packets of 65 to 86 bytes then fall short, to 80% of line rate at 65 bytes.
+One-beat packets take 2 cycles and keep line rate from 52 bytes, and
+packets of three beats or more keep it at every length. The ring engine
+should therefore give the header and the start of the payload in one
+fragment for short packets. The throughput target is counted by the lane
+rule, as *TXG Transmit Gather Engine Specification*, section 12, gives.
 
 =================
-5 Hand-off views
+11 Hand-off views
 =================
 
 ``make handoff`` builds the views below in ``build/handoff`` from the final
@@ -139,10 +469,28 @@ exceptions that name internal pins (the crossing bounds), so paths through
 the synchronizers are not in them.
 
 The views are built from the layout that ``HANDOFF_LAYOUT`` names, which is
-the final routed layout unless an ECO database takes its place.
+the final routed layout unless an ECO database takes its place. The
+commands below rebuild them from a clean checkout, each after the ones
+above it.
 
-5.1 Timing model against the layout
------------------------------------
+==========================  ==================================================
+Command                     What it builds
+==========================  ==================================================
+``make libs``               the restricted Liberty files
+``make synth``              the synthesized netlist at the slow corner
+``make final``              the layout through routing and GDS
+``make eco``                the timing repair on the routed database, whose
+                            output the views take
+``make handoff``            every view above, with the checks of sections
+                            11.1 and 11.2
+``make handoff-selftest``   the self-test of section 11.3
+==========================  ==================================================
+
+``make handoff`` alone runs every step above it that is out of date, so it
+is enough on a clean checkout.
+
+11.1 Timing model against the layout
+------------------------------------
 
 ``make handoff`` times each corner's model in a wrapper that instances the
 block once, with the port delays, drivers and loads of mode ``func`` and the
@@ -158,7 +506,7 @@ flat run as a number: the late arrival for a late launch, the early one for
 an early launch or capture. The model's delay arcs carry no derate, while
 its setup and hold checks hold the block's own, so a top must derate the
 instance as it derates any cell. Without that the outputs read 13 to 32 ps
-optimistic at SS.
+optimistic at SS (h4).
 
 The difference is the model's slack minus the block's. It is allowed in the
 range below, where the credit is the common clock path credit that the flat
@@ -185,10 +533,32 @@ compared, because their paths are bounded by ``set_max_delay`` to the
 synchronizers, which the model leaves out. The clock ports have no data
 check, and ``scan_en`` and ``test_mode`` are held constant in this mode.
 
-The results on the hand-off views of the four-lane layout (commit b87b2b6)
-are listed below. Every difference beyond the tolerance is the common path
-credit, up to 35 ps at SS on the tag outputs, and the rest stays within
-1.8 ps.
+The results of h16, on the views of the current layout, are listed below.
+Every output passes, and the largest differences are the common path
+credit at the scan outputs. The inputs fail at every corner, all but one of
+them on ``clk``. Their setup slack in the model is larger than in the block by up
+to 3.4 ps at SS and 4.1 ps at TT and FF, and their hold slack smaller by
+up to 4.0 ps at SS and 4.9 ps at TT and FF, with no credit to cover it.
+The offset is nearly the same on every ``clk`` input, as if the model saw the
+capture clock about 4 ps later than the flat run does. Until the cause is
+found and the views are built again, a top that times the block with the
+model must add 4.2 ps to the setup requirement of every ``clk`` input.
+
+======  =====  ============  ====================  ====================  ===================  ==============  ======
+Corner  Check  Largest (ps)  At port               Most optimistic (ps)  At port              Inputs failing  Result
+======  =====  ============  ====================  ====================  ===================  ==============  ======
+SS      setup  -47.9         ``scan_out[10]``      +3.4                  ``req_valid``        605 of 689      fail
+SS      hold   -39.6         ``scan_out[10]``      +2.2                  ``ring_in_data[3]``  632 of 689      fail
+TT      setup  -20.1         ``scan_out[6]``       +4.1                  ``req_queue[0]``     633 of 689      fail
+TT      hold   -16.9         ``cpl_tready``        +2.8                  ``ring_in_data[3]``  641 of 689      fail
+FF      setup  -15.9         ``scan_out[6]``       +4.1                  ``cpl_tdata[192]``   632 of 689      fail
+FF      hold   -11.8         ``ring_out_data[2]``  +2.4                  ``ring_in_data[3]``  639 of 689      fail
+======  =====  ============  ====================  ====================  ===================  ==============  ======
+
+The results of h4, on the hand-off views of the four-lane layout, are
+listed below. Every difference beyond the tolerance there is the common
+path credit, up to 35 ps at SS on the tag outputs, and the rest stays
+within 1.8 ps.
 
 ======  =====  ============  ==================  ====================  ====================  ======
 Corner  Check  Largest (ps)  At port             Most optimistic (ps)  At port               Result
@@ -209,8 +579,8 @@ this check and of sign-off differ by up to 46 ps in output hold at SS
 (``scan_out[12]``) and 3.6 ps at the input ``cpl_tdata[492]``, so the
 figures of sign-off, not of this check, are the block's timing.
 
-5.2 Abstract against the layout
--------------------------------
+11.2 Abstract against the layout
+--------------------------------
 
 The abstract is compared with the routed DEF. Pin names, directions, uses,
 layers and rectangles must be equal within 1 nm (one database unit), so the
@@ -221,61 +591,45 @@ obstructions, together with the pins, must cover every shape of the layout
 on M1 to M9 (wires, special wires, cells and macros on the layers of their
 own views). A wider obstruction is allowed, since the abstract blocks every
 layer in use over the whole die, M9 included, so the top meets the block at
-its pins alone. On the four-lane views the 1,454 signal pins and both supply
-nets matched, with 19 straps each, and every layer was covered.
+its pins alone. On the views of h16 the 1,454 signal pins and both supply
+nets matched, with 18 straps each, and M1 to M9 were covered over the whole
+die. On the four-lane views of h4 both nets had 19 straps.
 
-5.3 Self-test
--------------
+11.3 Self-test
+--------------
 
 ``make handoff-selftest`` damages a copy of each view and expects its
 comparison to fail on the damage. In the slow model the hold check of
 ``cpl_tdata[0]`` is lowered by 20 ps, and in the abstract that pin is moved
-from M4 to M5. On the four-lane views the model check failed on that hold
-check alone (+20.0 ps) and the abstract check on that pin's layer alone.
-
-=========
-6 Power
-=========
-
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
-vertically over the whole block. The chip's grid must connect to every strap
-along its length. M8 and M9 carry only power, and signals use M1 to M7.
-
-The block keeps its static IR drop within 3% per rail, measured from its M9
-pins, with 2.5 mW for each of the 16 RAMs and 0.4 mW for each of the 4
-regfiles. The drop in the chip's grid above the pins adds to this, so the
-chip's budget must leave room for both. The cells draw an estimated 50 mW at
-the workload run's activity, and the macros 41.6 mW.
+from M4 to M5. On the views of h4 the model check failed on that hold check
+alone (+20.0 ps) and the abstract check on that pin's layer alone. The
+self-test was not run on h16, because its undamaged model already fails on
+the same input.
 
 =====================
-7 Pins and timing
+12 Runs and estimates
 =====================
 
-The pins stand on three edges as listed below. West and east pins lie within
-the band between the two RAM rows, and no pin is placed on the south edge.
+The layout of t16, its DEF, its final report and its scan chain report were
+read for sections 2, 6, 8.2 and 9. The project's clock report was run on
+its final layout at SS, TT and FF (t16c). Sign-off's slack check of s16
+passed in mode ``func`` with a worst setup slack of +3.8 ps at SS and a
+worst hold slack of +11.1 ps at FF, and its clock check was still running.
+``make handoff`` built every view from the same layout (h16). The cell list
+check passed on its netlist (89,384 cells, 10.2% SLVT) and the abstract
+check passed, but the model check failed on the inputs as section 11.1
+gives, so the command ended in failure.
 
-=====  ============================================================  ======
-Edge   Ports                                                         Layers
-=====  ============================================================  ======
-west   ``cpl_*``, ``req_*``, ``tag_*``                               M4, M6
-east   ``pkt_*``                                                     M4, M6
-north  clocks, resets, ``ring_in_*``, ``ring_out_*``, scan and test  M5, M7
-=====  ============================================================  ======
+The following were not run on the current layout, and their figures are to
+be refreshed from a later run:
 
-Every port is registered directly at the boundary. The port budgets count
-from the mean clock arrival at the block's registers and assume a
-``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. They are 355 ps for
-``cpl_*``, 285 ps in and 320 ps out for ``req_*``, 320 ps for ``tag_*``,
-285 ps for ``pkt_*`` and 4 ns for the ring, in mode ``func``. The chip must
-deliver each input and take each output within the rest of the period.
+* power and static IR drop (section 8.1 gives s3, and d1 will give the
+  one-lane RTL),
+* power and IR drop in mode ``shift``,
+* the workload's lane-rule rate on the one-lane netlist,
+* the hand-off self-test, and the model check after its input offset is
+  understood.
 
-=========
-8 Test
-=========
-
-The block has 16 scan chains. Chains 0 to 14 run on ``clk`` and chain 15 on
-``ring_clk``, with ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i.
-Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
-200 MHz. ``test_mode`` opens every clock gate. The chains invert at every
-flop, so a pattern leaves each chain inverted if the chain has an odd number
-of flops. In functional use ``scan_en`` and ``test_mode`` are tied to 0.
+Every power and IR figure, and every timing figure of a path through a RAM
+or regfile, rests on the kit's typical-only macro models and is an
+estimate.

@@ -21,27 +21,29 @@ its run by the short name in the first column.
 =====  ==========================================================  ========  ======================
 Run    Content                                                     Commit    Outcome used here
 =====  ==========================================================  ========  ======================
-t16    layout of the current tree through routing and the ECO      20733cd   final report, scan
-       stage                                                                 chains, DEF
+t16    layout of the one-lane floorplan through routing and the    20733cd   final report, scan
+       ECO stage                                                             chains, DEF
 t16c   the project's clock report on the final layout of t16 at    20733cd   insertion delay, skew
        SS, TT and FF, with extracted parasitics
 s16    sign-off's timing and clock checks on the final layout of   20733cd   slack check passed
        t16
 h16    ``make handoff`` on the final layout of t16                 20733cd   views, model check
                                                                              failed
-d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   not yet at power
-       before the one-lane floorplan change
+d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
+       before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
                                                                              checks passed
 s3     third whole sign-off run, on the four-lane layout           08c3efb   SIGNOFF PASS, power,
                                                                              IR drop
 =====  ==========================================================  ========  ======================
 
-The layout of t16 is the layout of the current tree, since later commits
-change only documents. Figures of d1 come from an older layout of the same
-RTL and are estimates for the current one. Figures of h4 and s3 come from
-the four-lane block, whose outline, pins and lanes differ, and are kept for
-comparison.
+t16 was built from the design files of 20733cd. Later changes to the
+scheduler, the repair margins or the outline are not in its figures, which
+must be refreshed from the layout that is handed over. d1 judged an older
+layout of the same RTL, and it stopped after 58 minutes, past its
+equivalence and placement checks, without writing a report. Figures of h4
+and s3 come from the four-lane block, whose outline, pins and lanes differ,
+and are kept for comparison.
 
 ===============
 2 Placement
@@ -280,11 +282,36 @@ output delay, and ``pkt_tready`` the input delay of ``pkt_*``. The last
 column is the period less the budget and the setup uncertainty (20 ps on
 ``clk``, 300 ps on ``ring_clk``), counted from the same mean arrival.
 
-A top that times the block with its timing model sees these budgets as
-arcs from the ``clk`` or ``ring_clk`` pin. The model's setup and hold arcs
-at each input, and its clock-to-output arcs at each output, hold the clock
-tree of section 3.1, so the chip meets the block when its own path to or
-from each pin fits the period less the model's arc. ``make handoff``
+The worst slack of each interface against its budget, in the flat timing
+of the block that the model check of h16 makes, is listed below for setup
+at SS and hold at FF. Sign-off's own port figures (s16) passed as well, and
+they are the block's timing where the two differ.
+
+=========================  =========  =====================  ========  =====================
+Ports                      Setup, SS  At port                Hold, FF  At port
+=========================  =========  =====================  ========  =====================
+``cpl_*`` inputs           +2.8 ps    ``cpl_tdata[298]``     +10.4 ps  ``cpl_tvalid``
+``cpl_tready``             +88.7 ps                          +65.4 ps
+``req_*`` inputs           +22.9 ps   ``req_queue[2]``       +31.2 ps  ``req_valid``
+``req_ready``              +150.5 ps                         +58.0 ps
+``tag_*``, ``tag_free_*``  +65.6 ps   ``tag_id[0]``          +47.1 ps  ``tag_free_id[6]``
+``pkt_tready``             +28.4 ps                          +28.0 ps
+``pkt_*`` outputs          +113.5 ps  ``pkt_tvalid``         +32.1 ps  ``pkt_tdata[333]``
+``ring_in_*``              +4.76 ns   ``ring_in_hop[1]``     +24.1 ps  ``ring_in_data[16]``
+``ring_out_*``             +5.40 ns   ``ring_out_data[19]``  +68.1 ps  ``ring_out_data[17]``
+=========================  =========  =====================  ========  =====================
+
+The completion inputs keep only 2.8 ps at SS, which is less than the
+model's input offset of section 11.1. The chip must therefore keep the
+completion inputs within their 355 ps, and a top that times with the model
+must add the offset there.
+
+A top that times the block with its timing model sees the block's side of
+each budget as an arc from the ``clk`` or ``ring_clk`` pin. The model's
+setup and hold arcs at each input, and its clock-to-output arcs at each
+output, include the clock tree of section 3.1, so the chip meets the block
+when its own path to or from each pin fits the period less the model's
+arc. ``make handoff``
 checks the model against the flat block port by port, as section 11.1
 gives, and accepts a difference only within the tolerances given there. The
 model carries no derate on its delay arcs, so the top must derate the
@@ -300,10 +327,10 @@ instance as it derates any cell.
 Power is analysed at TT (0.70 V, 25 C) with the activity of the testbench's
 sustained workload run in mode ``func``. The macro figures rest on the
 kit's typical-only SRAM and regfile models, so every figure in this section
-is an estimate. d1 had not reached its power analysis when these notes
-were written, so the figures below are those of s3, on the four-lane
-layout. The one-lane block has three lanes fewer, so its cell power will
-be lower, and the figures must be refreshed from d1.
+is an estimate. d1 stopped before its power analysis, so the figures
+below are those of s3, on the four-lane layout. The one-lane block has
+three lanes fewer, so its cell power will be lower, and the figures must be
+refreshed from a whole run on the one-lane layout.
 
 ==========================================  ==========
 Group (s3, TT, workload activity)           Power (mW)
@@ -438,9 +465,10 @@ figures are estimates.
 +==============+===========================================+==============================+
 | Database     | routed database and its DEF               | one                          |
 +--------------+-------------------------------------------+------------------------------+
-| GDS          | layout merged with the kit's cells; the   | one                          |
-|              | RAMs and regfiles stay empty cells, since |                              |
-|              | the kit has no layout for them            |                              |
+| GDS          | layout merged with the kit's cells, in    | one                          |
+|              | which the RAMs and regfiles stay empty    |                              |
+|              | cells, since the kit has no layout for    |                              |
+|              | them                                      |                              |
 +--------------+-------------------------------------------+------------------------------+
 | LEF          | abstract with the signal pins, the M9     | one                          |
 |              | supply straps as ``VDD`` and ``VSS`` pins |                              |
@@ -533,7 +561,7 @@ compared, because their paths are bounded by ``set_max_delay`` to the
 synchronizers, which the model leaves out. The clock ports have no data
 check, and ``scan_en`` and ``test_mode`` are held constant in this mode.
 
-The results of h16, on the views of the current layout, are listed below.
+The results of h16, on the views of the one-lane layout, are listed below.
 Every output passes, and the largest differences are the common path
 credit at the scan outputs. The inputs fail at every corner, all but one of
 them on ``clk``. Their setup slack in the model is larger than in the block by up
@@ -620,11 +648,11 @@ check passed on its netlist (89,384 cells, 10.2% SLVT) and the abstract
 check passed, but the model check failed on the inputs as section 11.1
 gives, so the command ended in failure.
 
-The following were not run on the current layout, and their figures are to
+The following were not run on the layout of t16, and their figures are to
 be refreshed from a later run:
 
-* power and static IR drop (section 8.1 gives s3, and d1 will give the
-  one-lane RTL),
+* power and static IR drop (section 8.1 gives s3 on the four-lane
+  layout),
 * power and IR drop in mode ``shift``,
 * the workload's lane-rule rate on the one-lane netlist,
 * the hand-off self-test, and the model check after its input offset is

@@ -150,6 +150,10 @@ fails = "bench:run/test=review"
 patch = "tests/faults/pick_before_last_request.patch"
 fails = "bench:run/test=review"
 
+[[fault]]
+patch = "tests/faults/pick_pointer_stuck.patch"
+fails = "bench:run/test=review"
+
 # Header side path
 [[fault]]
 patch = "tests/faults/header_after_merge.patch"

@@ -101,12 +101,20 @@ package txg_ref_pkg;
     bit [15:0]    csum;
     bit           csum_valid;
 
+    // cycles seen at the ports, or -1
+    int           first_done;
+    int           requested;
+    int           started;
+
     function new(int queue, int pkt_len, int batch);
-      this.queue     = queue;
-      this.pkt_len   = pkt_len;
-      this.batch     = batch;
-      this.fragments = 0;
-      this.complete  = 0;
+      this.queue      = queue;
+      this.pkt_len    = pkt_len;
+      this.batch      = batch;
+      this.fragments  = 0;
+      this.complete   = 0;
+      this.first_done = -1;
+      this.requested  = -1;
+      this.started    = -1;
     endfunction
 
     function int header_field(int index);

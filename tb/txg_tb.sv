@@ -316,6 +316,112 @@ module txg_tb;
   bit           ring_feed_in_reset = 1'b0;
 
   // ----------------------------------------------------------------------
+  // Fairness between queues
+  // ----------------------------------------------------------------------
+
+  // A head packet may start once its first fragment is complete, its last
+  // or fourth fragment is requested and the packet before it in its queue
+  // has left. The tracker sees this up to FAIR_LAG cycles later, because a
+  // write can wait behind reads. Up to FAIR_IN_FLIGHT packets picked before
+  // then can still be ahead of it in the pipeline, so those first beats are
+  // not held against it.
+  localparam int FAIR_LAG       = 32;
+  localparam int FAIR_IN_FLIGHT = 16;
+
+  int           fair_head_from[QUEUES];
+  int           fair_seen[QUEUES];
+  int           fair_starts[QUEUES][QUEUES];
+  int           fair_checked       = 0;
+
+  function automatic void fair_clear(int queue, int from);
+    fair_seen[queue] = 0;
+    for (int other = 0; other < QUEUES; other++)
+      fair_starts[queue][other] = 0;
+    if (from >= 0)
+      fair_head_from[queue] = from;
+  endfunction
+
+  // head packet of a queue, null while a drop or a started packet is ahead
+  function automatic txg_packet fair_head(int queue);
+    if (model.expected[queue].size() == 0)
+      return null;
+    if (model.expected[queue][0].started >= 0)
+      return null;
+    if (model.expected[queue][0].complete && model.expected[queue][0].drop)
+      return null;
+    return model.expected[queue][0];
+  endfunction
+
+  function automatic int fair_ready(int queue, txg_packet packet);
+    if (packet == null || packet.first_done < 0 || packet.requested < 0)
+      return -1;
+    return fair_max(fair_max(packet.first_done, packet.requested), fair_head_from[queue]);
+  endfunction
+
+  function automatic int fair_max(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // first beat of a packet of the given queue
+  function automatic void fair_start(int queue);
+    txg_packet packet;
+    int        ready;
+
+    for (int other = 0; other < QUEUES; other++) begin
+      if (other == queue)
+        continue;
+      packet = fair_head(other);
+      ready  = fair_ready(other, packet);
+      if (ready < 0 || cycle <= ready + FAIR_LAG)
+        continue;
+      fair_seen[other]++;
+      if (fair_seen[other] <= FAIR_IN_FLIGHT)
+        continue;
+      fair_starts[other][queue]++;
+      fair_checked++;
+      if (fair_starts[other][queue] == 2)
+        fail($sformatf("queue %0d started a second packet while the head packet of queue %0d could start from cycle %0d (%s)",
+                       queue, other, ready, packet.describe()));
+    end
+
+    fair_clear(queue, -1);
+    foreach (model.expected[queue][i])
+      if (!(model.expected[queue][i].complete && model.expected[queue][i].drop)) begin
+        model.expected[queue][i].started = cycle;
+        break;
+      end
+  endfunction
+
+  function automatic void fair_request(txg_fragment fragment);
+    txg_packet packet;
+    if (model.expected[fragment.queue].size() == 0)
+      return;
+    packet = model.expected[fragment.queue][$];
+    if (packet.parts.size() == 0 || packet.parts[$] != fragment)
+      return;
+    if (packet.requested < 0 && (fragment.last || packet.fragments >= SLOTS))
+      packet.requested = cycle;
+  endfunction
+
+  function automatic void fair_completion(int tag);
+    txg_fragment fragment;
+    fragment = model.live[tag];
+    if (fragment == null || !fragment.first)
+      return;
+    foreach (model.expected[fragment.queue][i])
+      if (model.expected[fragment.queue][i].parts.size() > 0 && model.expected[fragment.queue][i].parts[0] == fragment) begin
+        if (model.expected[fragment.queue][i].first_done < 0)
+          model.expected[fragment.queue][i].first_done = cycle;
+        break;
+      end
+  endfunction
+
+  function automatic void fair_reset();
+    for (int q = 0; q < QUEUES; q++)
+      fair_clear(q, cycle);
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Errors and end of run
   // ----------------------------------------------------------------------
 
@@ -328,6 +434,7 @@ module txg_tb;
     if (finished)
       return;
     finished = 1'b1;
+    $display("fairness starts_judged=%0d", fair_checked);
     $display("summary test=%s seed=%0d packets=%0d beats=%0d requests=%0d same_cycle_credits=%0d tags_lost=%0d core_resets=%0d cycles=%0d errors=%0d",
              test_name, seed, model.packets_sent, model.beats_sent, requests_accepted, same_cycle_requests, tags_lost,
              core_resets, cycle, errors);
@@ -451,6 +558,7 @@ module txg_tb;
       message = model.accept(tag_due, tag);
       if (message != "")
         fail(message);
+      fair_request(tag_due);
       read             = new();
       read.tag         = tag_due.tag;
       read.addr        = tag_due.addr;
@@ -473,6 +581,7 @@ module txg_tb;
     // once the last tag of an accepted request has had its cycle.
     if (cycle == model_reset_cycle) begin
       model.core_reset();
+      fair_reset();
       foreach (host_reads[i])
         host_reads[i].stale = 1'b1;
       seg_current     = null;
@@ -562,6 +671,8 @@ module txg_tb;
     if (beat_done && host_busy) begin
       read = host_current;
       if (read.line == read.last_line) begin
+        if (!read.stale)
+          fair_completion(read.tag);
         model.last_beat(read.tag);
         foreach (host_reads[i])
           if (host_reads[i] == read) begin
@@ -634,6 +745,7 @@ module txg_tb;
         latency_valid = cycle;
       if (pkt_tvalid === 1'b1 && pkt_tready) begin
         if (!seg_busy) begin
+          fair_start(int'(pkt_tuser[84:80]));
           seg_current = new();
           seg_busy    = 1'b1;
           beat_cycles.delete();
@@ -664,6 +776,8 @@ module txg_tb;
           message = model.compare(seg_current, matched);
           if (message != "")
             fail(message);
+          if (matched != null)
+            fair_head_from[matched.queue] = cycle;
           if (matched != null)
             lane_packet_done(matched);
           if (rate_armed && matched != null && matched.batch == rate_batch) begin

@@ -193,7 +193,19 @@ ones on every beat but the last, which keeps its lowest P - 64(ceil(P / 64) -
 Once ``pkt_tvalid`` is high it stays high, and the beat stays unchanged, until
 ``pkt_tready`` takes it. ``pkt_tvalid`` may fall between the beats of a
 packet, but the beats of two packets never interleave. Packets of one queue
-leave in request order. The order between queues is not fixed.
+leave in request order.
+
+Between queues the packets are served in turn. A packet starts in the cycle
+in which its first beat leaves on ``pkt_*``. The head packet of a queue may
+start once the last completion beat of its first fragment has been accepted,
+its last fragment or its fourth fragment has been requested, and the last
+beat of the packet before it in its queue has left. Such a packet is not
+passed over. From 32 cycles after it may start, and after the next 16
+packets of any queue have started (these may already be in the output
+pipeline), no other queue starts two packets before it starts. The rule does
+not cover a packet that follows a dropped packet of its queue, because the
+drop cannot be seen at the ports. Within these limits the order between
+queues is free.
 
 5.2 Sideband fields
 -------------------
@@ -433,6 +445,9 @@ two requests meet on one address or resource.
 +-------------------------------------+-------------------------------------------------+
 | Several slots returned at once      | They leave one per cycle, the groups in turn as |
 |                                     | section 4.3 gives, in any order inside a group. |
++-------------------------------------+-------------------------------------------------+
+| Head packets of several queues that | They start in turn, within the bound that       |
+| may start                           | section 5.1 gives.                              |
 +-------------------------------------+-------------------------------------------------+
 | A return and a tag of one queue in  | Both count, each to the credits of its          |
 | one cycle                           | queue.                                          |

@@ -1,43 +1,40 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 18c8e1c ("Offer a queue again at the end of
-its packet when no other queue waits"), the last change to ``rtl/``. It
-was frozen once the steps of the first full pass had run on it: the bench
-in both simulators, coverage and mutants, synthesis, the layout through
-GDS, the scan shift simulation, the four-state check, the equivalence
-proof of the routed netlist and a whole sign-off run
-(``runs/signoff_second.rst``).
+The RTL was frozen first at commit 18c8e1c with four lanes, and changed
+once after that for a data fault (b87b2b6). It was opened again for the
+change to one lane, which the sizing rule calls for (``runs/sizing.rst``),
+and is frozen again at commit 223163b, which merges the last RTL change
+(327094d). The changes since the first freeze are listed below with their
+reasons.
 
-The outline is the one that the floorplan derives from the one-lane RTL of
-commit 7466e7d at a starting utilization of 58%, given in the table below
-from run fp3 (``runs/floorplan_one_lane.rst``). The four-lane outline of
-the frozen RTL was 209.034 x 311.580 um.
+The outline is frozen with it. The floorplan derived it from the
+synthesis of the frozen RTL at a starting utilization of 58% and an
+aspect ratio of 1.5:1, and the settings now fix the core, so that later
+netlists cannot move it. The table below gives the outline, from the
+layout run fz of commit 79af528 (``runs/runs.rst``).
 
-===========================  ===========================
+===========================  ==============================================
 Item                         Value
-===========================  ===========================
-Die                          198.612 x 295.920 um
-Die area                     58,773 um2
-Core                         194.3 x 291.6 um (56,655 um2)
-Starting utilization         58.0% (cells and macros)
+===========================  ==============================================
+Die                          198.666 x 295.920 um
+Die area                     58,789 um2
+Core                         194.346 x 291.600 um (56,671 um2)
+Starting utilization         58.0% (9,976.6 um2 of cells, 22,880.3 um2 of
+                             macros)
 RAMs and regfiles            16 ``fakeram_256x128``, 4 ``fakeregfile_32x46``
-Placed standard cells        77,292
-Scan flops                   16,589 in 16 chains
-===========================  ===========================
+RAM rows                     4 x (2 x 16.72 + 12) = 181.8 um of the 194.3 um
+                             core width, band 123.6 um high
+===========================  ==============================================
 
 Later RTL changes need a reason from a report, a review or a failing
 test, given in the commit and here.
 
-The last change before the freeze came from the bench: the workload run's
-one idle cycle between two queues' packets (bench_beat_rate_pct 99.9
-against the goal of 100), which the tracker's offer at the end of a
-packet removed (``runs/layout_second.rst`` for its layout).
+Changes since the first freeze
+------------------------------
 
-Later changes
--------------
-
-The table below lists each RTL change after the freeze with its reason.
+The table below lists each RTL change after the first freeze with its
+reason.
 
 =======  ==========================================  ==========================================
 Commit   Reason                                      Change
@@ -45,5 +42,16 @@ Commit   Reason                                      Change
 b87b2b6  the second run at seed 22 and the workload  ``win_ready`` holds while a late group
          run at seed 95 failed with a wrong byte in  waits to be planned
          beat 0 (``runs/late_group_readiness.rst``)
+7466e7d  the sizing rule: one lane places nearest    ``LANES`` = 1
+         78,000 cells
+0cbb1ff  the four-state check judged ``tag_free_*``  FLUSH runs to its end while the core is
+         only after a second core reset (review      in reset
+         row L3)
+2d78a71  the drain after back-pressure lost 5 to 7   reads go on while the output buffer has
+556464f  cycles a window (review row L4)             room for every beat that can reach it,
+1fd9124                                              and a waiting late group keeps moving
+28c0368  a packet past 65,535 bytes missed its       17-bit packet position with a sticky top
+3bcbc63  length error (review row O8)                bit, length less one in the context
+327094d  a first beat whose head fragment completes  the rest of that beat is served from the
+         last took 16 to 18 cycles (review row O1)   late read
 =======  ==========================================  ==========================================
-

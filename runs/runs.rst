@@ -58,4 +58,14 @@ in3 L1 (b52ab50)         global route    +13.3   0       +2.1    0 (25)     -   
 in3 L1 (b52ab50)         final           +6.2    0       +3.8    -          0    36,418  input_setup.rst
 in3 L1 (b52ab50)         ECO             +6.2    0       +3.8    -          -    -       input_setup.rst
 in3 L1 (b52ab50)         sign-off slack  +10.6   0       +5.6    -          -    -       input_setup.rst
+l1 (240d46c)             final           +10.4   0       +5.7    0 (76)     0    -       one_lane_closure.rst
+l1 (240d46c)             sign-off slack  -       -       +13.5   -          -    -       one_lane_closure.rst
+ln (a638336)             final           -5.5    -8.6    +13.1   0          0    -       one_lane_closure.rst
+ln (a638336)             ECO             0.0     0       +13.1   -          0    -       one_lane_closure.rst
+ln (a638336)             sign-off slack  +6.1    0       +13.6   -          -    -       one_lane_closure.rst
+t16 (6850fba)            final           -7.1    -80.1   +9.7    0          0    -       input_setup.rst
+t16 (6850fba)            ECO             +0.1    0       +9.8    -          0    -       input_setup.rst
+t8 (6850fba)             final           -7.9    -19.6   +8.4    0          0    -       one_lane_closure.rst
+lt (223163b)             final           +7.2    0       +14.4   0          0    -       one_lane_closure.rst
+fz (79af528)             final           +20.1   0       +13.0   0          0    -       one_lane_closure.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -13,20 +13,20 @@ MUTANTS = {
     "ctx_data_enable": {
         "file": "rtl/txg_req_in.sv",
         "changes": [
-            ("      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, span_len, span_addr};\n",
+            ("      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, len_less_one, span_addr};\n",
              ""),
             ("  // Context write and allocation record\n",
              "  // Context write and allocation record\n"
              "  always_ff @(posedge clk) begin\n"
-             "    ctx_wr_data <= {seq, base, pos_field, span_last, span_first, span_len, span_addr};\n"
+             "    ctx_wr_data <= {seq, base, pos_field, span_last, span_first, len_less_one, span_addr};\n"
              "  end\n\n"),
         ],
     },
     "ctx_data_broken": {
         "file": "rtl/txg_req_in.sv",
         "changes": [
-            ("      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, span_len, span_addr};\n",
-             "      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, span_len, span_addr ^ 9'd1};\n"),
+            ("      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, len_less_one, span_addr};\n",
+             "      ctx_wr_data <= {seq, base, pos_field, span_last, span_first, len_less_one, span_addr ^ 9'd1};\n"),
         ],
     },
 }

@@ -410,7 +410,8 @@ handoff-abstract-check:
 
 # Each check must fail on a damaged copy of its view: the slow model with
 # one input's hold check lowered by 20 ps, and the abstract with one pin
-# moved from M4 to M5.
+# moved from M4 to M5. The damaged hold check must read optimistic, so
+# that a pessimistic failure of the undamaged model does not satisfy it.
 HANDOFF_SELFTEST := $(HANDOFF_CHECK_DIR)/selftest
 
 handoff-selftest:
@@ -430,8 +431,8 @@ handoff-selftest:
 	@if $(MAKE) --no-print-directory handoff-selftest-model > $(HANDOFF_SELFTEST)/model.txt 2>&1; then \
 	  cat $(HANDOFF_SELFTEST)/model.txt; echo "handoff-selftest: the damaged model passed"; exit 1; fi; \
 	grep 'FAIL' $(HANDOFF_SELFTEST)/model.txt; \
-	grep -q 'SS FAIL cpl_tdata\[0\]: hold slack' $(HANDOFF_SELFTEST)/model.txt \
-	  || { echo "handoff-selftest: the model check failed, but not on the damaged arc"; exit 1; }
+	grep -q 'SS FAIL cpl_tdata\[0\]: hold slack .* in the block (+' $(HANDOFF_SELFTEST)/model.txt \
+	  || { echo "handoff-selftest: the model check failed, but not optimistic on the damaged arc"; exit 1; }
 	@if $(call handoff_abstract_check,$(HANDOFF_SELFTEST)/txg.lef,$(HANDOFF_SELFTEST)/abstract.tsv) \
 	    > $(HANDOFF_SELFTEST)/abstract.txt 2>&1; then \
 	  cat $(HANDOFF_SELFTEST)/abstract.txt; echo "handoff-selftest: the damaged abstract passed"; exit 1; fi; \

@@ -154,7 +154,9 @@ port registers (2,081 on ``clk``) lie within 72.1 ps of the mean at SS and
 The top must balance its own clock to the block's ``clk`` pin against the
 neighbours' registers with these insertion delays. The timing model takes
 the tree inside its arcs (section 7), so a top that times with the model
-needs no separate latency figure.
+needs no separate latency figure. On the one-lane layout the model puts
+the ``clk`` registers about 4 ps late, because of the long wire behind the
+``clk`` pin (section 11.1).
 
 ======================
 4 Start-up sequence
@@ -567,10 +569,9 @@ credit at the scan outputs. The inputs fail at every corner, all but one of
 them on ``clk``. Their setup slack in the model is larger than in the block by up
 to 3.4 ps at SS and 4.1 ps at TT and FF, and their hold slack smaller by
 up to 4.0 ps at SS and 4.9 ps at TT and FF, with no credit to cover it.
-The offset is nearly the same on every ``clk`` input, as if the model saw the
-capture clock about 4 ps later than the flat run does. Until the cause is
-found and the views are built again, a top that times the block with the
-model must add 4.2 ps to the setup requirement of every ``clk`` input.
+The offset is nearly the same on every ``clk`` input, because the model
+puts the ``clk`` registers about 4 ps later than the flat run does. The
+cause is given after the table.
 
 ======  =====  ============  ====================  ====================  ===================  ==============  ======
 Corner  Check  Largest (ps)  At port               Most optimistic (ps)  At port              Inputs failing  Result
@@ -582,6 +583,45 @@ TT      hold   -16.9         ``cpl_tready``        +2.8                  ``ring_
 FF      setup  -15.9         ``scan_out[6]``       +4.1                  ``cpl_tdata[192]``   632 of 689      fail
 FF      hold   -11.8         ``ring_out_data[2]``  +2.4                  ``ring_in_data[3]``  639 of 689      fail
 ======  =====  ============  ====================  ====================  ===================  ==============  ======
+
+The offset is an error of the model on this layout, not of the check, so
+the check is left failing (h17). The ``clk`` pin is placed at the middle of
+the north edge, and its net runs about 110 um to the root buffer of the
+tree. Of the pin's 17.1 fF, 14.9 fF is that wire. The flat run times the
+port's driver into the extracted wire, whose resistance hides most of it,
+while the model can give the pin only as one lumped capacitance, and the
+same driver is slower into that. The model's arcs are right from the pin
+itself. With the wrapper's ``clk`` pin given the flat run's arrival and slew
+in place of the driver, the median input differs by 1.6 ps or less at
+every corner. The drive delays into the ``clk`` pin, early and late, are
+listed below for the ``BUFx2_ASAP7_75t_R`` of the port budgets.
+
+======  ================  ================  ==========
+Corner  Flat block (ps)   Model (ps)        Difference
+======  ================  ================  ==========
+SS      46.6, 53.0        52.2, 59.6        +5.6, +6.6
+TT      27.1, 30.7        32.9, 37.6        +5.8, +6.9
+FF      16.6, 18.7        22.5, 25.6        +5.9, +7.0
+======  ================  ================  ==========
+
+The wire's own delay to the root buffer (12 to 15 ps) is inside the model's
+arcs, and the slower slew into them takes back about 2 ps. A stronger driver
+does not remove the error, since a ``BUFx16f_ASAP7_75t_R`` on ``clk`` still
+left the ``clk`` inputs 3.7 ps optimistic in setup at SS, 2.7 ps at TT and
+1.9 ps at FF, so the error is not the budgets' weak driver alone. It is removed in the
+layout by placing the root buffer of ``clk`` at its pin, so that the pin
+carries about 2 fF. Until then, a top that times the block with the model
+must add 4.2 ps to the setup requirement of every ``clk`` input. The
+model's hold at these inputs and its setup at the ``clk`` outputs err on
+the safe side by the same amount. Its hold at the ``clk`` outputs is
+optimistic by up to 4.2 ps before the common path credit, which the model
+leaves out and which is larger at each of those outputs.
+
+The same effect appears at inputs whose port net is long. Three completion
+inputs (``cpl_tdata[388]``, ``[392]`` and ``[422]``) carry 8.0 to 9.2 fF, and with
+the ``clk`` pin matched as above they read up to 3.9 ps pessimistic in
+setup and 4.3 ps optimistic in hold at FF. In h16 the ``clk`` offset covers
+this, so these ports will show once the root buffer moves.
 
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common
@@ -630,9 +670,11 @@ die. On the four-lane views of h4 both nets had 19 straps.
 comparison to fail on the damage. In the slow model the hold check of
 ``cpl_tdata[0]`` is lowered by 20 ps, and in the abstract that pin is moved
 from M4 to M5. On the views of h4 the model check failed on that hold check
-alone (+20.0 ps) and the abstract check on that pin's layer alone. The
-self-test was not run on h16, because its undamaged model already fails on
-the same input.
+alone (+20.0 ps) and the abstract check on that pin's layer alone. Because
+the undamaged model of h16 already fails on that input as pessimistic in
+hold (-3.9 ps), the self-test asks for an optimistic failure there. In h17
+the damaged model read +16.1 ps on that check, and the abstract check
+failed on that pin's layer alone.
 
 =====================
 12 Runs and estimates

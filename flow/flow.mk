@@ -263,11 +263,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_INPUT) $(STAMP_DIR)/flow-eco.sha256 $(LIB_STAM
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	$(ECO_RUN) > $(ECO_LOGS)/eco.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco.log; exit 1; }
 	grep 'FLW-096[04]' $(ECO_LOGS)/eco.log
-
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_MAKE) do-gds
+
+# The stage writes all of its views in one recipe, because it empties its
+# folder first, and a stream made by a rule of its own was then taken as
+# current from before the folder was emptied.
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_OUT)/6_final.png: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_LEFS="$(FLOW_LEFS)" FLOW_IMAGE_ROUTES=1 \

@@ -212,6 +212,35 @@ dict for {key pin_names} $macro_pins {
 }
 
 utl::info FLW 935 "[llength $::macro_clock_pins] macro clock pins joined the register tree through $count buffers and taps"
+
+# ----------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder puts each root buffer at the middle of its sinks, 110 um
+# from the clock pin on the north edge. A timing model can hold that wire
+# only as one lumped load on its clock pin, which made the driver slower
+# there than in the extracted block and every clk input 3 to 4 ps
+# optimistic in the model. Each root now stands below its pin, in the
+# rows between the RAM pairs, and the tree below it is unchanged.
+foreach clock_port {clk ring_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set net   [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set root [$iterm getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]]} {
+      continue
+    }
+    set pin_place [place_of $bterm]
+    set width     [[$root getMaster] getWidth]
+    set height    [[$root getMaster] getHeight]
+    set core      [$block getCoreArea]
+    $root setLocation [expr {[lindex $pin_place 0] - $width / 2}] [expr {[$core yMax] - 2 * $height}]
+    utl::info FLW 939 [format "%s moved to %.2f um from pin %s" [$root getName] \
+      [expr {[distance [place_of $root] $pin_place] / double($dbu)}] $clock_port]
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -29,6 +29,10 @@ s16    sign-off's timing and clock checks on the final layout of   20733cd   sla
        t16
 h16    ``make handoff`` on the final layout of t16                 20733cd   views, model check
                                                                              failed
+h17    the model check of h16 again, on copies of its views, with  f629662   cause of the input
+       trials of the clock pin's drive                                       offset
+h18    ``make handoff`` on the layout of the frozen RTL with the   f2b5951   model and abstract
+       clock root buffers at their pins                                      checks passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -585,7 +589,7 @@ FF      hold   -11.8         ``ring_out_data[2]``  +2.4                  ``ring_
 ======  =====  ============  ====================  ====================  ===================  ==============  ======
 
 The offset is an error of the model on this layout, not of the check, so
-the check is left failing (h17). The ``clk`` pin is placed at the middle of
+the check was left failing (h17). The ``clk`` pin is placed at the middle of
 the north edge, and its net runs about 110 um to the root buffer of the
 tree. Of the pin's 17.1 fF, 14.9 fF is that wire. The flat run times the
 port's driver into the extracted wire, whose resistance hides most of it,
@@ -608,20 +612,29 @@ The wire's own delay to the root buffer (12 to 15 ps) is inside the model's
 arcs, and the slower slew into them takes back about 2 ps. A stronger driver
 does not remove the error, since a ``BUFx16f_ASAP7_75t_R`` on ``clk`` still
 left the ``clk`` inputs 3.7 ps optimistic in setup at SS, 2.7 ps at TT and
-1.9 ps at FF, so the error is not the budgets' weak driver alone. It is removed in the
-layout by placing the root buffer of ``clk`` at its pin, so that the pin
-carries about 2 fF. Until then, a top that times the block with the model
-must add 4.2 ps to the setup requirement of every ``clk`` input. The
-model's hold at these inputs and its setup at the ``clk`` outputs err on
-the safe side by the same amount. Its hold at the ``clk`` outputs is
-optimistic by up to 4.2 ps before the common path credit, which the model
-leaves out and which is larger at each of those outputs.
+1.9 ps at FF, so the error is not the budgets' weak driver alone.
 
-The same effect appears at inputs whose port net is long. Three completion
-inputs (``cpl_tdata[388]``, ``[392]`` and ``[422]``) carry 8.0 to 9.2 fF, and with
-the ``clk`` pin matched as above they read up to 3.9 ps pessimistic in
-setup and 4.3 ps optimistic in hold at FF. In h16 the ``clk`` offset covers
-this, so these ports will show once the root buffer moves.
+The flow therefore places the root buffer of each clock 2.5 um from its
+pin after the tree is built, so that the pin carries the buffer's input
+and a short wire. On the layout of commit f2b5951 (run h18, ``make
+handoff`` on the flow's own build of that commit) the check passes at
+every corner, as listed below, and a top needs no allowance.
+
+======  =====  ============================  ================================  ======
+Corner  Check  Most optimistic input (ps)    Largest pessimism (ps)            Result
+======  =====  ============================  ================================  ======
+SS      setup  +0.11 (``cpl_tuser[4]``)      -22.2 (``ring_out_data[29]``)     pass
+SS      hold   +2.73 (``cpl_tdata[398]``)    -26.1 (``cpl_tready``)            pass
+TT      setup  +0.06 (``cpl_tuser[4]``)      -15.6 (``ring_out_data[18]``)     pass
+TT      hold   +2.74 (``cpl_tdata[398]``)    -19.1 (``cpl_tready``)            pass
+FF      setup  +0.05 (``cpl_tdata[234]``)    -19.7 (``scan_out[6]``)           pass
+FF      hold   +2.80 (``cpl_tdata[398]``)    -19.6 (``tag_free_id[0]``)        pass
+======  =====  ============================  ================================  ======
+
+The largest pessimism is the common path credit, which the model cannot
+carry. The same lumped-load effect remains at inputs whose port net is
+long: ``cpl_tdata[398]`` reads 2.8 ps optimistic in hold at FF, within the
+tolerance of 3 ps but with little room.
 
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common

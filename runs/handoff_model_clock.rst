@@ -80,12 +80,20 @@ h17, setup            +3.38 ps            +4.08 ps            +4.11 ps
 h17, hold             -3.95 ps            -4.92 ps            -4.81 ps
 ====================  ==================  ==================  ==================
 
-4. Not checked
+4. Fix in the layout
+--------------------
+
+The flow now places the root buffer of each clock 2.5 um from its pin
+after the tree (commit f2b5951). On that layout (run h18) the check passes
+at every corner: the most optimistic input is +0.11 ps in setup at SS and
++2.80 ps in hold at FF (``cpl_tdata[398]``), and the flow's timing is
++19.2 ps of setup at SS and +13.0 ps of hold at FF.
+
+5. Not checked
 --------------
 
 The four-lane layout's clock pin net was not measured, since its views
-are gone, so that its pass rests on the h4 figures alone. No layout with
-the root buffer at the pin was built. The table gives SS, and the other two
+are gone, so that its pass rests on the h4 figures alone. The table gives SS, and the other two
 trials also ran at TT and FF. The tolerance of 2 ps for the timers'
 other differences does not cover port nets of 8 fF and more, and it was
 not derived again.

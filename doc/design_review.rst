@@ -179,3 +179,58 @@ specification but no fault in the design.
 |    | 512 wrapped the 16-bit packet position, so  |          | and the position has a 17th bit that stays |                                 |
 |    | the length error was missed.                |          | set once it passes 65,535.                 |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
+
+Planted faults
+==============
+
+Sign-off plants each hazard below as a patch of the RTL and requires the
+named bench run to fail with it (the ``[[fault]]`` entries of the sign-off
+configuration). The table gives the review row behind each.
+
+==================================  ====  ===================================  ===========
+Planted fault                       Row   Hazard                               Failing run
+==================================  ====  ===================================  ===========
+``outstanding_core_reset``          R6    a core reset clears the              ``resets``
+                                          outstanding bits
+``both_resets_clear_outstanding``   S3    a reset of both domains clears them  ``resets``
+``cpl_ready_ungated``               R6    ``cpl_tready`` open in reset         ``resets``
+``port_hold_late``                  S4    the ready gate follows the reset     ``resets``
+                                          one cycle late
+``reset_unsynchronized``            S4    the core reset bypasses its          ``resets``
+                                          synchronizer
+``done_before_write``               R4    a fragment is done before its last   ``review``
+                                          line is written
+``pick_before_last_request``        R5    a packet is picked before its last   ``review``
+                                          fragment is requested
+``pick_pointer_stuck``              R5    the pick pointer does not move       ``review``
+                                          after a grant
+``header_after_merge``              R3    the header is taken from the merged  ``malformed``
+                                          beat
+``header_first_fragment_only``      R7    the header keeps only the first      ``review``
+                                          fragment's bytes
+==================================  ====  ===================================  ===========
+
+The other rows have no planted fault, for the reasons below.
+
+* R1, S2 and S5: a broken mapping either corrupts data, which the faults
+  above already show, or lowers only the lane-rule rate, and a lower rate is
+  judged by the throughput goal rather than by a failing run.
+* R2: the design keeps no lane pointer, since every lane takes the whole
+  read register.
+* R8 and L2: a broken strap or a hold miss is a general fault of the
+  sign-off grid and timing checks.
+* S1: a last beat lost in a core reset was tried as a patch of the
+  completion input, and no bench run failed, because the runs reset only
+  after the beat has left the input register. It is listed as a gap.
+* O3 and O8: the ``onelane`` run was seen to fail on the broken design (two
+  stall faults of the output stage for O3, the 16-bit position before its
+  fix for O8), but neither is kept as a planted fault.
+* L1 to L5, O1, O2, O4 to O7: these rows concern sizes, figures, flow
+  steps or the specification, or cases that the ``onelane`` run covers, and
+  no patch of theirs was tried.
+
+Three further hazards were tried as patches and caught by no run: a read
+that wins a RAM over a full write buffer (only the rate changes), a stale
+slot released when its last beat is taken at the port rather than written
+(the beat reaches the writer before the slot is reused), and the S1 case
+above. They stay open as gaps of the bench.

@@ -31,6 +31,8 @@ h16    ``make handoff`` on the final layout of t16                 20733cd   vie
                                                                              failed
 h17    the model check of h16 again, on copies of its views, with  f629662   cause of the input
        trials of the clock pin's drive                                       offset
+r1     ``make signoff`` from a clean checkout, the release run,    f2b5951   see each section
+       with the project's checks and the hand-off views
 h18    ``make handoff`` on the layout of the frozen RTL with the   f2b5951   model and abstract
        clock root buffers at their pins                                      checks passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
@@ -124,43 +126,36 @@ both resets. The block tracks them with outstanding bits that no reset clears
 3.1 Clock insertion delay and skew
 ----------------------------------
 
-Each clock enters on the north edge and is built as one tree inside the
-block. The insertion delays below run from the clock pin to the register
-clock pins, with the early and late arrivals averaged, at each corner of
-t16c. The RAM and regfile clock pins hang on the register tree, and their
-arrivals are listed apart. The slew is the largest at any sink.
+Each clock enters on the north edge, where its root buffer stands 2.5 um
+from the pin, and is built as one tree inside the block. The insertion
+delays below run from the clock pin to the register clock pins, with the
+early and late arrivals averaged, at each corner of the project's clock
+report in r1. The RAM and regfile clock pins hang on the register tree,
+and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       16,534 registers  390.4     405.0      478.7     88.3       58.9
-SS      ``clk``       24 macro pins     384.4     398.4      406.9     22.4       91.0
-SS      ``ring_clk``  86 registers      150.1     150.8      152.0     1.9        21.9
-TT      ``clk``       16,534 registers  269.9     281.6      327.7     57.9       43.2
-TT      ``clk``       24 macro pins     272.9     282.4      290.3     17.4       81.1
-TT      ``ring_clk``  86 registers      105.6     106.3      107.4     1.8        15.7
-FF      ``clk``       16,534 registers  202.3     213.2      244.9     42.6       37.5
-FF      ``clk``       24 macro pins     207.7     218.0      227.0     19.3       76.3
-FF      ``ring_clk``  86 registers      80.3      81.2       82.3      2.0        13.1
+SS      ``clk``       16,539 registers  354.2     367.7      377.8     23.6       63.9
+SS      ``clk``       24 macro pins     354.9     363.8      381.2     26.3       90.9
+SS      ``ring_clk``  86 registers      139.4     140.6      141.1     1.7        21.4
+TT      ``clk``       16,539 registers  255.8     263.9      273.6     17.8       43.1
+TT      ``clk``       24 macro pins     260.3     265.6      273.7     13.4       80.9
+TT      ``ring_clk``  86 registers      100.3     101.5      102.1     1.8        15.3
+FF      ``clk``       16,539 registers  198.0     204.9      214.1     16.1       35.4
+FF      ``clk``       24 macro pins     203.3     209.8      215.9     12.6       76.0
+FF      ``ring_clk``  86 registers      78.1      79.4       80.0      1.9        12.5
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The skew of ``clk`` is set by 256 flops of the read register (the words of
-RAMs 5 and 6), whose branch arrives about 70 ps after the mean at SS. In
-the timing of s16 the other 16,278 registers span 30.4 ps at SS, and the
-reference register of the port budgets takes its clock at 407.6 ps on
-``clk`` and 152.3 ps on ``ring_clk``. s16 passed setup and hold in mode
-``func`` at every corner with this tree, so the late branch breaks no path
-inside the block. The
-port registers (2,081 on ``clk``) lie within 72.1 ps of the mean at SS and
-29.2 ps at FF in t16c. The worst of them is the first flop of scan chain
-9, a read register flop that ``scan_in[9]`` reaches.
+The 2,080 port registers on ``clk`` lie within 12.3 ps of the mean
+arrival at SS, and the 46 on ``ring_clk`` within 1.2 ps. The macro clock pins
+take their clock from a buffer beside their pins, whose output slew is the
+largest of the tree.
 
 The top must balance its own clock to the block's ``clk`` pin against the
 neighbours' registers with these insertion delays. The timing model takes
 the tree inside its arcs (section 7), so a top that times with the model
-needs no separate latency figure. On the one-lane layout the model puts
-the ``clk`` registers about 4 ps late, because of the long wire behind the
-``clk`` pin (section 11.1).
+needs no separate latency figure.
 
 ======================
 4 Start-up sequence

@@ -743,8 +743,11 @@ connects to the mesh. A four-state simulation shows that no control output is
 unknown after reset.
 
 Sign-off draws 30 mutants over all modules and 20 more in the control logic,
-and the testbench must catch 26 and 14 of them. The survivors of the current
-draw are listed below. A survivor marked equivalent has a proof, which
+and the testbench must catch 26 and 14 of them. The draw of the frozen RTL
+(CI on f2b5951) caught 27 of 30 and 18 of 20, and sign-off's own proof
+settled one more. The survivors are listed below by their numbers in that
+draw, together with the context write-enable mutant of the earlier draw
+(109), which ``make proofs`` still proves. A survivor marked equivalent has a proof, which
 ``make proofs`` runs together with a broken copy that must fail. The others
 are open, with the reason that no run catches them.
 
@@ -756,7 +759,7 @@ Mutant  Change                            Reason                                
         ``ctx_wr_data``                   ``ctx_wr_en``, and with the data compared
                                           only under that enable every output of the
                                           request intake agrees by induction.
-20      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open
+21      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open
         stuck at 1 in ``queue_hit``       leads the logic's reset, a request that is
                                           offered allocates a slot, which the reset
                                           clears a cycle later. A request offered in
@@ -764,15 +767,23 @@ Mutant  Change                            Reason                                
                                           ``tag_id`` differs while ``tag_valid`` is
                                           low, where *TXG Interface Specification*,
                                           section 7, gives it no meaning.
-24      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open
+26      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open
         ``b1_valid`` inverted             in the first cycle after it, so one group
                                           that the scheduler did not plan enters
                                           stages 3 and 4. No run has shown it at a
                                           port, and no proof covers those stages.
-25      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open
+27      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open
         taken as ``head`` for             ``have_last``, which then misses a last
         ``run_last[1]``                   fragment one place behind the head, and
                                           the contexts of fresh slots are read once
                                           more. No run has shown a difference at a
                                           port.
+100     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open
+        >= 3`` stuck at 0 in              beat later. It changes only when beats
+        ``hold_pop``                      leave, and no run has shown a difference
+                                          at a port. Not yet analysed further.
+102     ``txg_sched``, the late read's    The late head's first beat is served by     open
+        chain condition stuck at 0        normal reads, which only delays it. No run
+                                          fails on a first beat of 15 cycles or
+                                          more. Not yet analysed further.
 ======  ================================  ==========================================  =====================

@@ -689,25 +689,25 @@ failed on that pin's layer alone.
 =====================
 
 The layout of t16, its DEF, its final report and its scan chain report were
-read for sections 2, 6, 8.2 and 9. The project's clock report was run on
-its final layout at SS, TT and FF (t16c). Sign-off's slack check of s16
-passed in mode ``func`` with a worst setup slack of +3.8 ps at SS and a
-worst hold slack of +11.1 ps at FF, and its clock check was still running.
-``make handoff`` built every view from the same layout (h16). The cell list
-check passed on its netlist (89,384 cells, 10.2% SLVT) and the abstract
-check passed, but the model check failed on the inputs as section 11.1
-gives, so the command ended in failure.
+read for sections 2, 6, 8.2 and 9. The release layout (r1, commit f2b5951)
+differs from t16 in its RTL, repair margins, frozen outline and clock root
+buffers, but not in its pins, straps or chains. On r1 the project's clock
+report gave section 3.1, every project check passed (cell list 87,960
+cells, 11.7% SLVT; equivalence; scan shift; four-state; hand-off views with
+both checks passing at SS, TT and FF), and the sign-off checks that had
+ended when the notes were written passed, the slack check among them in
+both modes at every corner. The sign-off run had not ended, so its power,
+IR drop and design rule figures for r1 are missing.
 
-The following were not run on the layout of t16, and their figures are to
-be refreshed from a later run:
+The following were not run on the one-lane layout, and their figures are
+to be refreshed from a whole run that ends:
 
 * power and static IR drop (section 8.1 gives s3 on the four-lane
   layout),
 * power and IR drop in mode ``shift``,
-* the workload's lane-rule rate on the one-lane netlist,
-* the hand-off self-test, and the model check after its input offset is
-  understood.
+* the design rule check beyond 21 of its 120 windows.
 
-Every power and IR figure, and every timing figure of a path through a RAM
-or regfile, rests on the kit's typical-only macro models and is an
-estimate.
+The lane-rule rate of the workload run is 99.9 in sign-off's bench on r1
+(seed 1) and 100.4 at seed 95. Every power and IR figure, and every timing
+figure of a path through a RAM or regfile, rests on the kit's typical-only
+macro models and is an estimate.

@@ -115,6 +115,7 @@ module txg #(
   logic [127:0]        slot_done;
   logic                done_valid;
   logic [6:0]          done_tag;
+  logic                last_line_valid;
 
   // Pick and consume
   logic                pick_valid;
@@ -276,6 +277,7 @@ module txg #(
     .wr_urgent          (wr_urgent),
     .done_valid         (done_valid),
     .done_tag           (done_tag),
+    .last_line_valid    (last_line_valid),
     .discard_last_valid (discard_last_valid),
     .discard_last_tag   (discard_last_tag)
   );
@@ -342,6 +344,8 @@ module txg #(
     .pick_ready      (pick_ready),
     .slot_valid      (slot_valid),
     .slot_done       (slot_done),
+    .last_line_valid (last_line_valid),
+    .last_line_tag   (done_tag),
     .consume_valid   (consume_valid),
     .consume_queue   (consume_queue),
     .consume_mask    (consume_mask),

@@ -17,6 +17,9 @@ module txg_sched #(
   input  logic [127:0]                 slot_valid,
   input  logic [127:0]                 slot_done,
 
+  input  logic                         last_line_valid,
+  input  logic [6:0]                   last_line_tag,
+
   output logic                         consume_valid,
   output logic [4:0]                   consume_queue,
   output logic [3:0]                   consume_mask,
@@ -170,6 +173,7 @@ module txg_sched #(
   // Picks in flight or waiting, counted from flops only
   logic                  request_valid;
   logic                  request_pick;
+  logic                  request_prefetch;
   logic [4:0]            request_queue;
   logic [1:0]            request_slot;
   logic [3:0]            request_mask;
@@ -186,8 +190,12 @@ module txg_sched #(
   logic [2:0]            next_count;
   logic [2:0]            pending;
   logic                  pick_take;
+  logic                  pick_fetch;
   logic [3:0]            pick_mask;
   logic [3:0]            pick_done;
+  logic                  prefetch;
+  logic                  prefetch_hit;
+  logic [3:0]            prefetch_mask;
 
   assign pending = next_count + 3'(request_valid & request_pick) + 3'(raw_valid & raw_pick);
   assign pick_ready = ~reread & (pending < 3'(NEXT_DEPTH));
@@ -197,19 +205,44 @@ module txg_sched #(
     for (int s = 0; s < 4; s++) begin
       pick_mask[s] = slot_valid[{pick_queue, 2'(s)}];
       pick_done[s] = slot_done[{pick_queue, 2'(s)}];
+      prefetch_mask[s] = slot_valid[{last_line_tag[6:2], 2'(s)}];
     end
   end
 
-  assign ctx_rd_en = reread | pick_take;
-  assign ctx_rd_queue = reread ? reread_queue : pick_queue;
+  // Context prefetch
+  // While the scheduler is idle, the contexts of a queue whose fragment
+  // writes its last line are read on the free port. The tracker offers
+  // that queue at the same edge when the line completes its head, and the
+  // pick then finds its contexts already read, one cycle earlier. A
+  // prefetch that the next pick does not name is dropped. Its slot mask is
+  // taken at the read, because a slot allocated at that edge is written
+  // too late for it.
+  assign prefetch = last_line_valid & ~reread & ~pick_take & ~active & (next_count == 3'd0);
+  assign prefetch_hit = request_valid & request_prefetch & pick_take
+                      & (pick_queue == request_queue) & (pick_slot == request_slot);
+  assign pick_fetch = pick_take & ~prefetch_hit;
+
+  assign ctx_rd_en = reread | pick_fetch | prefetch;
+
+  always_comb begin
+    if (reread) begin
+      ctx_rd_queue = reread_queue;
+    end else if (pick_take) begin
+      ctx_rd_queue = pick_queue;
+    end else begin
+      ctx_rd_queue = last_line_tag[6:2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
       request_pick <= 1'b0;
+      request_prefetch <= 1'b0;
     end else begin
       request_valid <= ctx_rd_en;
-      request_pick <= pick_take;
+      request_pick <= pick_fetch;
+      request_prefetch <= prefetch;
     end
   end
 
@@ -219,13 +252,18 @@ module txg_sched #(
       request_mask <= reread_mask;
       request_done <= '0;
       request_epoch <= reread_epoch;
-    end else begin
+    end else if (pick_take) begin
       request_queue <= pick_queue;
       request_mask <= pick_mask;
       request_done <= pick_done;
       request_epoch <= epoch;
+    end else begin
+      request_queue <= last_line_tag[6:2];
+      request_mask <= prefetch_mask;
+      request_done <= '0;
+      request_epoch <= epoch;
     end
-    request_slot <= pick_slot;
+    request_slot <= pick_take ? pick_slot : last_line_tag[1:0];
   end
 
   // Raw contexts
@@ -234,8 +272,8 @@ module txg_sched #(
       raw_valid <= 1'b0;
       raw_pick <= 1'b0;
     end else begin
-      raw_valid <= request_valid;
-      raw_pick <= request_valid & request_pick;
+      raw_valid <= request_valid & (~request_prefetch | prefetch_hit);
+      raw_pick <= request_valid & (request_pick | prefetch_hit);
     end
   end
 
@@ -440,10 +478,20 @@ module txg_sched #(
   end
 
   // Done bits of a waiting packet follow the tracker
+  // A late read takes the RAMs at the edge that pushes its packet, so
+  // done bits as of that cycle name exactly the fragments that it holds.
+  logic [3:0] raw_done_now;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      raw_done_now[s] = raw_done[s] | (raw_mask[s] & slot_done[{raw_queue, 2'(s)}]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NEXT_DEPTH; i++) begin
       if (next_push & (next_write == 2'(i))) begin
-        next_done[i] <= raw_done;
+        next_done[i] <= raw_done_now;
       end else begin
         for (int s = 0; s < 4; s++) begin
           next_done[i][s] <= next_done[i][s] | slot_done[{next_queue[i], 2'(s)}];
@@ -657,7 +705,7 @@ module txg_sched #(
   logic       late_issue;
   logic [6:0] late_word;
 
-  assign late_issue = request_valid & request_pick & ~active & (next_count == 3'd0) & ~(raw_valid & raw_pick)
+  assign late_issue = request_valid & (request_pick | prefetch_hit) & ~active & (next_count == 3'd0) & ~(raw_valid & raw_pick)
                     & issue_ok & ~late_busy;
   assign late_word = ctx_rd_data[request_slot][43:37];
 

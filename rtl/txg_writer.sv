@@ -27,6 +27,7 @@ module txg_writer (
 
   output logic                    done_valid,
   output logic [6:0]              done_tag,
+  output logic                    last_line_valid,
   output logic                    discard_last_valid,
   output logic [6:0]              discard_last_tag
 );
@@ -243,6 +244,9 @@ module txg_writer (
 
   assign done_valid = cand_done & cand_last;
   assign done_tag = cand_tag;
+
+  // Last line offered, whether or not a read blocks it this cycle
+  assign last_line_valid = (from_fifo | w1_ready) & cand_last;
 
   // Buffer control
   assign pop = from_fifo & cand_done;

@@ -139,10 +139,9 @@ specification but no fault in the design.
 +====+=============================================+==========+============================================+=================================+
 | O1 | At one lane a first beat of k pieces whose  | high     | The rest of the first beat is served from  | ``onelane`` and ``lanes`` runs  |
 |    | head fragment completes last left 16, 17    |          | the late read that already holds it, one   |                                 |
-|    | and 18 cycles after that completion for k = |          | piece per cycle, so such a beat takes 12 + |                                 |
-|    | 2, 3 and 4, against the bound of 14.        |          | (k - 1) cycles: 13, 14 and 15. The four-   |                                 |
-|    |                                             |          | piece case still misses by one cycle and   |                                 |
-|    |                                             |          | is listed.                                 |                                 |
+|    | and 18 cycles after that completion for k = |          | piece per cycle, and the contexts are read |                                 |
+|    | 2, 3 and 4, against the bound of 14.        |          | on the head's last line, so such a beat    |                                 |
+|    |                                             |          | takes 11 + (k - 1) cycles: 12, 13 and 14.  |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | O2 | A goal fixed at 100 beats per 100 cycles    | medium   | The goal counts beats against the cycles   | ``workload`` and ``lanes`` runs |
 |    | cannot tell a one-lane block that is slower |          | that the lane rule allows. The             |                                 |

@@ -295,47 +295,74 @@ clock gated when idle.
 ------------------
 
 A fragment's first output beat must leave within 14 cycles of its last
-completion beat when nothing else is in flight. The target is 13 cycles, so
-the RTL keeps one spare. The budget below counts register stages for a
-single-fragment packet whose last completion beat is accepted in cycle 0. Each
-stage ends in a register or a RAM clock edge, and the first output beat is
-valid on ``pkt_*`` in cycle 13. The whole first beat, at any offset, is read in
-one cycle, so the offset does not change the count.
+completion beat when nothing else is in flight, and the target is 13 cycles.
+The budget below counts register stages for a single-fragment packet whose
+last completion beat is accepted in cycle 0. Each stage ends in a register or
+a RAM clock edge, and the first output beat is valid on ``pkt_*`` in cycle
+11. The whole first beat, at any offset, is read in one cycle, so the offset
+does not change the count.
 
 =====  ===============================  ======================================
 Stage  Unit                             Work
 =====  ===============================  ======================================
 1      ``txg_cpl_in``                   input register takes the beat
-2      ``txg_writer``                   beat into the write buffer, words
-                                        rotated to their RAM positions
-3      ``txg_writer``, ``txg_rob``,     arbitration against ``rd_en``, RAM
-       ``txg_tracker``                  write of the last line, done bit and
-                                        queue eligibility set at that edge
-4      ``txg_tracker``, ``txg_ctx``     round-robin pick, picked queue
-                                        addresses the context regfiles
-5      ``txg_sched``                    contexts ordered, pieces, rotate
-                                        amounts and RAM rows registered
-6      ``txg_rob``                      row address taken by the RAMs
-7      ``txg_xbar``                     RAM outputs into the read register
-8      ``txg_lane``                     rotate by 128, 64, 32, 16 bytes
-9      ``txg_lane``                     rotate by 8, 4, 2, 1 bytes and mask
-10     ``txg_merge``                    OR of the lanes
-11     ``txg_hdr``                      header decision, 64-byte beat
-12     ``txg_csum``                     checksum stage 1
-13     ``txg_csum``, ``txg_pkt_out``    checksum stage 2, output register
+2      ``txg_writer``                   beat register and line table lookup
+3      ``txg_writer``, ``txg_rob``,     RAM write of the last line, done bit,
+       ``txg_tracker``, ``txg_ctx``     eligibility and direct offer of the
+                                        queue, context prefetch
+4      ``txg_sched``                    pick taken, rows of all sixteen RAMs
+                                        and raw contexts registered
+5      ``txg_rob``, ``txg_sched``       RAM read, context fields into the
+                                        next-packet buffer
+6      ``txg_xbar``, ``txg_sched``      read register, packet window loaded
+7      ``txg_lane``, ``txg_sched``      rotate by 128, 64, 32, 16 bytes,
+                                        group planned
+8      ``txg_lane``, ``txg_merge``      rotate by 8, 4, 2, 1 bytes, mask and
+                                        OR into the beat register
+9      ``txg_hdr``, ``txg_csum``        header decision, checksum stage 1
+10     ``txg_hdr``, ``txg_csum``        delay stage, checksum stage 2
+11     ``txg_pkt_out``                  output register
 =====  ===============================  ======================================
 
-A packet picked while the scheduler is idle has its RAM rows registered in
-stage 5 straight from its context data, all sixteen RAMs from its first
-word, and its first group is planned in stage 8, when that data enters the
-lane register. The read register then holds every piece of beat 0, and the
-whole packet when its last word is within 16 words of its first. The
-scheduler serves the following groups from it, one per read cycle, as long
-as each piece was done when the packet was picked. At one lane a first beat
-of k pieces whose first fragment completes last therefore leaves k - 1
-cycles after a single-piece one. The first normal read after such a chain
-reaches the lanes three cycles after the chain's last group, so a chain that
-cannot reach the packet's end stops inside beat 0.
+Stage 3 holds three events at one edge. The writer stores the fragment's
+last line, the tracker sets its done bit, and when that completes the head
+of a queue that is otherwise eligible while no other queue is waiting, the
+tracker offers the queue at once. While the scheduler is idle, the context
+regfiles are read at the same edge for the queue of that line, on the port
+that no pick or re-read is using, so the pick in stage 4 finds its contexts
+already read. A prefetch that the pick does not name is dropped. Its slot
+mask is taken at the read, because a slot allocated at that edge is written
+too late for it.
+
+A packet picked while the scheduler is idle is read straight from its
+context data, all sixteen RAMs from its first word, and its first group is
+planned in stage 7, when that data enters the lane register. The read
+register then holds every piece of beat 0, and the whole packet when its
+last word is within 16 words of its first. The scheduler serves the
+following groups from it, one per cycle, as long as each piece was done in
+the cycle of that read, which is the cycle that pushes the packet into the
+next-packet buffer. At one lane a first beat of k pieces whose first
+fragment completes last therefore leaves k - 1 cycles after a single-piece
+one. The first normal read after such a chain reaches the lanes three
+cycles after the chain's last group, so a chain that cannot reach the
+packet's end stops inside beat 0.
+
+When a later fragment completes last, the packet is already in the window
+and its remaining pieces take one normal read cycle each. The table below
+gives the first-beat latency that the ``lanes`` run of the testbench
+measures (simulator, seed 1) for k fragments of 76 / k bytes, rounded
+down, at offsets 60 and 63. The ``onelane`` run gives the same figures for its late-fragment
+cases. The four-piece beats with the first or second fragment late meet
+the bound and miss the target by one cycle.
+
+======  ====================  ====================  ====================  ====================
+Pieces  First fragment late   Second fragment late  Third fragment late   Fourth fragment late
+======  ====================  ====================  ====================  ====================
+1       11
+2       12                    12
+3       13                    13                    12
+4       14                    14                    13                    12
+======  ====================  ====================  ====================  ====================
 
 3.6 Header check and checksum
 -----------------------------

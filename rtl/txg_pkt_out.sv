@@ -34,7 +34,8 @@ module txg_pkt_out (
   output logic [102:0]        pkt_tuser
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
+  localparam int CAPACITY = DEPTH + 1;
 
   // --------------------------------------------------------------------
   // Incoming beat
@@ -53,43 +54,50 @@ module txg_pkt_out (
   // --------------------------------------------------------------------
 
   logic [DEPTH-1:0]         slot_full;
+  logic [DEPTH-1:0]         slot_full_next;
   logic [DEPTH-1:0][511:0]  slot_data;
   logic [DEPTH-1:0][63:0]   slot_keep;
   logic [DEPTH-1:0]         slot_last;
   logic [DEPTH-1:0][102:0]  slot_user;
-  logic [1:0]               head;
-  logic [1:0]               tail;
+  logic [DEPTH-1:0]         head;
+  logic [DEPTH-1:0]         head_next;
+  logic [DEPTH-1:0]         tail;
   logic                     buffer_empty;
+  logic [DEPTH-1:0]         pick_slot;
   logic                     out_valid;
   logic                     out_free;
   logic                     out_load;
-  logic                     bypass;
   logic                     buffer_push;
   logic                     buffer_pop;
 
-  assign buffer_empty = ~|slot_full;
+  // Head and tail are one-hot. buffer_empty and pick_slot are formed a
+  // cycle ahead from the next slot flags, so the wide output mux is
+  // selected by flops alone.
   assign out_free = ~out_valid | pkt_tready;
-  assign bypass = buffer_empty & push;
   assign out_load = out_free & (~buffer_empty | push);
   assign buffer_pop = out_free & ~buffer_empty;
   assign buffer_push = push & ~(out_free & buffer_empty);
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && slot_full[tail]));
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && |(slot_full & tail)));
+
+  assign head_next = buffer_pop ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+  assign slot_full_next = (slot_full & ~(buffer_pop ? head : '0)) | (buffer_push ? tail : '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_full <= '0;
-      head <= '0;
-      tail <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+      buffer_empty <= 1'b1;
+      pick_slot <= '0;
     end else begin
+      slot_full <= slot_full_next;
+      head <= head_next;
       if (buffer_push) begin
-        slot_full[tail] <= 1'b1;
-        tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
-      if (buffer_pop) begin
-        slot_full[head] <= 1'b0;
-        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
-      end
+      buffer_empty <= ~|slot_full_next;
+      pick_slot <= (|slot_full_next) ? head_next : '0;
     end
   end
 
@@ -102,7 +110,7 @@ module txg_pkt_out (
 
     txg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_push & (tail == 2'(e))),
+      .enable      (buffer_push & tail[e]),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -124,6 +132,26 @@ module txg_pkt_out (
   // Output register
   // --------------------------------------------------------------------
 
+  // The register loads the incoming beat only when the buffer is empty,
+  // so buffer_empty alone chooses it, and the selects are one-hot.
+  logic [511:0] load_data;
+  logic [63:0]  load_keep;
+  logic         load_last;
+  logic [102:0] load_user;
+
+  always_comb begin
+    load_data = buffer_empty ? in_data : '0;
+    load_keep = buffer_empty ? in_keep : '0;
+    load_last = buffer_empty & in_last;
+    load_user = buffer_empty ? in_user : '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      load_data = load_data | (pick_slot[e] ? slot_data[e] : '0);
+      load_keep = load_keep | (pick_slot[e] ? slot_keep[e] : '0);
+      load_last = load_last | (pick_slot[e] & slot_last[e]);
+      load_user = load_user | (pick_slot[e] ? slot_user[e] : '0);
+    end
+  end
+
   // pkt_tready reaches only the gate enable and a few flops, so its
   // late arrival does not meet the wide register.
   logic out_clk;
@@ -136,11 +164,7 @@ module txg_pkt_out (
   );
 
   always_ff @(posedge out_clk) begin
-    if (bypass) begin
-      pkt_tdata <= in_data;
-    end else begin
-      pkt_tdata <= slot_data[head];
-    end
+    pkt_tdata <= load_data;
   end
 
   always_ff @(posedge out_clk) begin
@@ -148,14 +172,10 @@ module txg_pkt_out (
       pkt_tkeep <= '0;
       pkt_tlast <= 1'b0;
       pkt_tuser <= '0;
-    end else if (bypass) begin
-      pkt_tkeep <= in_keep;
-      pkt_tlast <= in_last;
-      pkt_tuser <= in_user;
     end else begin
-      pkt_tkeep <= slot_keep[head];
-      pkt_tlast <= slot_last[head];
-      pkt_tuser <= slot_user[head];
+      pkt_tkeep <= load_keep;
+      pkt_tlast <= load_last;
+      pkt_tuser <= load_user;
     end
   end
 
@@ -209,10 +229,10 @@ module txg_pkt_out (
   end
 
   // pkt_tready arrives late, so both outcomes are formed ahead of it
-  assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'd5;
-  assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'd6;
-  assign hold_stay = in_valid_next & ((count_stay >= 3'd4) | ((count_stay >= 3'd2) & ~read_busy));
-  assign hold_pop = in_valid_next & ((count_stay >= 3'd5) | ((count_stay >= 3'd3) & ~read_busy));
+  assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'(CAPACITY + 1);
+  assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'(CAPACITY + 2);
+  assign hold_stay = in_valid_next & ((count_stay >= 3'(CAPACITY)) | ((count_stay >= 3'd2) & ~read_busy));
+  assign hold_pop = in_valid_next & ((count_stay >= 3'(CAPACITY + 1)) | ((count_stay >= 3'd3) & ~read_busy));
 
   always_ff @(posedge clk) begin
     if (rst) begin

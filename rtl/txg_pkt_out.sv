@@ -60,19 +60,16 @@ module txg_pkt_out (
   logic [DEPTH-1:0]         slot_last;
   logic [DEPTH-1:0][102:0]  slot_user;
   logic [DEPTH-1:0]         head;
-  logic [DEPTH-1:0]         head_next;
   logic [DEPTH-1:0]         tail;
   logic                     buffer_empty;
-  logic [DEPTH-1:0]         pick_slot;
   logic                     out_valid;
   logic                     out_free;
   logic                     out_load;
   logic                     buffer_push;
   logic                     buffer_pop;
 
-  // Head and tail are one-hot. buffer_empty and pick_slot are formed a
-  // cycle ahead from the next slot flags, so the wide output mux is
-  // selected by flops alone.
+  // Head and tail are one-hot, and buffer_empty is a flop of its own, so
+  // the wide output mux is selected by flops alone.
   assign out_free = ~out_valid | pkt_tready;
   assign out_load = out_free & (~buffer_empty | push);
   assign buffer_pop = out_free & ~buffer_empty;
@@ -80,8 +77,15 @@ module txg_pkt_out (
 
   buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && |(slot_full & tail)));
 
-  assign head_next = buffer_pop ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
   assign slot_full_next = (slot_full & ~(buffer_pop ? head : '0)) | (buffer_push ? tail : '0);
+
+  // pkt_tready arrives late, so the next empty flag is formed for both
+  // outcomes ahead of it
+  logic empty_if_free;
+  logic empty_if_held;
+
+  assign empty_if_free = buffer_empty | ((slot_full == head) & ~push);
+  assign empty_if_held = buffer_empty & ~push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,15 +93,15 @@ module txg_pkt_out (
       head <= DEPTH'(1);
       tail <= DEPTH'(1);
       buffer_empty <= 1'b1;
-      pick_slot <= '0;
     end else begin
       slot_full <= slot_full_next;
-      head <= head_next;
+      if (buffer_pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
       if (buffer_push) begin
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
-      buffer_empty <= ~|slot_full_next;
-      pick_slot <= (|slot_full_next) ? head_next : '0;
+      buffer_empty <= out_free ? empty_if_free : empty_if_held;
     end
   end
 
@@ -132,23 +136,23 @@ module txg_pkt_out (
   // Output register
   // --------------------------------------------------------------------
 
-  // The register loads the incoming beat only when the buffer is empty,
-  // so buffer_empty alone chooses it, and the selects are one-hot.
-  logic [511:0] load_data;
-  logic [63:0]  load_keep;
-  logic         load_last;
-  logic [102:0] load_user;
+  // The head slot is chosen from flops alone, and the late incoming beat
+  // passes one mux, which it takes only when the buffer is empty.
+  logic [511:0] head_data;
+  logic [63:0]  head_keep;
+  logic         head_last;
+  logic [102:0] head_user;
 
   always_comb begin
-    load_data = buffer_empty ? in_data : '0;
-    load_keep = buffer_empty ? in_keep : '0;
-    load_last = buffer_empty & in_last;
-    load_user = buffer_empty ? in_user : '0;
+    head_data = '0;
+    head_keep = '0;
+    head_last = 1'b0;
+    head_user = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      load_data = load_data | (pick_slot[e] ? slot_data[e] : '0);
-      load_keep = load_keep | (pick_slot[e] ? slot_keep[e] : '0);
-      load_last = load_last | (pick_slot[e] & slot_last[e]);
-      load_user = load_user | (pick_slot[e] ? slot_user[e] : '0);
+      head_data = head_data | (head[e] ? slot_data[e] : '0);
+      head_keep = head_keep | (head[e] ? slot_keep[e] : '0);
+      head_last = head_last | (head[e] & slot_last[e]);
+      head_user = head_user | (head[e] ? slot_user[e] : '0);
     end
   end
 
@@ -164,7 +168,7 @@ module txg_pkt_out (
   );
 
   always_ff @(posedge out_clk) begin
-    pkt_tdata <= load_data;
+    pkt_tdata <= buffer_empty ? in_data : head_data;
   end
 
   always_ff @(posedge out_clk) begin
@@ -173,9 +177,9 @@ module txg_pkt_out (
       pkt_tlast <= 1'b0;
       pkt_tuser <= '0;
     end else begin
-      pkt_tkeep <= load_keep;
-      pkt_tlast <= load_last;
-      pkt_tuser <= load_user;
+      pkt_tkeep <= buffer_empty ? in_keep : head_keep;
+      pkt_tlast <= buffer_empty ? in_last : head_last;
+      pkt_tuser <= buffer_empty ? in_user : head_user;
     end
   end
 

@@ -213,7 +213,7 @@ where k counts the fragments with bytes in packet bytes 0 to 75 for beat 0
 and in packet bytes 64j + 12 to 64j + 75 for beat j. With ``pkt_tready``
 high and every needed completion already accepted, beats leave at that rate,
 except that the first beats after ``pkt_tready`` rises again can lose up to
-four cycles in all, and the first beat of a fragment whose last completion beat arrives with
+three cycles in all, and the first beat of a fragment whose last completion beat arrives with
 nothing else in flight leaves within 14 cycles of that beat. A first beat of
 four fragments whose first fragment completes last takes 15 cycles.
 

@@ -362,6 +362,47 @@ register that no reset clears and raises its acknowledge, and the ring copies
 the hold register into the mirrors when the acknowledge arrives. The core
 counts ``drop_event`` and ``len_error_event`` pulses from the header check.
 
+3.8 Output buffer
+-----------------
+
+The output register drives ``pkt_*`` and has a skid buffer of four slots
+behind it, so the output stage holds up to five beats. The register loads
+from the oldest slot, or from the header stage when the buffer is empty. The
+head and tail pointers are one-hot and the empty flag is a register of its
+own, so the wide output mux is selected by flops alone, and ``pkt_tready``
+reaches only clock gate enables and the control flops of this stage.
+
+A read cannot be held once issued. Its data enters stage 3 two cycles later,
+and every stage must move in that cycle. Two registered signals therefore
+control the read side. Both depend on N, the number of beats that the output
+stage holds in the next cycle, and both are formed for either value of
+``pkt_tready`` before it arrives. Their conditions are given below.
+
+==============  ==============================================================
+Signal          Asserted in the next cycle when
+==============  ==============================================================
+``pipe_stop``   N plus the beats that the merge, decision and header stages
+                hold in the next cycle is 6 or more
+``pipe_hold``   the header stage holds a beat in the next cycle, and N is 5,
+                or N is 2 or more with no read in flight
+==============  ==============================================================
+
+``pipe_stop`` keeps the scheduler from issuing reads. ``pipe_hold`` holds
+stage 3 and every stage from the lanes to the header stage. Only the beats in
+the merge, decision and header stages can reach the output stage before a
+read issued now lands, so the read always finds room for them, and
+``pipe_hold`` may rise in any later cycle. An assertion in the RTL checks in
+every testbench run that no beat is written into a full slot.
+
+When ``pkt_tready`` rises after a stall, the beats of the output stage leave
+first while the held stages restart. The first new read issues one to three
+cycles after the rise and reaches ``pkt_*`` eight cycles after its issue. The
+stall holds every stage at once, so a stage that was empty when the buffer
+filled stays empty, and the stream then shows a gap a few cycles after the
+restart. With four slots the restart loses at most three cycles of the lane
+rule in any window of the workload runs. Three slots lost up to four, which
+kept the workload figure below 100.
+
 =============
 4 Memories
 =============

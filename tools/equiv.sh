@@ -96,8 +96,9 @@ $ref_exe ref "${ref_options[@]}" --findings "$work_dir/inputs/ref.findings" \
     -o "$work_dir/inputs/ref.v" "${rtl_files[@]}" > "$work_dir/ref.log" 2>&1 \
     || { tail -n 20 "$work_dir/ref.log"; fail "the reference was not written"; }
 
-# golden_x: dont_care covers the reads past an array end. An undriven net
-# or a z in the RTL would also become x and pass unseen, so it stops here.
+# golden_x: dont_care covers the defaults of if chains into enabled
+# registers. An undriven net or a z in the RTL would also become x and pass
+# unseen, so it stops here.
 findings=$(awk '$1 == "undriven" || $1 == "z" || $1 == "latch" || $1 == "stop"' "$work_dir/inputs/ref.findings")
 [ -z "$findings" ] || { echo "$findings"; fail "the reference holds x that the job would not check"; }
 awk '$1 != "wire" && $1 != "file" && $1 != "module" { print "equiv '"$kind"': reference finding: " $0 }' \

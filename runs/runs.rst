@@ -70,4 +70,6 @@ lt (223163b)             final           +7.2    0       +14.4   0          0   
 fz (79af528)             final           +20.1   0       +13.0   0          0    -       one_lane_closure.rst
 r1 (f2b5951)             final           +19.2   0       +13.0   0 (35)     0    35,974  release_1_0.rst
 r1 (f2b5951)             sign-off slack  met     0       met     -          -    -       release_1_0.rst
+ob3 (364582f)            final           +19.2   0       +13.0   0 (35)     0    -       output_buffer_restart.rst
+ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0    -       output_buffer_restart.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -105,11 +105,15 @@ layouts, to ``slot_full[2]`` on 364582f and to the output register's clock
 gate enable on 2a296a7. The worst hold path at FF on 2a296a7 is a scan
 input of ``u_merge.beat_data[305]``, outside the output stage. The fourth
 slot costs 2,405 routed cells, 680 of them the slot's flops.
-``make equiv`` proves the ECO netlist of 2a296a7 equal to the RTL.
+``make equiv`` proves the ECO netlist of 2a296a7 equal to the RTL. On that
+layout sign-off's ``slack`` and ``electrical`` checks pass, with setup slack
++20.7 ps and hold slack +10.6 ps, and its ``coverage`` check passes with
+99.8% of lines and 99.7% of branches, none of them uncovered in
+``txg_pkt_out``.
 
 5. Not checked
 --------------
 
-Coverage, mutants and the netlist simulations of sign-off were not run on
-the four-slot RTL. The bound of three lost cycles is read from the
+Sign-off's mutants, netlist simulations and the checks of the whole run
+beyond those above were not run on the four-slot RTL. The bound of three lost cycles is read from the
 workload runs and is not proved.

@@ -72,4 +72,5 @@ r1 (f2b5951)             final           +19.2   0       +13.0   0 (35)     0   
 r1 (f2b5951)             sign-off slack  met     0       met     -          -    -       release_1_0.rst
 ob3 (364582f)            final           +19.2   0       +13.0   0 (35)     0    -       output_buffer_restart.rst
 ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0    -       output_buffer_restart.rst
+ob4 (2a296a7)            sign-off slack  +20.7   0       +10.6   -          -    -       output_buffer_restart.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

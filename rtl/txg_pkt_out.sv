@@ -34,7 +34,8 @@ module txg_pkt_out (
   output logic [102:0]        pkt_tuser
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
+  localparam int CAPACITY = DEPTH + 1;
 
   // --------------------------------------------------------------------
   // Incoming beat
@@ -53,43 +54,54 @@ module txg_pkt_out (
   // --------------------------------------------------------------------
 
   logic [DEPTH-1:0]         slot_full;
+  logic [DEPTH-1:0]         slot_full_next;
   logic [DEPTH-1:0][511:0]  slot_data;
   logic [DEPTH-1:0][63:0]   slot_keep;
   logic [DEPTH-1:0]         slot_last;
   logic [DEPTH-1:0][102:0]  slot_user;
-  logic [1:0]               head;
-  logic [1:0]               tail;
+  logic [DEPTH-1:0]         head;
+  logic [DEPTH-1:0]         tail;
   logic                     buffer_empty;
   logic                     out_valid;
   logic                     out_free;
   logic                     out_load;
-  logic                     bypass;
   logic                     buffer_push;
   logic                     buffer_pop;
 
-  assign buffer_empty = ~|slot_full;
+  // Head and tail are one-hot, and buffer_empty is a flop of its own, so
+  // the wide output mux is selected by flops alone.
   assign out_free = ~out_valid | pkt_tready;
-  assign bypass = buffer_empty & push;
   assign out_load = out_free & (~buffer_empty | push);
   assign buffer_pop = out_free & ~buffer_empty;
   assign buffer_push = push & ~(out_free & buffer_empty);
 
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && slot_full[tail]));
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_push && |(slot_full & tail)));
+
+  assign slot_full_next = (slot_full & ~(buffer_pop ? head : '0)) | (buffer_push ? tail : '0);
+
+  // pkt_tready arrives late, so the next empty flag is formed for both
+  // outcomes ahead of it
+  logic empty_if_free;
+  logic empty_if_held;
+
+  assign empty_if_free = buffer_empty | ((slot_full == head) & ~push);
+  assign empty_if_held = buffer_empty & ~push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_full <= '0;
-      head <= '0;
-      tail <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+      buffer_empty <= 1'b1;
     end else begin
-      if (buffer_push) begin
-        slot_full[tail] <= 1'b1;
-        tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
-      end
+      slot_full <= slot_full_next;
       if (buffer_pop) begin
-        slot_full[head] <= 1'b0;
-        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
+      if (buffer_push) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      buffer_empty <= out_free ? empty_if_free : empty_if_held;
     end
   end
 
@@ -102,7 +114,7 @@ module txg_pkt_out (
 
     txg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_push & (tail == 2'(e))),
+      .enable      (buffer_push & tail[e]),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -124,6 +136,26 @@ module txg_pkt_out (
   // Output register
   // --------------------------------------------------------------------
 
+  // The head slot is chosen from flops alone, and the late incoming beat
+  // passes one mux, which it takes only when the buffer is empty.
+  logic [511:0] head_data;
+  logic [63:0]  head_keep;
+  logic         head_last;
+  logic [102:0] head_user;
+
+  always_comb begin
+    head_data = '0;
+    head_keep = '0;
+    head_last = 1'b0;
+    head_user = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | (head[e] ? slot_data[e] : '0);
+      head_keep = head_keep | (head[e] ? slot_keep[e] : '0);
+      head_last = head_last | (head[e] & slot_last[e]);
+      head_user = head_user | (head[e] ? slot_user[e] : '0);
+    end
+  end
+
   // pkt_tready reaches only the gate enable and a few flops, so its
   // late arrival does not meet the wide register.
   logic out_clk;
@@ -136,11 +168,7 @@ module txg_pkt_out (
   );
 
   always_ff @(posedge out_clk) begin
-    if (bypass) begin
-      pkt_tdata <= in_data;
-    end else begin
-      pkt_tdata <= slot_data[head];
-    end
+    pkt_tdata <= buffer_empty ? in_data : head_data;
   end
 
   always_ff @(posedge out_clk) begin
@@ -148,14 +176,10 @@ module txg_pkt_out (
       pkt_tkeep <= '0;
       pkt_tlast <= 1'b0;
       pkt_tuser <= '0;
-    end else if (bypass) begin
-      pkt_tkeep <= in_keep;
-      pkt_tlast <= in_last;
-      pkt_tuser <= in_user;
     end else begin
-      pkt_tkeep <= slot_keep[head];
-      pkt_tlast <= slot_last[head];
-      pkt_tuser <= slot_user[head];
+      pkt_tkeep <= buffer_empty ? in_keep : head_keep;
+      pkt_tlast <= buffer_empty ? in_last : head_last;
+      pkt_tuser <= buffer_empty ? in_user : head_user;
     end
   end
 
@@ -209,10 +233,10 @@ module txg_pkt_out (
   end
 
   // pkt_tready arrives late, so both outcomes are formed ahead of it
-  assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'd5;
-  assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'd6;
-  assign hold_stay = in_valid_next & ((count_stay >= 3'd4) | ((count_stay >= 3'd2) & ~read_busy));
-  assign hold_pop = in_valid_next & ((count_stay >= 3'd5) | ((count_stay >= 3'd3) & ~read_busy));
+  assign stop_stay = 4'(count_stay) + 4'(near_beats) >= 4'(CAPACITY + 1);
+  assign stop_pop = 4'(count_stay) + 4'(near_beats) >= 4'(CAPACITY + 2);
+  assign hold_stay = in_valid_next & ((count_stay >= 3'(CAPACITY)) | ((count_stay >= 3'd2) & ~read_busy));
+  assign hold_pop = in_valid_next & ((count_stay >= 3'(CAPACITY + 1)) | ((count_stay >= 3'd3) & ~read_busy));
 
   always_ff @(posedge clk) begin
     if (rst) begin

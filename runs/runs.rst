@@ -71,4 +71,7 @@ fz (79af528)             final           +20.1   0       +13.0   0          0   
 r1 (f2b5951)             final           +19.2   0       +13.0   0 (35)     0    35,974  release_1_0.rst
 r1 (f2b5951)             sign-off slack  met     0       met     -          -    -       release_1_0.rst
 lat2 (22b1eef)           final           +27.8   0       +13.6   0 (12)     0    36,210  late_head_prefetch.rst
+ob3 (364582f)            final           +19.2   0       +13.0   0 (35)     0    -       output_buffer_restart.rst
+ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0    -       output_buffer_restart.rst
+ob4 (2a296a7)            sign-off slack  +20.7   0       +10.6   -          -    -       output_buffer_restart.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -4,9 +4,11 @@ RTL freeze
 The RTL was frozen first at commit 18c8e1c with four lanes, and changed
 once after that for a data fault (b87b2b6). It was opened again for the
 change to one lane, which the sizing rule calls for (``runs/sizing.rst``),
-and is frozen again at commit 223163b, which merges the last RTL change
-(327094d). The changes since the first freeze are listed below with their
-reasons.
+and frozen again at commit 223163b. After that freeze the sign-off bench
+missed the throughput goal (99.9 against 100) and a four-piece first beat
+missed the 14-cycle bound by one cycle, so the RTL was opened a third time
+for those two fixes, and is frozen at commit faa2e0b, which merges them.
+The changes since the first freeze are listed below with their reasons.
 
 The outline is frozen with it. The floorplan derived it from the
 synthesis of the frozen RTL at a starting utilization of 58% and an
@@ -54,4 +56,11 @@ b87b2b6  the second run at seed 22 and the workload  ``win_ready`` holds while a
 3bcbc63  length error (review row O8)                bit, length less one in the context
 327094d  a first beat whose head fragment completes  the rest of that beat is served from the
          last took 16 to 18 cycles (review row O1)   late read
+22b1eef  a four-piece first beat whose head          the contexts of a queue are read when its
+         fragment completes last took 15 cycles      last line is written, one cycle ahead of
+         (``runs/late_head_prefetch.rst``)           the pick
+2a296a7  the sign-off workload run read 99.9         a fourth output buffer slot with one-hot
+58a162a  against the goal of 100, lost at the        selects
+         restart after back-pressure
+         (``runs/output_buffer_restart.rst``)
 =======  ==========================================  ==========================================

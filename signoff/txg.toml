@@ -141,6 +141,10 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/reset_unsynchronized.patch"
 fails = "bench:run/test=resets"
 
+[[fault]]
+patch = "tests/faults/last_beat_lost_in_reset.patch"
+fails = "bench:run/test=resets"
+
 # Done bit and pick
 [[fault]]
 patch = "tests/faults/done_before_write.patch"
@@ -152,6 +156,11 @@ fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/pick_pointer_stuck.patch"
+fails = "bench:run/test=review"
+
+# Write buffer against reads
+[[fault]]
+patch = "tests/faults/read_over_full_buffer.patch"
 fails = "bench:run/test=review"
 
 # Header side path

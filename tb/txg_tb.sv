@@ -18,6 +18,7 @@ module txg_tb;
   localparam int CORE_RESET_MIN = 8;
   localparam int RING_RESET_MIN = 4;
   localparam int RATE_WARMUP    = 16;
+  localparam int CPL_LOW_MAX    = 4;
 
   // ----------------------------------------------------------------------
   // Ports of the block
@@ -207,6 +208,9 @@ module txg_tb;
   int           core_reset_at      = -1;
   int           core_resets        = 0;
   bit           reset_on_last_beat = 1'b0;
+  bit           reset_on_request   = 1'b0;
+  int           cpl_low_run        = 0;
+  int           cpl_low_most       = 0;
   bit           offer_in_reset     = 1'b0;
 
   // ring engine
@@ -435,6 +439,7 @@ module txg_tb;
       return;
     finished = 1'b1;
     $display("fairness starts_judged=%0d", fair_checked);
+    $display("cpl_tready longest low run %0d cycles", cpl_low_most);
     $display("summary test=%s seed=%0d packets=%0d beats=%0d requests=%0d same_cycle_credits=%0d tags_lost=%0d core_resets=%0d cycles=%0d errors=%0d",
              test_name, seed, model.packets_sent, model.beats_sent, requests_accepted, same_cycle_requests, tags_lost,
              core_resets, cycle, errors);
@@ -526,6 +531,17 @@ module txg_tb;
     // The logic leaves a reset two or three edges after the port rises.
     if (core_judge && core_hist == 3'b111 && rst_n && req_ready !== 1'b1)
       fail("req_ready low outside reset");
+
+    // completion back-pressure outside a reset
+    if (core_judge && !core_down && cpl_tready === 1'b0) begin
+      cpl_low_run++;
+      if (cpl_low_run > cpl_low_most)
+        cpl_low_most = cpl_low_run;
+      if (cpl_low_run == CPL_LOW_MAX + 1)
+        fail($sformatf("cpl_tready low for more than %0d cycles in a row outside a reset", CPL_LOW_MAX));
+    end else begin
+      cpl_low_run = 0;
+    end
 
     // unknown outputs
     if (core_xjudge) begin
@@ -659,6 +675,10 @@ module txg_tb;
         tag_due_slot   = model.lowest_free(req_current.queue);
         tag_due_before = lowest_before;
         requests_accepted++;
+        if (reset_on_request) begin
+          reset_on_request   = 1'b0;
+          core_reset_request = CORE_RESET_MIN;
+        end
       end
       req_current = null;
       req_busy    = 1'b0;
@@ -1779,6 +1799,52 @@ module txg_tb;
     end
   endfunction
 
+  // After a core reset every queue's words start in RAM 0, so a burst of
+  // one-beat packets reads RAMs 0 to 4 in every cycle while the first lines
+  // of fresh fragments wait for the same RAMs. The full write buffer must
+  // still get its cycle.
+  task automatic review_writes_behind_reads();
+    wait_idle();
+    core_reset(CORE_RESET_MIN);
+    wait_idle(2000);
+    seg_ready_pct = 0;
+    for (int q = 0; q < 24; q++)
+      enqueue_packet(q, '{76}, '{0}, random_header(64), -1, 17);
+    wait_filled();
+
+    host_hold = 1'b1;
+    for (int q = 24; q < QUEUES; q++)
+      enqueue_packet(q, '{512}, '{0}, random_header(500), -1, 17);
+    wait_requested();
+    host_hold = 1'b0;
+    host_release();
+    seg_ready_pct = 100;
+    wait_idle();
+    $display("case writes_behind_read_burst done");
+  endtask
+
+  // After a core reset every queue's words start in RAM 0. One-beat
+  // packets of 24 queues fill the output with pkt_tready low, and four
+  // one-word fragments of each other queue are requested and held. Both
+  // are released together, so the burst of reads of RAMs 0 to 4 meets
+  // lines for RAMs 0 to 3.
+  task automatic reset_behind_reads_setup(int batch);
+    wait_idle();
+    core_reset(CORE_RESET_MIN);
+    wait_idle(2000);
+    seg_ready_pct = 0;
+    for (int q = 0; q < 24; q++)
+      enqueue_packet(q, '{76}, '{0}, random_header(64), -1, batch);
+    wait_filled();
+    host_hold = 1'b1;
+    for (int q = 24; q < QUEUES; q++)
+      repeat (SLOTS) enqueue_packet(q, '{16}, '{0}, random_header(4), -1, batch);
+    wait_requested();
+    host_hold = 1'b0;
+    host_release();
+    seg_ready_pct = 100;
+  endtask
+
   task automatic run_review();
     int lens[$];
     int addrs[$];
@@ -1832,6 +1898,7 @@ module txg_tb;
     wait_idle();
     $display("case r7_header_at_504 done");
 
+    review_writes_behind_reads();
     run_slot_reuse();
     final_checks();
   endtask
@@ -2288,6 +2355,49 @@ module txg_tb;
     enqueue_traffic(20, 2);
     wait_idle();
     $display("case core_reset_alone done");
+
+    // A core reset asserted at the edge that takes a request, with the host
+    // answering the tag at once. The one beat of the fragment is taken in
+    // the last cycle before the logic's reset, while the writer still waits
+    // for the fragment's words, so only the port can clear its bit.
+    begin
+      int saved_min;
+      int saved_max;
+      saved_min        = host_latency_min;
+      saved_max        = host_latency_max;
+      host_latency_min = 0;
+      host_latency_max = 0;
+      for (int i = 0; i < 4; i++) begin
+        int queue;
+        int length;
+        wait_idle();
+        queue  = rng.range(0, QUEUES - 1);
+        length = rng.range(13, 64);
+        enqueue_packet(queue, '{length}, '{64 * rng.range(0, 7)}, random_header(length - HEADER_BYTES), -1, 8);
+        reset_on_request = 1'b1;
+        wait_requested();
+        wait_core_up();
+      end
+      host_latency_min = saved_min;
+      host_latency_max = saved_max;
+      wait_idle();
+    end
+    $display("case last_beat_before_core_reset done");
+
+    // The same with the writer held up: one-word fragments wait for RAMs 0
+    // to 3 behind a burst of reads, and the core reset lands in a different
+    // cycle of the burst in each trial, so last beats are taken while the
+    // beats ahead of them wait for the writer.
+    for (int trial = 0; trial < 8; trial++) begin
+      int saved_ready;
+      saved_ready = seg_ready_pct;
+      reset_behind_reads_setup(19);
+      core_reset_at = cycle + 3 + 2 * trial;
+      wait_core_up();
+      seg_ready_pct = saved_ready;
+      wait_idle();
+    end
+    $display("case last_beat_behind_writer_in_core_reset done");
 
     // requests and completion beats offered in every cycle of a core reset
     offer_in_reset = 1'b1;

@@ -171,3 +171,8 @@ fails = "bench:run/test=malformed"
 [[fault]]
 patch = "tests/faults/header_first_fragment_only.patch"
 fails = "bench:run/test=review"
+
+# Packet position past 16 bits
+[[fault]]
+patch = "tests/faults/position_bit16_not_sticky.patch"
+fails = "bench:run/test=onelane"

@@ -3322,7 +3322,7 @@ module txg_tb;
     wait_idle();
     sent           = lane_out_count[queue];
     errors_before  = model.len_errors;
-    seg_beat_limit = 2000;
+    seg_beat_limit = 8 * count + 16;
     enqueue_packet(queue, lens, addrs, random_header(pkt_len - HEADER_BYTES), pkt_len, 0);
     wait_idle(200000);
     seg_beat_limit = 80;
@@ -3338,6 +3338,10 @@ module txg_tb;
   task automatic lane_fault_length();
     lane_huge("f8_128_by_512", 2, 128, 512);
     lane_huge("f8_129_by_512", 2, 129, 512);
+    // Positions past the first carry keep bit 16, and a second wrap of 16
+    // bits (257 fragments) must not match either.
+    lane_huge("f8_130_by_512", 3, 130, 1024);
+    lane_huge("f8_257_by_512", 4, 257, 512);
     $display("case f8_length_past_16_bits done");
   endtask
 

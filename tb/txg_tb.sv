@@ -2399,6 +2399,48 @@ module txg_tb;
     end
     $display("case last_beat_behind_writer_in_core_reset done");
 
+    // Stale one-word reads of queues 24 to 31 end while fresh lines of
+    // queues 16 to 23 wait behind a burst of reads of queues 0 to 15, and
+    // the ring engine spends each returned slot in the cycle of its return.
+    // A stale beat still waiting for the writer must not reach the fragment
+    // that reuses its slot.
+    for (int trial = 0; trial < 6; trial++) begin
+      int saved_ready;
+      saved_ready    = seg_ready_pct;
+      same_cycle_pct = 100;
+      wait_idle();
+      core_reset(CORE_RESET_MIN);
+      wait_idle(2000);
+      host_hold = 1'b1;
+      for (int q = 24; q < QUEUES; q++)
+        repeat (SLOTS) enqueue_packet(q, '{16}, '{0}, random_header(4), -1, 20);
+      wait_requested();
+      core_reset(CORE_RESET_MIN);
+      host_hold     = 1'b0;
+      seg_ready_pct = 0;
+      for (int q = 0; q < 16; q++)
+        enqueue_packet(q, '{76}, '{0}, random_header(64), -1, 20);
+      wait_filled();
+      host_hold = 1'b1;
+      for (int q = 16; q < 24; q++)
+        repeat (SLOTS) enqueue_packet(q, '{16}, '{0}, random_header(4), -1, 20);
+      wait_requested();
+      host_hold = 1'b0;
+      for (int q = 24; q < QUEUES; q++)
+        repeat (SLOTS) enqueue_packet(q, '{16}, '{0}, random_header(4), -1, 20);
+      tick(trial);
+      host_latency_min = 0;
+      host_latency_max = 1;
+      host_release();
+      seg_ready_pct = 100;
+      wait_idle();
+      host_latency_min = 2;
+      host_latency_max = 60;
+      seg_ready_pct    = saved_ready;
+      same_cycle_pct   = 30;
+    end
+    $display("case stale_slot_behind_writer done");
+
     // requests and completion beats offered in every cycle of a core reset
     offer_in_reset = 1'b1;
     enqueue_traffic(20, 2);

@@ -198,17 +198,31 @@ Planted fault                       Row   Hazard                               F
                                           one cycle late
 ``reset_unsynchronized``            S4    the core reset bypasses its          ``resets``
                                           synchronizer
+``last_beat_lost_in_reset``         S1    the bit is cleared only when the     ``resets``
+                                          last beat leaves the input register
 ``done_before_write``               R4    a fragment is done before its last   ``review``
                                           line is written
 ``pick_before_last_request``        R5    a packet is picked before its last   ``review``
                                           fragment is requested
 ``pick_pointer_stuck``              R5    the pick pointer does not move       ``review``
                                           after a grant
+``read_over_full_buffer``           none  reads ignore a full write buffer     ``review``
 ``header_after_merge``              R3    the header is taken from the merged  ``malformed``
                                           beat
 ``header_first_fragment_only``      R7    the header keeps only the first      ``review``
                                           fragment's bytes
+``position_bit16_not_sticky``       O8    bit 16 of the packet position keeps  ``onelane``
+                                          only the last carry
 ==================================  ====  ===================================  ===========
+
+``last_beat_lost_in_reset`` is caught when a core reset lands in a burst of
+reads while one-word lines wait for the same RAMs, so that a last beat waits
+in the input register for the writer when the reset clears it. The slot of
+that tag is then never returned. ``read_over_full_buffer`` comes from the
+arbitration rule of the specification rather than from a review row. It
+leaves data and order intact, and is caught because ``cpl_tready`` then
+stays low for 17 cycles in a row behind the burst of reads of the ``review``
+run, against the four that *TXG Interface Specification*, section 3, allows.
 
 The other rows have no planted fault, for the reasons below.
 
@@ -219,18 +233,20 @@ The other rows have no planted fault, for the reasons below.
   read register.
 * R8 and L2: a broken strap or a hold miss is a general fault of the
   sign-off grid and timing checks.
-* S1: a last beat lost in a core reset was tried as a patch of the
-  completion input, and no bench run failed, because the runs reset only
-  after the beat has left the input register. It is listed as a gap.
-* O3 and O8: the ``onelane`` run was seen to fail on the broken design (two
-  stall faults of the output stage for O3, the 16-bit position before its
-  fix for O8), but neither is kept as a planted fault.
+* O3: the ``onelane`` run was seen to fail on the broken design (two stall
+  faults of the output stage), but they are not kept as planted faults.
 * L1 to L5, O1, O2, O4 to O7: these rows concern sizes, figures, flow
   steps or the specification, or cases that the ``onelane`` run covers, and
   no patch of theirs was tried.
 
-Three further hazards were tried as patches and caught by no run: a read
-that wins a RAM over a full write buffer (only the rate changes), a stale
-slot released when its last beat is taken at the port rather than written
-(the beat reaches the writer before the slot is reused), and the S1 case
-above. They stay open as gaps of the bench.
+One further hazard was tried as a patch and is caught by no run: a stale
+slot released when the port takes its last beat rather than when the writer
+drops it. A slot released at the port is shown on ``tag_free_*`` in the
+third cycle after the beat is taken, and a request in that cycle allocates
+it from the fourth. The writer looks a beat up when it leaves the input
+register, which is by the third cycle when the write buffer fills, so the
+stale beat is dropped before the slot is reused. Only a table wait for a tag answered
+at once, followed by a full buffer, makes a beat wait four cycles, and that
+was seen once, for a fresh tag, in 40 trials of the ``resets`` case that
+reuses stale slots at once behind a burst of reads. The patch is not kept,
+and the hazard stays open as a gap of the bench.

@@ -102,8 +102,9 @@ marks exactly the bytes of the fragment that lie in the line, so every beat
 keeps at least one byte.
 
 Beats of different tags may interleave in any pattern. ``cpl_tready`` can be
-low for a few cycles while the write buffer waits for its RAMs, and it is low
-in every cycle in which the core is in reset. What happens to an accepted beat
+low while the write buffer waits for its RAMs, for at most four cycles in a
+row outside a core reset, and it is low in every cycle in which the core is
+in reset. What happens to an accepted beat
 depends on the state of its tag, as listed below. A slot is allocated from the
 acceptance of its request until its fragment is consumed or a core reset
 clears it.

@@ -372,6 +372,10 @@ words. The macros have no byte mask, so a partial line writes whole words, and
 bytes outside a fragment are never read. A RAM takes either a read or a write
 in a cycle. Reads go first, and a write waits for a cycle in which its RAMs
 are free, except that a full write buffer holds the reads for one cycle.
+The buffer therefore stays full for at most two cycles, the beat register
+waits one more cycle for the line table of a tag answered at once, and the
+skid register adds one, so ``cpl_tready`` is low for at most four cycles in
+a row outside a reset. Every bench run stays at two.
 
 Fragment context is held in four ``fakeregfile_32x46`` (1R1W, 6.08 x 16.8 um),
 one per slot index and addressed by queue, so the four contexts of a queue are
@@ -701,16 +705,24 @@ Run             Content
                 single-fragment packets at offsets 0, 53 to 63 and 60, lengths
                 up to 200 bytes
 ``onelane``     first beats of several pieces with each fragment late in turn,
-                stalls in every cycle of a beat while other queues write the
-                RAMs, split last beats, a packet of eight fragments behind a
-                slow host, and a packet of more than 65,535 bytes
+                each held to its latency limit, stalls in every cycle of a
+                beat while other queues write the RAMs, split last beats, a
+                packet of eight fragments behind a slow host, and packets of
+                128, 129, 130 and 257 fragments of 512 bytes
 ``review``      the directed cases of the design review (deadlock sequence,
-                header at offset 504, drop rules, length error)
+                header at offset 504, drop rules, length error), and a burst of
+                reads of the RAMs that the first lines of fresh fragments need
 ``resets``      each reset alone in mid-traffic, both together, at their
                 minimum lengths, from a random start, in each phase of the
                 ring crossings, with stale completions, FLUSH, and an access in
-                the first cycle after each reset
+                the first cycle after each reset, a core reset asserted at the
+                edge that takes a request answered at once, core resets that
+                land while lines wait behind reads, and stale slots reused in
+                the cycle of their return
 ==============  ===============================================================
+
+Every run also checks that ``cpl_tready`` is never low for more than four
+cycles in a row outside a reset.
 
 The workload run prints ``FIGURE lane_rule_rate_pct``, the output beats per
 100 of the cycles that the lane rule allows, which is the sum of
@@ -749,7 +761,9 @@ settled one more. The survivors are listed below by their numbers in that
 draw, together with the context write-enable mutant of the earlier draw
 (109), which ``make proofs`` still proves. A survivor marked equivalent has a proof, which
 ``make proofs`` runs together with a broken copy that must fail. The others
-are open, with the reason that no run catches them.
+are open, with the reason that no run catches them. The changes of 27, 100
+and 102 were also applied by hand to a copy of the RTL and run through every
+bench run in the project's simulator, which gave the results quoted.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status
@@ -759,31 +773,40 @@ Mutant  Change                            Reason                                
         ``ctx_wr_data``                   ``ctx_wr_en``, and with the data compared
                                           only under that enable every output of the
                                           request intake agrees by induction.
-21      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open
-        stuck at 1 in ``queue_hit``       leads the logic's reset, a request that is
+21      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open, not visible
+        stuck at 1 in ``queue_hit``       leads the logic's reset, a request that is  at a port
                                           offered allocates a slot, which the reset
                                           clears a cycle later. A request offered in
                                           that cycle latches another slot number, so
                                           ``tag_id`` differs while ``tag_valid`` is
                                           low, where *TXG Interface Specification*,
-                                          section 7, gives it no meaning.
-26      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open
-        ``b1_valid`` inverted             in the first cycle after it, so one group
+                                          section 7, gives it no meaning. Nothing
+                                          else reads the slot in that cycle.
+26      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open, not visible
+        ``b1_valid`` inverted             in the first cycle after it, so one group   at a port
                                           that the scheduler did not plan enters
-                                          stages 3 and 4. No run has shown it at a
-                                          port, and no proof covers those stages.
-27      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open
-        taken as ``head`` for             ``have_last``, which then misses a last
+                                          stages 3 and 4. Its fields are those of
+                                          the scheduler in reset, with no piece
+                                          served and no beat end, so no lane loads
+                                          and no beat closes, and the first group of
+                                          the next packet starts its beat afresh.
+27      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open, not visible
+        taken as ``head`` for             ``have_last``, which then misses a last     at a port
         ``run_last[1]``                   fragment one place behind the head, and
                                           the contexts of fresh slots are read once
-                                          more. No run has shown a difference at a
-                                          port.
-100     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open
-        >= 3`` stuck at 0 in              beat later. It changes only when beats
-        ``hold_pop``                      leave, and no run has shown a difference
-                                          at a port. Not yet analysed further.
-102     ``txg_sched``, the late read's    The late head's first beat is served by     open
-        chain condition stuck at 0        normal reads, which only delays it. No run
-                                          fails on a first beat of 15 cycles or
-                                          more. Not yet analysed further.
+                                          more, which can delay one pick by a
+                                          cycle. Every run gave the same output,
+                                          cycle for cycle, as the design.
+100     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open, within the
+        >= 3`` stuck at 0 in              beat later. Only the timing of the restart  interface's
+        ``hold_pop``                      after back-pressure moves (workload seed    allowance
+                                          1: ``lane_rule_rate_pct`` 100.0 against
+                                          100.2), within the four cycles that *TXG
+                                          Interface Specification*, section 5.1,
+                                          allows, and no beat changes.
+102     ``txg_sched``, the late read's    The late head's first beat is served by     caught by
+        chain condition stuck at 0        normal reads. The ``onelane`` run now       ``onelane``
+                                          holds each late-fragment case to 14
+                                          cycles (15 for four pieces with the first
+                                          late), and fails at 17 and 18.
 ======  ================================  ==========================================  =====================

@@ -763,7 +763,10 @@ draw, together with the context write-enable mutant of the earlier draw
 ``make proofs`` runs together with a broken copy that must fail. The others
 are open, with the reason that no run catches them. The changes of 27, 100
 and 102 were also applied by hand to a copy of the RTL and run through every
-bench run in the project's simulator, which gave the results quoted.
+bench run in the project's simulator, which gave the results quoted. With
+the latency limits of the ``onelane`` run the same draw catches 27 of 30
+and 19 of 20 (sign-off's mutant check on commit fbbcdd1), and 102 is no
+longer a survivor.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status

@@ -141,6 +141,10 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/reset_unsynchronized.patch"
 fails = "bench:run/test=resets"
 
+[[fault]]
+patch = "tests/faults/last_beat_lost_in_reset.patch"
+fails = "bench:run/test=resets"
+
 # Done bit and pick
 [[fault]]
 patch = "tests/faults/done_before_write.patch"
@@ -154,6 +158,11 @@ fails = "bench:run/test=review"
 patch = "tests/faults/pick_pointer_stuck.patch"
 fails = "bench:run/test=review"
 
+# Write buffer against reads
+[[fault]]
+patch = "tests/faults/read_over_full_buffer.patch"
+fails = "bench:run/test=review"
+
 # Header side path
 [[fault]]
 patch = "tests/faults/header_after_merge.patch"
@@ -162,3 +171,8 @@ fails = "bench:run/test=malformed"
 [[fault]]
 patch = "tests/faults/header_first_fragment_only.patch"
 fails = "bench:run/test=review"
+
+# Packet position past 16 bits
+[[fault]]
+patch = "tests/faults/position_bit16_not_sticky.patch"
+fails = "bench:run/test=onelane"

@@ -2988,7 +2988,7 @@ module txg_tb;
     end else begin
       int limit;
       cycles = latency_valid - latency_cpl;
-      limit  = (late == 0 && beat_fragments(lens, 0) == 4) ? 15 : 14;
+      limit  = 14;
       $display("LATENCY_MULTI case=%s late=%0d pieces=%0d cycles=%0d", name, late, lens.size(), cycles);
       if (cycles > limit)
         fail($sformatf("%s: first beat %0d cycles after the late fragment's last beat, limit %0d", name, cycles, limit));

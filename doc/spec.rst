@@ -871,13 +871,10 @@ Mutant  Change                            Reason                                
 100     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open, within the
         >= 3`` stuck at 0 in              beat later. Only the timing of the restart  interface's
         ``hold_pop``                      after back-pressure moves (workload seed    allowance
-                                          1: ``lane_rule_rate_pct`` 100.0 against
-                                          100.2), within the four cycles that *TXG
-                                          Interface Specification*, section 5.1,
-                                          allows, and no beat changes.
+                                          1 on the RTL of 223163b: 100.0 against
+                                          100.2), and no beat changes.
 102     ``txg_sched``, the late read's    The late head's first beat is served by     caught by
         chain condition stuck at 0        normal reads. The ``onelane`` run now       ``onelane``
                                           holds each late-fragment case to 14
-                                          cycles (15 for four pieces with the first
-                                          late), and fails at 17 and 18.
+                                          cycles, and fails at 17 and 18.
 ======  ================================  ==========================================  =====================

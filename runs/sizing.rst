@@ -67,7 +67,27 @@ counted beats per cycle whatever the lane count, which one lane cannot
 reach for beats of several fragments. The goal now follows the lane
 rule, and that reason has gone.
 
-4. What was not done
+4. Count of the RTL frozen at faa2e0b
+-------------------------------------
+
+The context prefetch and the fourth output buffer slot were added after
+the decision. The layout flow of that RTL (``make eco``, eight threads,
+the frozen outline) gives the counts below, placed cells again without
+taps and the 20 macros, read from the placement database after its
+setup repair.
+
+===========  ===========  ============  =================================
+LANES        Synthesized  Placed cells  Routed cells (with hold buffers)
+===========  ===========  ============  =================================
+1            68,610       79,682        90,926
+===========  ===========  ============  =================================
+
+The placed count is 1,682 cells (2.2%) over 78,000. In the prefetch's own
+trial the synthesized count rose from 65,949 to 67,370
+(``runs/late_head_prefetch.rst``), and the fourth output slot adds 680
+flops.
+
+5. What was not done
 --------------------
 
 The fixed part was not trimmed. Candidates are the writer's per-tag

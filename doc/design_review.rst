@@ -115,10 +115,13 @@ them with their fixes.
 |    | free-slot set loads from the outstanding    |          | before the first core reset ends. The bits | ``crossing`` runs               |
 |    | bits, which have no reset.                  |          | still have no reset, so S1 and S3 hold.    |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
-| L4 | beat_rate_pct left out the 16 cycles after  | medium   | The figure counts whole windows. Reads go  | ``workload`` run, seeds 1, 3    |
-|    | back-pressure, where the drain lost 5 to 7  |          | on while the output buffer has room for    | and 100                         |
-|    | cycles, because reads stopped once two      |          | every beat that can reach it. Seed 3 still |                                 |
-|    | beats were buffered.                        |          | loses 1 to 4 cycles a window (listed).     |                                 |
+| L4 | beat_rate_pct left out the 16 cycles after  | medium   | The figure counts whole windows. Reads go  | ``workload`` run, seeds 1, 3,   |
+|    | back-pressure, where the drain lost 5 to 7  |          | on while the output buffer has room for    | 95 and 100                      |
+|    | cycles, because reads stopped once two      |          | every beat that can reach it, and a fourth |                                 |
+|    | beats were buffered.                        |          | buffer slot covers the read's nine cycles  |                                 |
+|    |                                             |          | to the port. A window of one-fragment      |                                 |
+|    |                                             |          | beats still loses 3 cycles at a queue      |                                 |
+|    |                                             |          | switch after the restart (listed).         |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | L5 | The Liberty timing models were never read   | medium   | Each corner's model is timed in a one-     | hand-off checks and their self- |
 |    | back, so an arc error would reach chip      |          | instance wrapper and compared port by port | test                            |

@@ -118,10 +118,11 @@ them with their fixes.
 | L4 | beat_rate_pct left out the 16 cycles after  | medium   | The figure counts whole windows. Reads go  | ``workload`` run, seeds 1, 3,   |
 |    | back-pressure, where the drain lost 5 to 7  |          | on while the output buffer has room for    | 95 and 100                      |
 |    | cycles, because reads stopped once two      |          | every beat that can reach it, and a fourth |                                 |
-|    | beats were buffered.                        |          | buffer slot covers the read's nine cycles  |                                 |
-|    |                                             |          | to the port. A window of one-fragment      |                                 |
-|    |                                             |          | beats still loses 3 cycles at a queue      |                                 |
-|    |                                             |          | switch after the restart (listed).         |                                 |
+|    | beats were buffered.                        |          | buffer slot holds one more beat while the  |                                 |
+|    |                                             |          | first read after the restart reaches the   |                                 |
+|    |                                             |          | port. A window of one-fragment beats       |                                 |
+|    |                                             |          | still loses 3 cycles at a queue switch     |                                 |
+|    |                                             |          | after the restart (listed).                |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | L5 | The Liberty timing models were never read   | medium   | Each corner's model is timed in a one-     | hand-off checks and their self- |
 |    | back, so an arc error would reach chip      |          | instance wrapper and compared port by port | test                            |

@@ -241,6 +241,44 @@ foreach clock_port {clk ring_clk} {
   }
 }
 
+# ----------------------------------------------------------------------
+# Input buffers at their pins
+# ----------------------------------------------------------------------
+
+# The placer puts an input's port buffer beside its loads, up to 70 um
+# from the pin on the west edge. A timing model holds that wire only as a
+# lumped pin load, which made the driver slower there than in the
+# extracted block and such inputs 3 to 4 ps optimistic in hold in the
+# model. Each port buffer more than 10 um from its pin now stands just
+# inside the core edge beside the pin, and drives the wire itself.
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]] || [$buffer isFixed]} {
+    continue
+  }
+  set pin_place [place_of $bterm]
+  if {[distance [place_of $buffer] $pin_place] < 10 * $dbu} {
+    continue
+  }
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max([lindex $pin_place 0] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([lindex $pin_place 1] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  incr moved
+}
+utl::info FLW 941 "$moved input port buffers moved beside their pins"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -74,4 +74,6 @@ lat2 (22b1eef)           final           +27.8   0       +13.6   0 (12)     0   
 ob3 (364582f)            final           +19.2   0       +13.0   0 (35)     0    -       output_buffer_restart.rst
 ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0    -       output_buffer_restart.rst
 ob4 (2a296a7)            sign-off slack  +20.7   0       +10.6   -          -    -       output_buffer_restart.rst
+r2 (12ef33c)             final           +28.0   0       +11.3   -          0    -       handoff_port_buffers.rst
+pb (baa4d55)             final           +28.3   0       +12.0   -          0    -       handoff_port_buffers.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -355,6 +355,7 @@ HANDOFF_CHECK_DIR       := $(HANDOFF_DIR)/check
 HANDOFF_CHECK_INPUT_PS  := 3
 HANDOFF_CHECK_OUTPUT_PS := 7
 HANDOFF_CHECK_DBU       := 1
+HANDOFF_CHECK_LISTED    := $(FLOW_ROOT)/flow/handoff_listed.tsv
 HANDOFF_CHECK_THREADS   ?= 4
 HANDOFF_CHECK_SPEF      ?= $(HANDOFF_DIR)/txg.spef
 HANDOFF_CHECK_LEFS       = $(FLOW_LEFS)
@@ -381,7 +382,8 @@ define handoff_model_check
 	  && $(PYTHON) $(FLOW_ROOT)/scripts/handoff_timing.py compare --corner $$corner \
 	    --flat $$out/flat.tsv --model $$out/model.tsv --excepted $$out/excepted.txt \
 	    --input-tolerance $(HANDOFF_CHECK_INPUT_PS) \
-	    --output-tolerance $(HANDOFF_CHECK_OUTPUT_PS) --report $$out/compare.tsv | tee $$out/summary.txt \
+	    --output-tolerance $(HANDOFF_CHECK_OUTPUT_PS) --listed $(HANDOFF_CHECK_LISTED) \
+	    --report $$out/compare.tsv | tee $$out/summary.txt \
 	  || { failed=1; echo "$$corner model check: FAIL"; tail -n 3 $$out/flat.log $$out/model.log; }; \
 	done; \
 	exit $$failed
@@ -441,7 +443,16 @@ handoff-selftest:
 	grep 'FAIL' $(HANDOFF_SELFTEST)/abstract.txt; \
 	grep -q 'abstract FAIL pin cpl_tdata\[0\]: layers M5 in the abstract, M4 in the layout' $(HANDOFF_SELFTEST)/abstract.txt \
 	  || { echo "handoff-selftest: the abstract check failed, but not on the damaged pin"; exit 1; }
-	@echo "handoff-selftest: both checks failed as expected"
+	@printf 'SS\thold\tcpl_tdata[1]\t5.0\ta row whose port passes\n' > $(HANDOFF_SELFTEST)/listed.tsv
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/handoff_timing.py compare --corner SS \
+	    --flat $(HANDOFF_CHECK_DIR)/SS/flat.tsv --model $(HANDOFF_CHECK_DIR)/SS/model.tsv \
+	    --excepted $(HANDOFF_CHECK_DIR)/SS/excepted.txt --input-tolerance $(HANDOFF_CHECK_INPUT_PS) \
+	    --output-tolerance $(HANDOFF_CHECK_OUTPUT_PS) --listed $(HANDOFF_SELFTEST)/listed.tsv \
+	    --report $(HANDOFF_SELFTEST)/listed_compare.tsv > $(HANDOFF_SELFTEST)/listed.txt 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/listed.txt; echo "handoff-selftest: a listed miss that passes was accepted"; exit 1; fi; \
+	grep -q 'FAIL cpl_tdata\[1\]: listed hold miss no longer fails' $(HANDOFF_SELFTEST)/listed.txt \
+	  || { cat $(HANDOFF_SELFTEST)/listed.txt; echo "handoff-selftest: the stale listed miss was not named"; exit 1; }
+	@echo "handoff-selftest: both checks and the listed misses failed as expected"
 
 .PHONY: handoff-selftest-model
 handoff-selftest-model:

@@ -58,11 +58,30 @@ def read_slacks(path):
         return {row["port"]: row for row in csv.DictReader(source, delimiter="\t")}
 
 
+def read_listed(path, corner):
+    """Listed misses of this corner: (port, check) to the largest pessimism allowed."""
+    listed = {}
+    if not path:
+        return listed
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[1] not in ("setup", "hold"):
+                sys.exit(f"handoff_timing: {path}:{number}: expected corner, check, port, bound and reason")
+            if fields[0] == corner:
+                listed[(fields[2], fields[1])] = float(fields[3])
+    return listed
+
+
 def compare(arguments):
     flat = read_slacks(arguments.flat)
     model = read_slacks(arguments.model)
     with open(arguments.excepted) as source:
         excepted = {line.strip() for line in source if line.strip()}
+    listed = read_listed(arguments.listed, arguments.corner)
+    listed_seen = []
 
     tolerances = {"input": arguments.input_tolerance, "output": arguments.output_tolerance}
     rows = []
@@ -98,6 +117,19 @@ def compare(arguments):
             low = -(tolerance + credit)
             high = tolerance
             state = "ok" if low <= difference <= high else "FAIL"
+
+            # A listed miss may only be pessimistic, and only up to its
+            # listed bound, so that it cannot grow or turn unseen.
+            bound = listed.get((port, check))
+            if bound is not None:
+                if state == "ok":
+                    failures.append(f"{port}: listed {check} miss no longer fails ({difference:+.2f}), "
+                                    f"remove its row")
+                elif -(bound + credit) <= difference < low:
+                    state = "listed"
+                    listed_seen.append(f"{port}: {check} slack {float(model_slack):.2f} ps in the model, "
+                                       f"{float(block_slack):.2f} ps in the block ({difference:+.2f}, "
+                                       f"allowed {low:.2f} to {high:.2f}, listed to {-(bound + credit):.2f})")
             rows.append((port, check, float(block_slack), float(model_slack), credit, difference, state))
             if state == "FAIL":
                 failures.append(f"{port}: {check} slack {float(model_slack):.2f} ps in the model, "
@@ -123,11 +155,16 @@ def compare(arguments):
     skipped = sorted(port for port in excepted if port in flat)
     if skipped:
         print(f"{corner} not compared, under an exception that the model leaves out: {' '.join(skipped)}")
+    for port, check in sorted(set(listed) - {(row[0], row[1]) for row in rows}):
+        failures.append(f"{port}: listed {check} miss not compared")
+    for miss in listed_seen:
+        print(f"{corner} LISTED MISS {miss}")
     for failure in failures[:40]:
         print(f"{corner} FAIL {failure}")
     if len(failures) > 40:
         print(f"{corner} FAIL ... {len(failures) - 40} more")
-    print(f"{corner} model check: {'FAIL' if failures else 'pass'} (tolerance {arguments.input_tolerance} ps "
+    verdict = "FAIL" if failures else ("pass with listed misses" if listed_seen else "pass")
+    print(f"{corner} model check: {verdict} (tolerance {arguments.input_tolerance} ps "
           f"at inputs, {arguments.output_tolerance} ps at outputs)")
     return 1 if failures else 0
 
@@ -150,6 +187,7 @@ def main():
     check.add_argument("--output-tolerance", type=float, required=True)
     check.add_argument("--corner", required=True)
     check.add_argument("--report", required=True)
+    check.add_argument("--listed", default="")
 
     arguments = parser.parse_args()
     if arguments.command == "wrapper":

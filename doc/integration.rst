@@ -130,25 +130,25 @@ Each clock enters on the north edge, where its root buffer stands 2.5 um
 from the pin, and is built as one tree inside the block. The insertion
 delays below run from the clock pin to the register clock pins, with the
 early and late arrivals averaged, at each corner of the project's clock
-report in r1. The RAM and regfile clock pins hang on the register tree,
+report in r3. The RAM and regfile clock pins hang on the register tree,
 and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       16,539 registers  354.2     367.7      377.8     23.6       63.9
-SS      ``clk``       24 macro pins     354.9     363.8      381.2     26.3       90.9
-SS      ``ring_clk``  86 registers      139.4     140.6      141.1     1.7        21.4
-TT      ``clk``       16,539 registers  255.8     263.9      273.6     17.8       43.1
-TT      ``clk``       24 macro pins     260.3     265.6      273.7     13.4       80.9
-TT      ``ring_clk``  86 registers      100.3     101.5      102.1     1.8        15.3
-FF      ``clk``       16,539 registers  198.0     204.9      214.1     16.1       35.4
-FF      ``clk``       24 macro pins     203.3     209.8      215.9     12.6       76.0
-FF      ``ring_clk``  86 registers      78.1      79.4       80.0      1.9        12.5
+SS      ``clk``       17,226 registers  364.4     375.2      387.4     23.0       58.1
+SS      ``clk``       24 macro pins     356.9     371.2      381.3     24.3       91.0
+SS      ``ring_clk``  86 registers      139.1     140.0      140.6     1.5        20.9
+TT      ``clk``       17,226 registers  259.0     268.5      274.8     15.8       45.4
+TT      ``clk``       24 macro pins     262.1     269.7      277.7     15.7       81.5
+TT      ``ring_clk``  86 registers      100.0     100.9      101.4     1.4        15.2
+FF      ``clk``       17,226 registers  198.7     207.6      214.9     16.1       40.9
+FF      ``clk``       24 macro pins     204.8     211.7      219.9     15.1       76.9
+FF      ``ring_clk``  86 registers      77.7      78.5       79.1      1.4        12.7
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The 2,080 port registers on ``clk`` lie within 12.3 ps of the mean
-arrival at SS, and the 46 on ``ring_clk`` within 1.2 ps. The macro clock pins
+The 2,086 port registers on ``clk`` lie within 10.6 ps of the mean
+arrival at SS, and the 46 on ``ring_clk`` within 0.9 ps. The macro clock pins
 take their clock from a buffer beside their pins, whose output slew is the
 largest of the tree.
 

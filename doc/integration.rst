@@ -31,7 +31,11 @@ h16    ``make handoff`` on the final layout of t16                 20733cd   vie
                                                                              failed
 h17    the model check of h16 again, on copies of its views, with  f629662   cause of the input
        trials of the clock pin's drive                                       offset
-r1     ``make signoff`` from a clean checkout, the release run,    f2b5951   see each section
+r1     ``make signoff`` from a clean checkout of the first         f2b5951   stopped, figures
+       release candidate                                                     superseded
+r2     ``make signoff`` from a clean checkout of the RTL with the  12ef33c   hand-off model check
+       fourth output slot and the context prefetch                           failed
+r3     ``make signoff`` from a clean checkout, the release run,    baa4d55   see each section
        with the project's checks and the hand-off views
 h18    ``make handoff`` on the layout of the frozen RTL with the   f2b5951   model and abstract
        clock root buffers at their pins                                      checks passed
@@ -611,25 +615,37 @@ left the ``clk`` inputs 3.7 ps optimistic in setup at SS, 2.7 ps at TT and
 
 The flow therefore places the root buffer of each clock 2.5 um from its
 pin after the tree is built, so that the pin carries the buffer's input
-and a short wire. On the layout of commit f2b5951 (run h18, ``make
-handoff`` on the flow's own build of that commit) the check passes at
-every corner, as listed below, and a top needs no allowance.
+and a short wire. On the layout of commit f2b5951 (run h18) the check
+passed at every corner.
 
-======  =====  ============================  ================================  ======
+The same lumped-load effect appeared at data inputs whose port buffer the
+placer had put beside its loads, up to 69 um from the pin. On the layout
+of commit 12ef33c (run r2) ``cpl_tdata[406]`` read 3.5 to 3.9 ps
+optimistic in hold at every corner. The flow now also moves each input
+port buffer that lies more than 10 um from its pin to the core edge beside
+the pin (``runs/handoff_port_buffers.rst``). The results of r3, on the
+views of the released layout, are listed below.
+
+======  =====  ============================  ================================  ==================
 Corner  Check  Most optimistic input (ps)    Largest pessimism (ps)            Result
-======  =====  ============================  ================================  ======
-SS      setup  +0.11 (``cpl_tuser[4]``)      -22.2 (``ring_out_data[29]``)     pass
-SS      hold   +2.73 (``cpl_tdata[398]``)    -26.1 (``cpl_tready``)            pass
-TT      setup  +0.06 (``cpl_tuser[4]``)      -15.6 (``ring_out_data[18]``)     pass
-TT      hold   +2.74 (``cpl_tdata[398]``)    -19.1 (``cpl_tready``)            pass
-FF      setup  +0.05 (``cpl_tdata[234]``)    -19.7 (``scan_out[6]``)           pass
-FF      hold   +2.80 (``cpl_tdata[398]``)    -19.6 (``tag_free_id[0]``)        pass
-======  =====  ============================  ================================  ======
+======  =====  ============================  ================================  ==================
+SS      setup  +0.08 (``scan_in[7]``)        -22.0 (``ring_out_data[20]``)     pass
+SS      hold   +0.68 (``scan_in[14]``)       -21.4 (``ring_out_data[20]``)     listed miss
+TT      setup  +0.06 (``cpl_tdata[384]``)    -33.4 (``scan_out[3]``)           pass
+TT      hold   +0.91 (``scan_in[0]``)        -33.0 (``scan_out[3]``)           listed miss
+FF      setup  +0.06 (``cpl_tdata[384]``)    -17.2 (``pkt_tdata[487]``)        pass
+FF      hold   +0.83 (``scan_in[0]``)        -17.0 (``scan_out[13]``)          pass
+======  =====  ============================  ================================  ==================
 
 The largest pessimism is the common path credit, which the model cannot
-carry. The same lumped-load effect remains at inputs whose port net is
-long: ``cpl_tdata[398]`` reads 2.8 ps optimistic in hold at FF, within the
-tolerance of 3 ps but with little room.
+carry. One input is beyond the tolerance: the model reads ``pkt_tready``
+5.5 ps pessimistic in hold at SS and 3.4 ps at TT, with no credit to
+cover it. Its worst path in the block ends at ``u_pkt_out.head[2]``, and
+the cause inside the model was not found. The check carries it as a
+listed miss with a bound of 6.0 ps at SS and 4.0 ps at TT (the file
+``flow/handoff_listed.tsv``), so that it fails if the miss grows, turns
+optimistic or disappears. A top that times with the model loses up to
+5.5 ps of hold margin on that pin and never gains it.
 
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common
@@ -682,7 +698,9 @@ alone (+20.0 ps) and the abstract check on that pin's layer alone. Because
 the undamaged model of h16 already fails on that input as pessimistic in
 hold (-3.9 ps), the self-test asks for an optimistic failure there. In h17
 the damaged model read +16.1 ps on that check, and the abstract check
-failed on that pin's layer alone.
+failed on that pin's layer alone. The self-test also lists a miss on
+``cpl_tdata[1]``, which passes, and expects the check to fail on that
+stale row.
 
 =====================
 12 Runs and estimates

@@ -68,8 +68,8 @@ t16 (6850fba)            ECO             +0.1    0       +9.8    -          0   
 t8 (6850fba)             final           -7.9    -19.6   +8.4    0          0    -       one_lane_closure.rst
 lt (223163b)             final           +7.2    0       +14.4   0          0    -       one_lane_closure.rst
 fz (79af528)             final           +20.1   0       +13.0   0          0    -       one_lane_closure.rst
-r1 (f2b5951)             final           +19.2   0       +13.0   0 (35)     0    35,974  release_1_0.rst
-r1 (f2b5951)             sign-off slack  met     0       met     -          -    -       release_1_0.rst
+r1 (f2b5951)             final           +19.2   0       +13.0   0 (35)     0    35,974  release_candidate_1.rst
+r1 (f2b5951)             sign-off slack  met     0       met     -          -    -       release_candidate_1.rst
 lat2 (22b1eef)           final           +27.8   0       +13.6   0 (12)     0    36,210  late_head_prefetch.rst
 ob3 (364582f)            final           +19.2   0       +13.0   0 (35)     0    -       output_buffer_restart.rst
 ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0    -       output_buffer_restart.rst

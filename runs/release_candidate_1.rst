@@ -1,5 +1,8 @@
-Release 1.0 run
-===============
+First release candidate
+=======================
+
+This record keeps the runs of the first release candidate, commit
+f2b5951. Release 1.0 is described in ``runs/release_1_0.rst``.
 
 1. Run
 ------
@@ -107,3 +110,22 @@ Die                            198.666 x 295.920 um
 Utilization, routed            64.1%
 Standard cells, routed         87,960
 =============================  ==========================
+
+6. Second run of the candidate
+------------------------------
+
+The same layout was judged again by ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=6`` from a clean clone of commit 364582f, which changes only
+documents, records and the pending list after f2b5951. Every project check
+passed, and every sign-off check passed except the goals, which read::
+
+  OPEN  goals        1 of 2 items passed, 0 s
+        fail bench_lane_rule_rate_pct: 99.9 (at least 100)
+
+The design rule check judged its 120 windows with no marker beyond the
+stock rules (101,629 stock markers in 14 rules). The static IR drop was
+1.61% (11.3 mV) on VDD and 1.84% (12.9 mV) on VSS. Five mutants survived
+(21, 26, 27, 100 and 102), above the bars. The run was stopped after 115
+minutes, while the planted faults were being built, because the RTL had
+been changed for the throughput goal, so that check and the record have no
+result for this candidate.

@@ -823,18 +823,17 @@ connects to the mesh. A four-state simulation shows that no control output is
 unknown after reset.
 
 Sign-off draws 30 mutants over all modules and 20 more in the control logic,
-and the testbench must catch 26 and 14 of them. The draw of the frozen RTL
-(CI on f2b5951) caught 27 of 30 and 18 of 20, and sign-off's own proof
-settled one more. The survivors are listed below by their numbers in that
-draw, together with the context write-enable mutant of the earlier draw
-(109), which ``make proofs`` still proves. A survivor marked equivalent has a proof, which
-``make proofs`` runs together with a broken copy that must fail. The others
-are open, with the reason that no run catches them. The changes of 27, 100
-and 102 were also applied by hand to a copy of the RTL and run through every
-bench run in the project's simulator, which gave the results quoted. With
-the latency limits of the ``onelane`` run the same draw catches 27 of 30
-and 19 of 20 (sign-off's mutant check on commit fbbcdd1), and 102 is no
-longer a survivor.
+and the testbench must catch 26 and 14 of them. The draw of the released
+RTL (sign-off's mutant check in the whole run of commit 12ef33c) caught 26
+of 30 and 19 of 20. The survivors are listed below by their numbers in that
+draw, together with the context write-enable mutant of an earlier draw
+(109), which ``make proofs`` still proves. A survivor marked equivalent has
+a proof, which ``make proofs`` runs together with a broken copy that must
+fail. The others are open, with the reason that no run catches them. The
+changes of 27 and 101 were also applied by hand to a copy of the RTL of
+223163b and run through every bench run in the project's simulator, which
+gave the results quoted. The reason given for 25 comes from reading the
+RTL, and was not tried in a simulation.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status
@@ -868,13 +867,14 @@ Mutant  Change                            Reason                                
                                           more, which can delay one pick by a
                                           cycle. Every run gave the same output,
                                           cycle for cycle, as the design.
-100     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open, within the
-        >= 3`` stuck at 0 in              beat later. Only the timing of the restart  interface's
-        ``hold_pop``                      after back-pressure moves (workload seed    allowance
+25      ``txg_sched``, ``consumed[3]``    The window entry three places past the      open, not caught
+        stuck at 1 where a step clears    head loses its readiness for one cycle
+        ``win_ready``                     after a step and takes it back in the
+                                          next, so at most a beat that needs that
+                                          entry in that cycle waits one cycle.
+101     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open, timing only
+        >= 3`` stuck at 0 in              beat later. Only the timing of the restart
+        ``hold_pop``                      after back-pressure moves (workload seed
                                           1 on the RTL of 223163b: 100.0 against
                                           100.2), and no beat changes.
-102     ``txg_sched``, the late read's    The late head's first beat is served by     caught by
-        chain condition stuck at 0        normal reads. The ``onelane`` run now       ``onelane``
-                                          holds each late-fragment case to 14
-                                          cycles, and fails at 17 and 18.
 ======  ================================  ==========================================  =====================

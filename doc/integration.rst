@@ -330,41 +330,36 @@ instance as it derates any cell.
 ----------------------------
 
 Power is analysed at TT (0.70 V, 25 C) with the activity of the testbench's
-sustained workload run in mode ``func``. The macro figures rest on the
-kit's typical-only SRAM and regfile models, so every figure in this section
-is an estimate. d1 stopped before its power analysis, so the figures
-below are those of s3, on the four-lane layout. The one-lane block has
-three lanes fewer, so its cell power will be lower, and the figures must be
-refreshed from a whole run on the one-lane layout.
+sustained workload run in mode ``func``, by sign-off's power check in r3.
+The macro figures rest on the kit's typical-only SRAM and regfile models,
+with the specification's 2.5 mW for each RAM and 0.4 mW for each regfile
+added to them, so every figure in this section is an estimate.
 
 ==========================================  ==========
-Group (s3, TT, workload activity)           Power (mW)
+Group (r3, TT, workload activity)           Power (mW)
 ==========================================  ==========
 clock network                               8.4
-registers                                   20.6
-logic                                       20.4
-macros (kit's typical models)               135.4
-total                                       184.8
+registers                                   19.5
+logic                                       15.0
+macros (kit's models and the added figure)  135.3
+total                                       178.2
 ==========================================  ==========
 
-The static IR drop takes the cells' power from the same analysis. For each
-macro it adds the specification's figure (2.5 mW for each of the 16 RAMs
-and 0.4 mW for each of the 4 regfiles) to the kit model's own power (3.9 mW
-for a RAM and 7.7 mW for a regfile in s3). It assumes
-an ideal source along the whole length of every M9 strap of the net, at
-0.70 V, so it covers the block's own grid from its M9 pins down to the cell
-rails. The drop in the chip's grid above the pins, and in its vias onto the
-straps, adds to it, so the chip's budget must leave room for both within
-the specification's 3% per rail.
+The static IR drop takes the cells' power from the same analysis and the
+macros' power as above. It assumes an ideal source along the whole length
+of every M9 strap of the net, at 0.70 V, so it covers the block's own grid
+from its M9 pins down to the cell rails. The drop in the chip's grid above
+the pins, and in its vias onto the straps, adds to it, so the chip's budget
+must leave room for both within the specification's 3% per rail.
 
-The results of s3 are listed below against the specification's 21 mV (3%)
+The results of r3 are listed below against the specification's 21 mV (3%)
 per rail at TT.
 
 =====  ===============  ===========  ========
 Net    Worst drop (mV)  Worst drop   Average
 =====  ===============  ===========  ========
-VDD    10.3             1.47%        1.05 mV
-VSS    10.9             1.56%        1.03 mV
+VDD    11.1             1.58%        1.09 mV
+VSS    10.9             1.56%        1.07 mV
 =====  ===============  ===========  ========
 
 Mode ``shift`` was not analysed for power or IR drop. Shift runs both
@@ -683,7 +678,7 @@ obstructions, together with the pins, must cover every shape of the layout
 on M1 to M9 (wires, special wires, cells and macros on the layers of their
 own views). A wider obstruction is allowed, since the abstract blocks every
 layer in use over the whole die, M9 included, so the top meets the block at
-its pins alone. On the views of h16 the 1,454 signal pins and both supply
+its pins alone. On the views of r3 the 1,454 signal pins and both supply
 nets matched, with 18 straps each, and M1 to M9 were covered over the whole
 die. On the four-lane views of h4 both nets had 19 straps.
 
@@ -707,25 +702,16 @@ stale row.
 =====================
 
 The layout of t16, its DEF, its final report and its scan chain report were
-read for sections 2, 6, 8.2 and 9. The release layout (r1, commit f2b5951)
-differs from t16 in its RTL, repair margins, frozen outline and clock root
-buffers, but not in its pins, straps or chains. On r1 the project's clock
-report gave section 3.1, every project check passed (cell list 87,960
-cells, 11.7% SLVT; equivalence; scan shift; four-state; hand-off views with
-both checks passing at SS, TT and FF), and the sign-off checks that had
-ended when the notes were written passed, the slack check among them in
-both modes at every corner. The sign-off run had not ended, so its power,
-IR drop and design rule figures for r1 are missing.
+read for sections 2, 6, 8.2 and 9. The release layout (r3, commit baa4d55)
+differs from t16 in its RTL, repair margins, frozen outline, clock root
+buffers and input port buffers, but not in its pins, straps or chains.
+Sections 3.1, 8.1 and 11 give the figures of r3. In r3 every sign-off check
+passed except the planted faults, whose check could not plant one patch,
+and every project check passed except the hand-off model check, whose one
+miss is listed in section 11.1.
 
-The following were not run on the one-lane layout, and their figures are
-to be refreshed from a whole run that ends:
-
-* power and static IR drop (section 8.1 gives s3 on the four-lane
-  layout),
-* power and IR drop in mode ``shift``,
-* the design rule check beyond 21 of its 120 windows.
-
-The lane-rule rate of the workload run is 99.9 in sign-off's bench on r1
-(seed 1) and 100.4 at seed 95. Every power and IR figure, and every timing
-figure of a path through a RAM or regfile, rests on the kit's typical-only
-macro models and is an estimate.
+Power and IR drop in mode ``shift`` were not analysed. The lane-rule rate
+of the workload run is 100.6 in sign-off's bench on r3 (seed 1) and 100.8
+at seed 95. Every power and IR figure, and every timing figure of a path
+through a RAM or regfile, rests on the kit's typical-only macro models and
+is an estimate.

@@ -59,9 +59,8 @@ slot arrays are read past their end.
 4. Results
 ----------
 
-The workload's ``FIGURE lane_rule_rate_pct`` in the simulator
-(``poppy sim --seed 1 --threads 4 -f tb/txg_tb.f`` with the kit's sequential
-models, ``+test=workload +seed=N +period_ns=0.7111``) is given below.
+The workload's ``FIGURE lane_rule_rate_pct`` in the simulator, run as
+``make bench`` runs it with ``+test=workload +seed=N``, is given below.
 
 ====  =================  ===============
 Seed  Three slots        Four slots

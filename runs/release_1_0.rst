@@ -40,9 +40,12 @@ project for them. The patch was rebased in commit 35adc2c. In the
 project's simulator, each of the 13 patches, applied to the RTL of the
 release, makes its named bench run fail. A fault run of its own,
 ``signoff run signoff/txg.toml --only faults`` on a clean clone of the
-later commit (run f1), had not ended when this record was written. Its
-simulator had by then run the bench on the rebased patch, and the
-``review`` run, which the fault names, failed with 3 errors. In the
+later commit 35adc2c (run f1, 76 minutes), then ended in::
+
+  PASS  faults       13 of 13 items passed, 4547 s
+
+On the rebased patch the ``review`` run, which the fault names, failed with
+3 errors in sign-off's simulator. No whole run has judged it. In the
 run of 12ef33c (r2), on the same RTL and bench, the other 12 faults each
 failed their named bench run in sign-off's simulator::
 

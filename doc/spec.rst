@@ -773,10 +773,13 @@ Run             Content
                 single-fragment packets at offsets 0, 53 to 63 and 60, lengths
                 up to 200 bytes
 ``onelane``     first beats of several pieces with each fragment late in turn,
-                each held to its latency limit, stalls in every cycle of a
-                beat while other queues write the RAMs, split last beats, a
-                packet of eight fragments behind a slow host, and packets of
-                128, 129, 130 and 257 fragments of 512 bytes
+                each held to its latency limit, beats after a 12-byte
+                fragment at packet bytes 64 to 75, each due by the lane rule
+                or 14 cycles after the last completion beat of its fragments,
+                whichever is later, stalls in every cycle of a beat while
+                other queues write the RAMs, split last beats, a packet of
+                eight fragments behind a slow host, and packets of 128, 129,
+                130 and 257 fragments of 512 bytes
 ``review``      the directed cases of the design review (deadlock sequence,
                 header at offset 504, drop rules, length error), and a burst of
                 reads of the RAMs that the first lines of fresh fragments need

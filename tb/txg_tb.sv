@@ -2857,9 +2857,12 @@ module txg_tb;
   // One-lane cases
   // ----------------------------------------------------------------------
 
-  localparam int ONE_LANE = 1;
+  localparam int ONE_LANE      = 1;
+  localparam int LATENCY_LIMIT = 14;
 
   int lane_cpl_last[QUEUES];
+  int lane_cpl_tag[TAGS];
+  int lane_beat_ready[QUEUES][$];
   int lane_cpl_count[QUEUES];
   int lane_out_first[QUEUES];
   int lane_out_last[QUEUES];
@@ -2879,6 +2882,7 @@ module txg_tb;
     if (cpl_tvalid && cpl_tready === 1'b1 && cpl_tlast) begin
       queue                 = cpl_tuser[6:2];
       lane_cpl_last[queue]  = cycle + 1;
+      lane_cpl_tag[cpl_tuser[6:0]] = cycle + 1;
       lane_cpl_count[queue] = lane_cpl_count[queue] + 1;
     end
     if (pkt_tvalid === 1'b1 && pkt_tready) begin
@@ -3025,50 +3029,97 @@ module txg_tb;
   // Beats of a packet with a 12-byte fragment at packet bytes 64 to 75
   // ----------------------------------------------------------------------
 
-  // Cycles of each logged beat, from the beat before it. Packets before
-  // skip are left out, because a drain after a fill starts from full
-  // pipeline registers.
+  // Last completion beat of the fragments that each beat of a packet
+  // draws on, kept per queue for lane_beat_cycles.
+  function automatic void lane_note_ready(txg_fragment fragments[$]);
+    int queue;
+    int total;
+    int start;
+    queue = fragments[0].queue;
+    total = 0;
+    foreach (fragments[i])
+      total += fragments[i].len;
+    lane_beat_ready[queue].delete();
+    for (int b = 0; 64 * b + HEADER_BYTES < total; b++) begin
+      int low;
+      int high;
+      int ready;
+      low   = b == 0 ? 0 : 64 * b + HEADER_BYTES;
+      high  = 64 * b + HEADER_BYTES + 63;
+      ready = -1;
+      start = 0;
+      foreach (fragments[i]) begin
+        if (start <= high && start + fragments[i].len - 1 >= low && lane_cpl_tag[fragments[i].tag] > ready)
+          ready = lane_cpl_tag[fragments[i].tag];
+        start += fragments[i].len;
+      end
+      lane_beat_ready[queue].push_back(ready);
+    end
+  endfunction
+
+  // A logged beat is due ceil(k / LANES) cycles after the beat before it,
+  // or 14 cycles after the last completion beat of its fragments where that
+  // is later, because the lane rule holds only for completions already in
+  // the buffer. Packets before skip are left out, because a drain after a
+  // fill starts from full pipeline registers.
   task automatic lane_beat_cycles(string name, int skip, int ks[$]);
     int worst[$];
     int over[$];
     int count[$];
+    int late[$];
+    int slack[$];
     int packet;
     foreach (ks[b]) begin
       worst.push_back(0);
       over.push_back(0);
       count.push_back(0);
+      late.push_back(0);
+      slack.push_back(1000000);
     end
     packet = -1;
     foreach (lane_beat_cycle[i]) begin
       int b;
+      int q;
       int cycles;
+      int due;
       b = lane_beat_index[i];
+      q = lane_beat_queue[i];
       if (b == 0)
         packet++;
       if (i == 0 || packet < skip || b >= ks.size())
         continue;
       cycles = lane_beat_cycle[i] - lane_beat_cycle[i - 1];
+      due    = lane_beat_cycle[i - 1] + (ks[b] + ONE_LANE - 1) / ONE_LANE;
+      if (b < lane_beat_ready[q].size() && lane_beat_ready[q][b] + LATENCY_LIMIT > due) begin
+        due = lane_beat_ready[q][b] + LATENCY_LIMIT;
+        late[b]++;
+      end
       count[b]++;
       if (cycles > worst[b])
         worst[b] = cycles;
-      if (cycles > (ks[b] + ONE_LANE - 1) / ONE_LANE)
+      if (lane_beat_cycle[i] > due)
         over[b]++;
+      if (due - lane_beat_cycle[i] < slack[b])
+        slack[b] = due - lane_beat_cycle[i];
     end
+
     // A packet alone has no beat ahead of its first one to count from.
     foreach (ks[b]) begin
       if (count[b] == 0 && b == 0 && skip == 0)
         $display("BEAT_CYCLES case=%s beat=0 k=%0d cycles=n/a (no beat ahead of it)", name, ks[b]);
       else
-        $display("BEAT_CYCLES case=%s beat=%0d k=%0d cycles=%0d (largest of %0d beats, %0d above ceil(k / LANES))", name,
-                 b, ks[b], worst[b], count[b], over[b]);
+        $display("BEAT_CYCLES case=%s beat=%0d k=%0d cycles=%0d (largest of %0d beats, %0d due from completion, %0d late, slack %0d)",
+                 name, b, ks[b], worst[b], count[b], late[b], over[b], slack[b]);
       if (count[b] == 0 && !(b == 0 && skip == 0))
         fail($sformatf("%s: no beat %0d measured", name, b));
     end
-    if (worst.size() > 1 && worst[1] > ks[1])
-      fail($sformatf("%s: beat 1 draws on %0d fragment but took %0d cycles", name, ks[1], worst[1]));
+    if (over.size() > 1 && over[1] > 0)
+      fail($sformatf("%s: beat 1 draws on %0d fragment and left %0d cycles past due", name, ks[1], -slack[1]));
     lane_beat_cycle.delete();
     lane_beat_queue.delete();
     lane_beat_index.delete();
+    foreach (lane_beat_ready[q])
+      lane_beat_ready[q].delete();
   endtask
 
   task automatic lane_fault_window();
@@ -3091,19 +3142,25 @@ module txg_tb;
       host_release();
       wait_idle();
       lane_log = 1'b0;
+      lane_note_ready(fragments);
       lane_beat_cycles($sformatf("f5_alone_offsets_%0d_%0d_%0d", addrs[0], addrs[1], addrs[2]), 0, '{2, 1});
     end
 
     // every queue buffered, then drained
     for (int v = 0; v < 3; v++) begin
-      for (int q = 0; q < QUEUES; q++)
+      txg_fragment fragments[QUEUES][$];
+      for (int q = 0; q < QUEUES; q++) begin
         enqueue_packet(q, '{64, 12, 64}, '{offsets[v][0], offsets[v][1], offsets[v][2]}, random_header(128), -1, 20 + v);
+        lane_take(q, 3, fragments[q]);
+      end
       seg_ready_pct = 0;
       wait_filled();
       lane_log      = 1'b1;
       seg_ready_pct = 100;
       wait_idle();
       lane_log = 1'b0;
+      foreach (fragments[q])
+        lane_note_ready(fragments[q]);
       lane_beat_cycles($sformatf("f5_32_queues_offsets_%0d_%0d_%0d", offsets[v][0], offsets[v][1], offsets[v][2]), 8, '{2, 1});
     end
 

@@ -296,8 +296,9 @@ HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+HANDOFF_HOOKS   = $(PNR_HOOKS)/hooks_handoff.tcl
 HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT).def \
-                  HANDOFF_SPEF=$(HANDOFF_LAYOUT).spef \
+                  HANDOFF_SPEF=$(HANDOFF_LAYOUT).spef FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
                   $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/handoff.tcl
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txg_$(mode).sdc) \
@@ -329,8 +330,9 @@ $(HANDOFF_DIR)/txg_%.sdc: $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).spef \
 	  || { tail -n 5 $(HANDOFF_DIR)/txg_$*_sdc.log; exit 1; }
 
 # One corner a session, from the functional constraints without their
-# input drivers, so that no arc carries the driving buffer's delay.
-$(HANDOFF_DIR)/txg_%.lib: $(HANDOFF_DIR)/txg_func.sdc $(FLOW_ROOT)/flow/handoff.tcl
+# input drivers, so that no arc carries the driving buffer's delay. The
+# tool's hook times each gate input on its own, as sign-off does.
+$(HANDOFF_DIR)/txg_%.lib: $(HANDOFF_DIR)/txg_func.sdc $(FLOW_ROOT)/flow/handoff.tcl $(HANDOFF_HOOKS)
 	grep -v '^set_driving_cell ' $< > $(HANDOFF_DIR)/txg_$*_model.sdc
 	HANDOFF_VIEW=model HANDOFF_OUTPUT=$@ HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/txg_$*_model.sdc \
 	  HANDOFF_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_$*_nldm_*.lib) $(HANDOFF_MACRO_LIBS)" \
@@ -359,7 +361,8 @@ HANDOFF_CHECK_LISTED    := $(FLOW_ROOT)/flow/handoff_listed.tsv
 HANDOFF_CHECK_THREADS   ?= 4
 HANDOFF_CHECK_SPEF      ?= $(HANDOFF_DIR)/txg.spef
 HANDOFF_CHECK_LEFS       = $(FLOW_LEFS)
-HANDOFF_TIMING           = $(FLOW_PNR) -exit -no_init -threads $(HANDOFF_CHECK_THREADS) \
+HANDOFF_TIMING           = FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
+                           $(FLOW_PNR) -exit -no_init -threads $(HANDOFF_CHECK_THREADS) \
                            $(FLOW_ROOT)/scripts/handoff_timing.tcl
 
 # handoff_model_check DIR,MODEL_DIR,CORNERS: each corner's model in a

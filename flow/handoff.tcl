@@ -56,8 +56,11 @@ if {$view eq "sdc"} {
   exit
 }
 
+# Settings that only the router's own commands can express come from the
+# tool's hook for this view.
 if {$view eq "model"} {
   set corner [setting HANDOFF_CORNER]
+  source [file join [setting FLOW_TOOL_HOOKS] hooks_handoff.tcl]
   write_timing_model -library_name txg_$corner -cell_name txg $output
   exit
 }

@@ -17,6 +17,10 @@ foreach lib [setting TIMING_LIBS] {
   read_liberty $lib
 }
 
+# The flat block and the model's wrapper are timed with the settings that
+# the model was written with, from the tool's hook for the hand-off views.
+source [file join [setting FLOW_TOOL_HOOKS] hooks_handoff.tcl]
+
 # Worst path of each port, in ps, with the common clock path credit that
 # the timer gave it. A port without a check is written as none.
 proc worst_path {side port} {

@@ -39,6 +39,8 @@ r3     ``make signoff`` from a clean checkout, the release run,    baa4d55   see
        with the project's checks and the hand-off views
 h18    ``make handoff`` on the layout of the frozen RTL with the   f2b5951   model and abstract
        clock root buffers at their pins                                      checks passed
+h19    ``make handoff`` on copies of the r3 layout, with each      cd7714c   model and abstract
+       gate input timed on its own                                           checks passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -492,9 +494,11 @@ figures are estimates.
 
 Each timing model is written in a session with only its own corner's
 libraries loaded, because a session with several corners gives the fast
-model the slow corner's clock-to-output delays. The models leave out the
-exceptions that name internal pins (the crossing bounds), so paths through
-the synchronizers are not in them.
+model the slow corner's clock-to-output delays. Each gate input is timed on
+its own, as in sign-off, because the router's timer by default times inputs
+that carry one signal as switching together (section 11.1). The models
+leave out the exceptions that name internal pins (the crossing bounds), so
+paths through the synchronizers are not in them.
 
 The views are built from the layout that ``HANDOFF_LAYOUT`` names, which is
 the final routed layout unless an ECO database takes its place. The
@@ -524,7 +528,8 @@ is enough on a clean checkout.
 block once, with the port delays, drivers and loads of mode ``func`` and the
 5% derates that a top applies to every instance. The flat block is timed in
 a session of its own for the same corner, on the routed netlist, the
-hand-off parasitics and the block's own constraints. The setup and hold slack
+hand-off parasitics and the block's own constraints. Both sessions take
+the tool setting that the model was written with. The setup and hold slack
 of every port is compared, and a port whose check exists on one side only
 fails.
 
@@ -633,14 +638,38 @@ FF      hold   +0.83 (``scan_in[0]``)        -17.0 (``scan_out[13]``)          p
 ======  =====  ============================  ================================  ==================
 
 The largest pessimism is the common path credit, which the model cannot
-carry. One input is beyond the tolerance: the model reads ``pkt_tready``
-5.5 ps pessimistic in hold at SS and 3.4 ps at TT, with no credit to
-cover it. Its worst path in the block ends at ``u_pkt_out.head[2]``, and
-the cause inside the model was not found. The check carries it as a
-listed miss with a bound of 6.0 ps at SS and 4.0 ps at TT (the file
-``flow/handoff_listed.tsv``), so that it fails if the miss grows, turns
-optimistic or disappears. A top that times with the model loses up to
-5.5 ps of hold margin on that pin and never gains it.
+carry. In r3 one input was beyond the tolerance: the model read
+``pkt_tready`` 5.5 ps pessimistic in hold at SS and 3.4 ps at TT, with no
+credit to cover it, and the check carried it as a listed miss
+(``flow/handoff_listed.tsv``). The router's timer by default times gate
+inputs that carry one signal as switching together, which hastens early
+edges, and sign-off's timer has no such rule. The model writer propagates
+one input at a time, so it applied the rule to every gate that
+``pkt_tready`` reaches by two routes, such as the head, tail and stop
+muxes of ``u_pkt_out``, which take the ready input both true and inverted.
+The flat run applied it only at gates fed from one net, where it made
+``req_valid`` and ``cpl_tvalid`` read about 5 ps less hold slack at SS
+than sign-off's timer gives. The model and both sessions of the check now
+time each gate input on its own (``runs/handoff_model_pkt_tready.rst``),
+and the list of misses is empty. The results of h19, on views rebuilt from
+copies of the r3 layout, are listed below.
+
+======  =====  ============================  ================================  ======
+Corner  Check  Most optimistic input (ps)    Largest pessimism (ps)            Result
+======  =====  ============================  ================================  ======
+SS      setup  +0.08 (``scan_in[7]``)        -22.0 (``ring_out_data[20]``)     pass
+SS      hold   +0.68 (``scan_in[14]``)       -21.4 (``ring_out_data[20]``)     pass
+TT      setup  +0.06 (``cpl_tdata[384]``)    -33.4 (``scan_out[3]``)           pass
+TT      hold   +0.91 (``scan_in[0]``)        -33.0 (``scan_out[3]``)           pass
+FF      setup  +0.06 (``cpl_tdata[384]``)    -17.2 (``pkt_tdata[487]``)        pass
+FF      hold   +0.83 (``scan_in[0]``)        -17.0 (``scan_out[13]``)          pass
+======  =====  ============================  ================================  ======
+
+``pkt_tready`` now reads 0.08 ps pessimistic in hold at SS, 0.06 ps at TT
+and 0.05 ps at FF. No port's slack fell against r3, in the model or in the
+block. At SS the inputs' hold slack in the model lies between 1.23 ps below
+and 0.45 ps above sign-off's timer on the same netlist, parasitics and
+constraints, against 6.58 ps below to 0.45 ps above in r3.
 
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common
@@ -708,7 +737,8 @@ buffers and input port buffers, but not in its pins, straps or chains.
 Sections 3.1, 8.1 and 11 give the figures of r3. In r3 every sign-off check
 passed except the planted faults, whose check could not plant one patch,
 and every project check passed except the hand-off model check, whose one
-miss is listed in section 11.1.
+miss is described in section 11.1. Run h19 removed that miss on copies of
+the r3 layout.
 
 Power and IR drop in mode ``shift`` were not analysed. The lane-rule rate
 of the workload run is 100.6 in sign-off's bench on r3 (seed 1) and 100.8

@@ -667,9 +667,11 @@ FF      hold   +0.83 (``scan_in[0]``)        -17.0 (``scan_out[13]``)          p
 
 ``pkt_tready`` now reads 0.08 ps pessimistic in hold at SS, 0.06 ps at TT
 and 0.05 ps at FF. No port's slack fell against r3, in the model or in the
-block. At SS the inputs' hold slack in the model lies between 1.23 ps below
-and 0.45 ps above sign-off's timer on the same netlist, parasitics and
-constraints, against 6.58 ps below to 0.45 ps above in r3.
+block. Against sign-off's timer on the same netlist, parasitics and
+constraints, the model's input hold slack lies between 1.23 ps below and
+0.45 ps above at SS, 0.51 below and 0.61 above at TT, and 0.10 below and
+0.84 above at FF. In r3 the lower ends were 6.58, 3.71 and 3.26 ps below,
+and the upper ends were the same.
 
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common

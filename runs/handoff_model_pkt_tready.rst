@@ -83,8 +83,9 @@ removed.
 ----------
 
 The table below compares the views of r3 with those rebuilt by
-``make handoff`` from a copy of the r3 ECO results (run h19). The sign-off
-timer was run at SS only, on the same netlist, parasitics and constraints.
+``make handoff`` from a copy of the r3 ECO results (run h19). Sign-off's
+timer read the port slacks of the flat block on the same netlist,
+parasitics and constraints at each corner.
 
 ===================================================  ==============  ==============
 Item                                                 r3              h19
@@ -96,21 +97,26 @@ Item                                                 r3              h19
 Most optimistic input, SS/TT/FF hold                 +0.68 / +0.91   +0.68 / +0.91
                                                      / +0.83         / +0.83
 Input hold, block minus sign-off timer, SS           -5.99 to +0.04  -1.22 to +0.04
+Input hold, block minus sign-off timer, TT           -3.22 to +0.06  -0.44 to +0.06
+Input hold, block minus sign-off timer, FF           -3.21 to +0.15  -0.07 to +0.15
 Input hold, model minus sign-off timer, SS           -6.58 to +0.45  -1.23 to +0.45
+Input hold, model minus sign-off timer, TT           -3.71 to +0.61  -0.51 to +0.61
+Input hold, model minus sign-off timer, FF           -3.26 to +0.84  -0.10 to +0.84
 Listed misses                                        2               0
 Model check, abstract check, self-test               pass, listed    pass
 ===================================================  ==============  ==============
 
 No slack fell. In the flat block 585 input hold figures rose at SS, by
 0.01 to 0.9 ps but for ``req_valid`` and ``cpl_tvalid``, three input setup
-figures rose by up to 0.36 ps, and the outputs did not move. The self-test failed the damaged model on ``cpl_tdata[0]`` alone
-(+19.90 ps) and the damaged abstract on its pin's layer alone.
+figures rose by up to 0.36 ps, and the outputs did not move. The self-test
+failed the damaged model on ``cpl_tdata[0]`` alone (+19.90 ps) and the
+damaged abstract on its pin's layer alone.
 
 5. Not checked
 --------------
 
 The layout was not rebuilt: the views came from copies of the r3 ECO
-results. The sign-off timer's port slacks were read at SS only. A top that
-is timed by the router's own timer with its default rule gives
-``req_valid`` and ``cpl_tvalid`` about 5 ps less hold margin against the
-flat block than against this model.
+results. Input setup against sign-off's timer did not change, and outputs
+were not compared with it. A top that is timed by the router's own timer
+with its default rule would see about 5 ps less hold margin on
+``req_valid`` and ``cpl_tvalid`` in a flat run than with this model.

@@ -131,8 +131,10 @@ them with their fixes.
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 | L6 | The placer left input port buffers up to 69 | medium   | Each port buffer more than 10 um from its  | hand-off model check, release   |
 |    | um from their pins, and the timing model    |          | pin is moved beside it after the clock     | run                             |
-|    | read those inputs up to 3.9 ps optimistic   |          | tree. pkt_tready stays 5.5 ps pessimistic  |                                 |
-|    | in hold, beyond the 3 ps tolerance.         |          | in hold at SS (listed, cause not found).   |                                 |
+|    | read those inputs up to 3.9 ps optimistic   |          | tree. pkt_tready, 5.5 ps pessimistic in    |                                 |
+|    | in hold, beyond the 3 ps tolerance.         |          | hold at SS, came from the router's joint   |                                 |
+|    |                                             |          | timing of gate inputs in the model writer, |                                 |
+|    |                                             |          | now off on both sides of the check.        |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 
 Review of the one-lane change

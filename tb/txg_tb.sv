@@ -19,6 +19,7 @@ module txg_tb;
   localparam int RING_RESET_MIN = 4;
   localparam int RATE_WARMUP    = 16;
   localparam int CPL_LOW_MAX    = 4;
+  localparam int RESTART_LOSS   = 3;
 
   // ----------------------------------------------------------------------
   // Ports of the block
@@ -302,6 +303,8 @@ module txg_tb;
   int           window_most_fragments = 0;
   int           window_lost        = 0;
   int           window_gained      = 0;
+  int           window_late        = 0;
+  int           window_late_most   = 0;
   string        window_gaps[$];
   bit           lanes_strict       = 1'b0;
   int           lanes_judged[6]    = '{default: 0};
@@ -1480,6 +1483,8 @@ module txg_tb;
     window_most_fragments = 0;
     window_lost           = 0;
     window_gained         = 0;
+    window_late           = 0;
+    window_late_most      = 0;
     window_gaps.delete();
   endfunction
 
@@ -1508,6 +1513,9 @@ module txg_tb;
         window_first_cost = cost;
       end else begin
         excess = beat_cycles[b] - window_previous - cost;
+        window_late += excess;
+        if (window_late > window_late_most)
+          window_late_most = window_late;
         if (excess > 0)
           window_lost += excess;
         else
@@ -1548,8 +1556,8 @@ module txg_tb;
     gaps    = "";
     foreach (window_gaps[i])
       gaps = {gaps, window_gaps[i]};
-    $display("lane_rule %s %0.1f (%0d beats allowed %0d cycles at %0d lanes, took %0d; %0d lost, %0d gained; gaps%s)",
-             name, percent, window_beats, window_allowed, lanes, span, window_lost, window_gained, gaps);
+    $display("lane_rule %s %0.1f (%0d beats allowed %0d cycles at %0d lanes, took %0d; %0d lost, %0d gained, at most %0d behind; gaps%s)",
+             name, percent, window_beats, window_allowed, lanes, span, window_lost, window_gained, window_late_most, gaps);
     if (counts) begin
       if (window_most_fragments > 4)
         fail($sformatf("bench fault: window %s holds a beat drawing on %0d fragments", name, window_most_fragments));
@@ -1610,6 +1618,13 @@ module txg_tb;
              name, rate, span > 2 * RATE_WARMUP ? rate_steady_beats : rate_beats, steady,
              span > 2 * RATE_WARMUP ? RATE_WARMUP : 0, rate_beats, span, gaps);
     window_close(name, 1'b1);
+
+    // Every completion of the batch was accepted before pkt_tready rose, so
+    // no beat may fall behind the lane rule, counted from the first beat,
+    // by more than the restart allows. lanes_round holds one queue back.
+    if (!lanes_strict && window_late_most > RESTART_LOSS)
+      fail($sformatf("%s: beats fell %0d cycles behind the lane rule after pkt_tready rose, at most %0d allowed",
+                     name, window_late_most, RESTART_LOSS));
   endtask
 
   function automatic int model_batch_packets(int batch);

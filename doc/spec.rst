@@ -793,7 +793,11 @@ Run             Content
 ==============  ===============================================================
 
 Every run also checks that ``cpl_tready`` is never low for more than four
-cycles in a row outside a reset.
+cycles in a row outside a reset. Each window that starts after ``pkt_tready``
+has filled the output, in the workload, review and second runs, is held to
+the restart allowance of *TXG Interface Specification*, section 5.1. Counted
+from the window's first beat, no beat may leave more than three cycles later
+than the lane rule allows.
 
 The workload run prints ``FIGURE lane_rule_rate_pct``, the output beats per
 100 of the cycles that the lane rule allows, which is the sum of
@@ -832,11 +836,13 @@ of 30 and 19 of 20. The survivors are listed below by their numbers in that
 draw, together with the context write-enable mutant of an earlier draw
 (109), which ``make proofs`` still proves. A survivor marked equivalent has
 a proof, which ``make proofs`` runs together with a broken copy that must
-fail. The others are open, with the reason that no run catches them. The
-changes of 27 and 101 were also applied by hand to a copy of the RTL of
-223163b and run through every bench run in the project's simulator, which
-gave the results quoted. The reason given for 25 comes from reading the
-RTL, and was not tried in a simulation.
+fail. The others are open, with the reason that no run catches them. Each of
+the five open changes was applied by hand to a copy of the RTL of faa2e0b,
+and every bench run was repeated in the project's simulator with the changed
+copy beside the design, on the same inputs. Every output port was compared
+in every cycle, the data outputs of ``tag_*``, ``tag_free_*`` and ``pkt_*``
+also while their valid was low. For 21, 25, 26 and 27 no port differed in
+any cycle of any run. Only 101 changed an output, and only its timing.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status
@@ -870,14 +876,19 @@ Mutant  Change                            Reason                                
                                           more, which can delay one pick by a
                                           cycle. Every run gave the same output,
                                           cycle for cycle, as the design.
-25      ``txg_sched``, ``consumed[3]``    The window entry three places past the      open, not caught
-        stuck at 1 where a step clears    head loses its readiness for one cycle
-        ``win_ready``                     after a step and takes it back in the
-                                          next, so at most a beat that needs that
-                                          entry in that cycle waits one cycle.
-101     ``txg_pkt_out``, ``count_stay     The hold of the output stages starts one    open, timing only
-        >= 3`` stuck at 0 in              beat later. Only the timing of the restart
-        ``hold_pop``                      after back-pressure moves (workload seed
-                                          1 on the RTL of 223163b: 100.0 against
-                                          100.2), and no beat changes.
+25      ``txg_sched``, ``consumed[3]``    Window entry 2 loses its readiness at a     open, not visible
+        stuck at 1 where a step clears    step while the head is entry 3. With one    at a port
+        ``win_ready`` of entry 2          lane a walk reads only the head and a
+                                          chain only the entry after it, and the
+                                          entry takes its readiness back in the
+                                          cycle after the head first moves, one
+                                          move before a chain could read it.
+101     ``txg_pkt_out``, ``count_stay     The output stages are never held in a       open, timing only
+        >= 3`` stuck at 0 in              cycle in which a beat leaves, so beats
+        ``hold_pop``                      move into the buffer and ``pipe_stop``
+                                          can fall a cycle later. The restart after
+                                          back-pressure moves by up to two cycles
+                                          either way and no beat changes. Every
+                                          window stayed within the three cycles of
+                                          the restart allowance, as with the design.
 ======  ================================  ==========================================  =====================

@@ -843,6 +843,9 @@ copy beside the design, on the same inputs. Every output port was compared
 in every cycle, the data outputs of ``tag_*``, ``tag_free_*`` and ``pkt_*``
 also while their valid was low. For 21, 25, 26 and 27 no port differed in
 any cycle of any run. Only 101 changed an output, and only its timing.
+Sign-off's mutant check on the bench of cb32910, with the restart check,
+drew the same mutants and again caught 26 of 30 and 19 of 20, with the same
+five survivors.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status

@@ -35,12 +35,16 @@ r1     ``make signoff`` from a clean checkout of the first         f2b5951   sto
        release candidate                                                     superseded
 r2     ``make signoff`` from a clean checkout of the RTL with the  12ef33c   hand-off model check
        fourth output slot and the context prefetch                           failed
-r3     ``make signoff`` from a clean checkout, the release run,    baa4d55   see each section
-       with the project's checks and the hand-off views
+r3     ``make signoff`` from a clean checkout, the second          baa4d55   see each section
+       release candidate, with the project's checks
 h18    ``make handoff`` on the layout of the frozen RTL with the   f2b5951   model and abstract
        clock root buffers at their pins                                      checks passed
 h19    ``make handoff`` on copies of the r3 layout, with each      cd7714c   model and abstract
        gate input timed on its own                                           checks passed
+r4     ``make signoff`` from a clean checkout, before the hand-    fde2cd6   SIGNOFF PASS, model
+       off fix, with the project's checks                                    check by a listed miss
+r5     ``make signoff`` from a clean checkout, the release run,    3946fa6   SIGNOFF PASS, every
+       with the project's checks and the hand-off views                      project check passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -673,6 +677,11 @@ constraints, the model's input hold slack lies between 1.23 ps below and
 0.84 above at FF. In r3 the lower ends were 6.58, 3.71 and 3.26 ps below,
 and the upper ends were the same.
 
+The release run r5 rebuilt every view from a clean checkout and ran the
+same check on them. It passed at SS, TT and FF with an empty list of
+misses, and gave the same most optimistic inputs and largest differences as
+h19.
+
 The results of h4, on the hand-off views of the four-lane layout, are
 listed below. Every difference beyond the tolerance there is the common
 path credit, up to 35 ps at SS on the tag outputs, and the rest stays
@@ -733,17 +742,17 @@ stale row.
 =====================
 
 The layout of t16, its DEF, its final report and its scan chain report were
-read for sections 2, 6, 8.2 and 9. The release layout (r3, commit baa4d55)
+read for sections 2, 6, 8.2 and 9. The release layout (r5, commit 3946fa6)
 differs from t16 in its RTL, repair margins, frozen outline, clock root
-buffers and input port buffers, but not in its pins, straps or chains.
-Sections 3.1, 8.1 and 11 give the figures of r3. In r3 every sign-off check
-passed except the planted faults, whose check could not plant one patch,
-and every project check passed except the hand-off model check, whose one
-miss is described in section 11.1. Run h19 removed that miss on copies of
-the r3 layout.
+buffers and input port buffers, but not in its pins, straps or chains. It
+has the same content as the layout of r3 (commit baa4d55): the ECO stage's
+DEF and netlist and the synthesized netlist are equal in the builds of r3,
+r4 and r5. Sections 3.1 and 8.1 give the figures of r3, which r5 repeated.
+In r5 every sign-off check passed (SIGNOFF PASS) and so did every project
+check, the hand-off model check with no listed miss.
 
 Power and IR drop in mode ``shift`` were not analysed. The lane-rule rate
-of the workload run is 100.6 in sign-off's bench on r3 (seed 1) and 100.8
+of the workload run is 100.6 in sign-off's bench on r5 (seed 1) and 100.8
 at seed 95. Every power and IR figure, and every timing figure of a path
 through a RAM or regfile, rests on the kit's typical-only macro models and
 is an estimate.

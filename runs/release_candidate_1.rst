@@ -7,7 +7,7 @@ f2b5951. Release 1.0 is described in ``runs/release_1_0.rst``.
 1. Run
 ------
 
-Release 1.0 is commit f2b5951, the frozen RTL of 223163b with the flow
+The candidate is commit f2b5951, the frozen RTL of 223163b with the flow
 of the one-lane closure. ``make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=5 FLOW_THREADS=8`` ran from a clean clone of that commit,
 with an empty build folder, from 23:20 UTC. It built the libraries, the

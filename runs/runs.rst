@@ -76,6 +76,10 @@ ob4 (2a296a7)            final           +19.5   0       +9.8    0 (10)     0   
 ob4 (2a296a7)            sign-off slack  +20.7   0       +10.6   -          -    -       output_buffer_restart.rst
 r2 (12ef33c)             final           +28.0   0       +11.3   -          0    -       handoff_port_buffers.rst
 pb (baa4d55)             final           +28.3   0       +12.0   -          0    -       handoff_port_buffers.rst
-r3 (baa4d55)             final           +28.3   0       +12.0   0 (18)     0    36,339  release_1_0.rst
-r3 (baa4d55)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_1_0.rst
+r3 (baa4d55)             final           +28.3   0       +12.0   0 (18)     0    36,339  release_candidate_2.rst
+r3 (baa4d55)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_candidate_2.rst
+r4 (fde2cd6)             final           +28.3   0       +12.0   -          0    36,339  release_1_0.rst
+r4 (fde2cd6)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_1_0.rst
+r5 (3946fa6)             final           +28.3   0       +12.0   -          0    36,339  release_1_0.rst
+r5 (3946fa6)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_1_0.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -15,7 +15,9 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# power and static IR drop at SS, the corner of the specification's targets
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128   = 2.5
 macro_mw.fakeregfile_32x46 = 0.4
 
@@ -121,3 +123,8 @@ min    = 100
 [[goal]]
 figure = "bench_max_first_beat_cycles"
 max    = 14
+
+# frozen outline: 58% starting utilization at 1.5:1, height over width
+[[goal]]
+figure = "die_area_um2"
+max    = 58790

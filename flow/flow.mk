@@ -151,7 +151,8 @@ $(FLOW_RESULTS)/4_cts.v $(FLOW_RESULTS)/5_1_grt.v $(FLOW_RESULTS)/5_route.v: $(F
 FLOW_HOOKS    := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/port_buffers.tcl \
                  $(wildcard $(PNR_HOOKS)/layout.mk $(PNR_HOOKS)/hooks_*.tcl)
 
-$(eval $(call content_stamp,flow-cts,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl))
+$(eval $(call content_stamp,flow-cts,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl \
+                                   $(FLOW_ROOT)/flow/scan_order.tcl))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/flow-cts.sha256
 	$(FLOW_MAKE) do-cts

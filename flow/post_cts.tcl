@@ -284,6 +284,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Scan chains by leaf clock net
+# ----------------------------------------------------------------------
+
+# Stitched by location before the tree existed, most shift paths ran from
+# one leaf net to another, and 5% OCV on the unshared part of the tree
+# then called for hold buffers on them. The chains are ordered again now
+# that the leaves are known, ahead of every hold repair, and the new scan
+# nets are buffered before the repairs read their slews.
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------
 

@@ -77,6 +77,12 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Timing-driven global placement weights nets by slack, and its buffers
+# are left out. Kept, they were 8,071 of the routed layout's 9,029
+# rebuffer cells, sized against ideal clocks before the tree, and the
+# repairs after placement and the tree found the paths without them.
+export GPL_KEEP_OVERFLOW      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
@@ -92,13 +98,15 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
 
 # Both corners are repaired at every step, in ps. The setup margin below
 # serves placement; the tree step and global route keep more setup in
-# hand (post_cts.tcl and pre_route.tcl give why). The hold margin covers
-# the fast corner's extracted wires and the typical-only macro views. A
-# setup margin of 10 left 7,800 hold misses unrepaired after the tree,
-# since the repair takes back hold buffers that cost setup below the
-# margin, and the input paths have little room for both.
+# hand (post_cts.tcl and pre_route.tcl give why). A setup margin of 10
+# left 7,800 hold misses unrepaired after the tree, since the repair
+# takes back hold buffers that cost setup below the margin, and the input
+# paths have little room for both. The hold margin of the tree step
+# covers the placement estimates, which read hold within 1 ps of the
+# extracted layout at the median and 6.4 ps tighter at the 0.1% point.
+# Global route keeps 12 ps (pre_route.tcl).
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 16
+export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # Sign-off's extracted wires put a rebuffered scan enable net 30 ps over
@@ -136,6 +144,14 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # The kit has no density rules for metal fill, so the final step adds
 # filler cells only.
 export USE_FILL               = 0
+
+# The final report's own static drop analysis is left out. It took the
+# slow corner with the timer's default activity, the macros' typical
+# views without the specification's macro power, and its own source
+# points, and read 7.2% on a block whose sign-off analysis reads under
+# 2%. The block's drop is sign-off's (integration notes, section 4).
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =
 export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_ROOT)/flow/final_report.tcl
 

@@ -168,7 +168,8 @@ cts: $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts.v
 # slack (ps) at the slow corner.
 FLOW_ROUTE_FLOOR ?= -15
 
-$(eval $(call content_stamp,flow-grt,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_route.tcl $(FLOW_ROOT)/flow/post_route.tcl))
+$(eval $(call content_stamp,flow-grt,$(FLOW_HOOKS) $(FLOW_ROOT)/flow/pre_route.tcl $(FLOW_ROOT)/flow/post_route.tcl \
+                                   $(FLOW_ROOT)/flow/hold_trim.tcl))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/flow-grt.sha256
 	$(FLOW_MAKE) do-5_1_grt
@@ -227,10 +228,11 @@ ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFO
 
 # The hold margin covers the difference between the stage's extraction and
 # timing and sign-off's, which was 2.2 ps on a four-lane layout (run record
-# "Hold at the inputs and the ECO stage", section 2).
+# "Hold at the inputs and the ECO stage", section 2), with sign-off's aim
+# of 5 ps of hold at every corner.
 # A delay buffer goes only on a branch with at least ECO_DELAY_SETUP of
 # setup slack (ps).
-ECO_HOLD_MARGIN   ?= 5
+ECO_HOLD_MARGIN   ?= 8
 ECO_SETUP_MARGIN  ?= 0
 ECO_DELAY_CELL    ?= BUFx2_ASAP7_75t_R
 ECO_DELAY_ROUNDS  ?= 6

@@ -328,8 +328,9 @@ estimate_parasitics -placement
 # layout, and four of them on one path cost 144 ps at SS. The repair keeps
 # 15 ps of setup in hand, so that hold stops short of it and global route
 # repairs the rest on better wires.
+# Ends that already meet the hold margin get no further padding.
 set ::env(SETUP_SLACK_MARGIN) 15
-repair_timing_helper
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

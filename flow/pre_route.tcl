@@ -32,3 +32,8 @@ set_global_routing_layer_adjustment M7 0.20
 # hold repair of post_route.tcl too, keep 20 ps of setup in hand, so that
 # hold buffers stop short of it and the extracted layout checks the rest.
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# Global routes read hold within 0.2 ps of the extracted layout at the
+# median and 10.8 ps tighter at the 0.1% point, so the steps here keep
+# 12 ps, and the ECO stage mends what extraction finds under its margin.
+set ::env(HOLD_SLACK_MARGIN) 12

@@ -223,6 +223,33 @@ include model/model.mk
 -include tb/gates.mk
 
 # ----------------------------------------------------------------------
+# Repair cell classes
+# ----------------------------------------------------------------------
+
+# The ECO netlist is read with every netlist that the layout steps wrote
+# before it, so that each repair cell is put down to the step that added it.
+REPAIR_DIR     := build/repair_cells
+REPAIR_NETLIST ?= $(ECO_RESULTS)/6_final.v
+REPAIR_STAGES  := $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v)
+REPAIR_MODELS   = --cells $(GATES_RVT) $(GATES_RAM) $(GATES_REGFILE)
+
+.PHONY: repair-cells repair-cells-selftest
+repair-cells: gates-models $(REPAIR_STAGES) $(REPAIR_NETLIST)
+	mkdir -p $(REPAIR_DIR)
+	$(PYTHON) scripts/repair_cells.py $(REPAIR_NETLIST) --stages $(REPAIR_STAGES) $(REPAIR_MODELS) \
+	  --report $(REPAIR_DIR)/report.txt --tsv $(REPAIR_DIR)/report.tsv
+
+# The bad netlist leaves the output of one hold cell open.
+repair-cells-selftest: gates-models
+	mkdir -p $(REPAIR_DIR)
+	$(PYTHON) scripts/repair_cells.py tests/cases/repair_cells_bad.v --top repair_cells_bad $(REPAIR_MODELS) \
+	  > $(REPAIR_DIR)/selftest.txt 2>&1; \
+	status=$$?; cat $(REPAIR_DIR)/selftest.txt; \
+	test $$status -eq 1 \
+	  && grep -q 'cannot follow the chain from hold2: net net5 has no load' $(REPAIR_DIR)/selftest.txt \
+	  && echo "repair-cells-selftest: failed as expected"
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 

@@ -149,7 +149,7 @@ export USE_FILL               = 0
 # slow corner with the timer's default activity, the macros' typical
 # views without the specification's macro power, and its own source
 # points, and read 7.2% on a block whose sign-off analysis reads under
-# 2%. The block's drop is sign-off's (integration notes, section 4).
+# 2%. The block's drop is sign-off's (TXG Integration Notes, section 8.1).
 export PWR_NETS_VOLTAGES      =
 export GND_NETS_VOLTAGES      =
 export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/final.tcl

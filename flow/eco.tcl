@@ -78,7 +78,9 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_before  [worst_slack -min]
 set setup_before [worst_slack -max]
-utl::info FLW 960 [format "routed database: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set slew_before  [sta::max_slew_violation_count]
+utl::info FLW 960 [format "routed database: setup %.1f ps, hold %.1f ps, %d pins over their slew limit" \
+  $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------
 # Repair
@@ -87,7 +89,7 @@ utl::info FLW 960 [format "routed database: setup %.1f ps, hold %.1f ps" $setup_
 # Only a violation starts a round. Without one, the database goes out as
 # it came in, so that later steps read the same files either way.
 set changed 0
-if {$hold_before < 0 || $setup_before < 0} {
+if {$hold_before < 0 || $setup_before < 0 || $slew_before > 0} {
   set changed 1
 
   # masters and places before the repair
@@ -112,6 +114,12 @@ if {$hold_before < 0 || $setup_before < 0} {
     global_route
   }
   global_route -start_incremental
+
+  # Extracted wires can take a net over a slew limit that the estimates of
+  # the flow met, such as an inverter that drives two RAM pins apart.
+  if {$slew_before > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
 
   # Ends that already meet the margin get no padding, and no cell of the
   # tree or of met paths moves.

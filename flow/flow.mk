@@ -234,6 +234,7 @@ ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFO
 # setup slack (ps).
 ECO_HOLD_MARGIN   ?= 8
 ECO_SETUP_MARGIN  ?= 0
+ECO_SLEW_MARGIN   ?= 5
 ECO_DELAY_CELL    ?= BUFx2_ASAP7_75t_R
 ECO_DELAY_ROUNDS  ?= 6
 ECO_DELAY_SETUP   ?= 40
@@ -245,6 +246,7 @@ ECO_RUN        = FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(abspath $(FLOW_SDC)) \
                  ECO_SLOW_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_SS_nldm_*.lib) $(ECO_MACROS)" \
                  ECO_FAST_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_FF_nldm_*.lib) $(ECO_MACROS)" \
                  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+                 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
                  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_ROUNDS=$(ECO_DELAY_ROUNDS) \
                  ECO_DELAY_SETUP=$(ECO_DELAY_SETUP) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
                  $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/eco.tcl

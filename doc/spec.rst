@@ -743,14 +743,29 @@ holds.
 11 Test
 =========
 
-Scan is full, with 16 chains. Chains 0 to 14 run on ``clk`` and hold about
-1,230 flops each. Chain 15 runs on ``ring_clk`` and holds the flops of the ring
-clock domain. Flops are swapped to scan flops after the floorplan and stitched by
-location after the first global placement, and ``scan_out`` is tied low in
-the RTL until then. The ``SDFH`` cells have only a QN output, so every chain
-inverts at each flop, and the shift simulation expects that. Clock gates take
+Scan is full, with 16 chains. Chains 0 to 14 run on ``clk`` and hold
+1,148 or 1,149 flops each. Chain 15 runs on ``ring_clk`` and holds the 86
+flops of the ring clock domain. Flops are swapped to scan flops after the
+floorplan and stitched by location after the first global placement, and
+``scan_out`` is tied low in the RTL until then.
+
+Once the clock tree is built, and before any hold repair, the chains are
+ordered again by leaf clock net. The tree is walked depth first from its
+root, taking the nearest branch first, so that the flops of one leaf net
+(the output of a leaf buffer or of a clock gate) follow one another by
+nearest neighbour, and a chain passes to another leaf only where a group
+ends, most often to a sibling below the same buffer. The order is cut into
+15 core chains of equal count, which take the core scan ports by their
+centres from west to east, and no chain ends on a synchronizer's first
+stage. Launch and capture of a shift path then share their whole clock
+path on almost every flop, and the 5% OCV on the unshared part of the tree
+no longer calls for hold buffers there. The chain report is written after
+this step, and the shift simulation compares the traced chains with it.
+
+The ``SDFH`` cells have only a QN output, so every chain inverts at each
+flop, and the shift simulation expects that. Clock gates take
 ``test_mode`` on their SE pin, so every gate is open in test. Shift runs at
-200 MHz on both clocks, and a 1,230-flop chain loads in 6.2 us. The shift
+200 MHz on both clocks, and a 1,149-flop chain loads in 5.7 us. The shift
 simulation flushes a pattern through every chain.
 
 =================

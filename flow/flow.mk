@@ -305,7 +305,7 @@ HANDOFF_HOOKS   = $(PNR_HOOKS)/hooks_handoff.tcl
 HANDOFF_RUN     = HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(HANDOFF_LAYOUT).def \
                   HANDOFF_SPEF=$(HANDOFF_LAYOUT).spef FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
                   $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/handoff.tcl
-HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt) \
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/txg,.odb .def .gds .v .spef .lef _cells.rpt _scan_order.rpt) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txg_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txg_$(corner).lib)
 
@@ -318,6 +318,12 @@ $(HANDOFF_DIR)/txg.lef: $(HANDOFF_LAYOUT).def $(FLOW_ROOT)/flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=abstract HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) > $(HANDOFF_DIR)/txg_lef.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_DIR)/txg_lef.log; exit 1; }
+
+# The scan order for the test program, as the tree step wrote it. The ECO
+# stage moves no flop on its chain.
+$(HANDOFF_DIR)/txg_scan_order.rpt: $(FLOW_REPORTS)/scan_order.rpt
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 $(HANDOFF_DIR)/txg_cells.rpt: $(HANDOFF_LAYOUT).v $(LIB_STAMP)
 	mkdir -p $(HANDOFF_DIR)

@@ -114,8 +114,9 @@ set_io_pin_constraint -pin_names {rst_n ring_clk ring_rst_n scan_en test_mode} \
 set_io_pin_constraint -pin_names [concat [ports ring_in_*] [ports ring_out_*] scan_in\[15\] scan_out\[15\]] \
   -region top:[expr {$north_middle + 6}]-[expr {$north_middle + 30}]
 
-# Core chains stitch within 15 strips of equal flop count, so each
-# chain's ports stand at the top of its strip.
+# The core chains' ports stand in 15 equal parts of the edge. The chains
+# take them in the order of their centres from west to east, at the
+# stitch and again when they are ordered by leaf clock net.
 set strip_width [expr {($die_x1 - $die_x0) / 15.0}]
 for {set chain 0} {$chain < 15} {incr chain} {
   set x [expr {$die_x0 + ($chain + 0.5) * $strip_width}]

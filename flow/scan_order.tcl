@@ -347,18 +347,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
   dict set out_buffers $chain $input
 }
 
-# SDFH has only QN, so every flop passes its inverted state on.
+# SDFH has only QN, so every flop passes its inverted state on. The order
+# report gives each flop's place for the test program, with the number of
+# inversions from the scan input to its state.
 set report   [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %7s %9s  %s" chain clock flops crossings "first / last"]
+set order_report [open $::env(REPORTS_DIR)/scan_order.rpt w]
+puts $order_report [format "%-6s %-9s %-9s %s  %s" chain position inverted "flop" "leaf clock net"]
 set crossings 0
 dict for {chain order} $new_chains {
   set previous [order_port_buffer_output [$block findBTerm scan_in\[$chain\]]]
   set previous_clock ""
   set chain_crossings 0
+  set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     set clock [[[$inst findITerm CLK] getNet] getName]
+    puts $order_report [format "%-6d %-9d %-9d %s  %s" $chain $position [expr {$position % 2}] \
+      [string map {\\ ""} [$inst getName]] [string map {\\ ""} $clock]]
+    incr position
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       incr chain_crossings
     }
@@ -372,6 +380,7 @@ dict for {chain order} $new_chains {
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
+close $order_report
 
 # Buffers and inverters left with no load go, back to the first cell
 # that still drives something.

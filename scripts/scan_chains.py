@@ -393,6 +393,27 @@ def flop_output(design, name, pin):
     return instance is not None and pin == "QN" and SCAN_PINS <= set(instance["pins"])
 
 
+# The order report: chain, position, inversions, flop and leaf clock net
+# on each line after the heading.
+def read_order_report(path):
+    orders = {}
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].split()[:3] == ["chain", "position", "inverted"]:
+        raise NetlistError(f"{path} has no order heading")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 5 or not all(field.isdigit() for field in fields[:3]):
+            raise NetlistError(f"{path}:{number}: cannot read '{line}'")
+        chain, position = int(fields[0]), int(fields[1])
+        order = orders.setdefault(chain, [])
+        if position != len(order):
+            raise NetlistError(f"{path}:{number}: position {position} of chain {chain} out of turn")
+        order.append(fields[3])
+    if not orders:
+        raise NetlistError(f"no flops in {path}")
+    return orders
+
+
 def read_stitch_report(path):
     lengths = {}
     for line in open(path):
@@ -469,6 +490,19 @@ def command_trace(arguments):
             if stitched.get(chain) != len(record["flops"]):
                 faults.append(f"chain {chain} holds {len(record['flops'])} flops, the stitch report {stitched.get(chain)}")
 
+    # Every flop must stand where the order report puts it.
+    if arguments.order:
+        orders = read_order_report(arguments.order)
+        for chain, record in sorted(chains.items()):
+            traced = [flop.lstrip("\\") for flop in record["flops"]]
+            reported = orders.get(chain, [])
+            for position in range(max(len(traced), len(reported))):
+                found = traced[position] if position < len(traced) else "nothing"
+                expected = reported[position] if position < len(reported) else "nothing"
+                if found != expected:
+                    faults.append(f"chain {chain} position {position} holds {found}, the order report {expected}")
+                    break
+
     lines = [f"{'chain':<6} {'clock':<9} {'flops':>6} {'invert':>6}  first / last"]
     for chain, record in sorted(chains.items()):
         flops = record["flops"]
@@ -530,6 +564,7 @@ def main():
     trace = commands.add_parser("trace")
     common(trace)
     trace.add_argument("--expect", help="stitch report with the chain lengths")
+    trace.add_argument("--order", help="order report with each flop's chain and position")
     trace.add_argument("--report")
     trace.add_argument("--header", help="SystemVerilog include with lengths and inversions")
     trace.add_argument("--stubs", help="port-only models of the --stub macros")

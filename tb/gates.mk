@@ -37,6 +37,7 @@ gates-models:
 
 SCAN_NETLIST        ?= $(ECO_RESULTS)/6_final.v
 SCAN_STITCH_REPORT  ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_ORDER_REPORT   ?= $(FLOW_REPORTS)/scan_order.rpt
 SCAN_DIR            := $(GATES_DIR)/scan
 SCAN_BROKEN         := $(SCAN_DIR)/broken.v
 SCAN_BREAK_CHAIN    ?= 3
@@ -48,15 +49,17 @@ SCAN_RUN        = timeout $(GATES_TIMEOUT) $(GATES_SIM) $(SIM_CELL_ARGS) $(SIM_I
                   tb/scan_shift_tb.sv $(1) $(GATES_CELLS) $(SCAN_DIR)/macros.v $(SIM_TOP_ARG) scan_shift_tb
 
 # Every scan flop must lie on one chain from scan_in[i] to scan_out[i] of
-# one clock, as long as the stitch step reported. The lengths and
-# inversions found are what the flush expects.
+# one clock, as long as the chain report and in the place that the order
+# report gives. The lengths and inversions found are what the flush
+# expects.
 scan-trace: gates-models
 	@test -s "$(SCAN_NETLIST)" || { echo "scan-trace: no netlist $(SCAN_NETLIST)"; exit 1; }
-	@test -s "$(SCAN_STITCH_REPORT)" || { echo "scan-trace: no stitch report $(SCAN_STITCH_REPORT)"; exit 1; }
+	@test -s "$(SCAN_STITCH_REPORT)" || { echo "scan-trace: no chain report $(SCAN_STITCH_REPORT)"; exit 1; }
+	@test -s "$(SCAN_ORDER_REPORT)" || { echo "scan-trace: no order report $(SCAN_ORDER_REPORT)"; exit 1; }
 	mkdir -p $(SCAN_DIR)
 	rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/macros.v
 	$(GATES_PYTHON) scripts/scan_chains.py trace $(SCAN_NETLIST) $(SCAN_TRACE_ARGS) \
-	  --expect $(SCAN_STITCH_REPORT) --report $(SCAN_DIR)/chains.rpt \
+	  --expect $(SCAN_STITCH_REPORT) --order $(SCAN_ORDER_REPORT) --report $(SCAN_DIR)/chains.rpt \
 	  --header $(SCAN_DIR)/scan_chains.svh --stubs $(SCAN_DIR)/macros.v $(addprefix --stub ,$(GATES_MACROS))
 
 scan-shift: scan-trace
@@ -66,7 +69,8 @@ scan-shift: scan-trace
 
 # One link of a copy is moved past a flop. The trace must find the fork
 # and the lost flop, and the flush, which expects the chains as stitched,
-# must fail on that chain alone.
+# must fail on that chain alone. An order report with two flops of that
+# chain swapped must fail the trace of the true netlist at that place.
 scan-shift-selftest: scan-trace
 	$(GATES_PYTHON) scripts/scan_chains.py break $(SCAN_NETLIST) $(SCAN_BROKEN) $(SCAN_TRACE_ARGS) \
 	  --chain $(SCAN_BREAK_CHAIN) --position $(SCAN_BREAK_POSITION)
@@ -80,6 +84,17 @@ scan-shift-selftest: scan-trace
 	test $$status -ne 0 \
 	  && grep -qE '^chain +$(SCAN_BREAK_CHAIN) .* FAIL$$' $(SCAN_DIR)/broken_shift.log \
 	  && grep -q 'SCAN SHIFT FAIL: 1 of 16 chains' $(SCAN_DIR)/broken_shift.log
+	awk -v chain=$(SCAN_BREAK_CHAIN) -v position=$(SCAN_BREAK_POSITION) \
+	  '$$1 == chain && $$2 == position { split($$0, first); next } \
+	   $$1 == chain && $$2 == position + 1 { print first[1], first[2], first[3], $$4, first[5]; \
+	     print $$1, $$2, $$3, first[4], $$5; next } { print }' \
+	  $(SCAN_ORDER_REPORT) > $(SCAN_DIR)/swapped_order.rpt
+	! cmp -s $(SCAN_ORDER_REPORT) $(SCAN_DIR)/swapped_order.rpt
+	$(GATES_PYTHON) scripts/scan_chains.py trace $(SCAN_NETLIST) $(SCAN_TRACE_ARGS) \
+	  --order $(SCAN_DIR)/swapped_order.rpt > $(SCAN_DIR)/swapped_trace.log 2>&1; status=$$?; \
+	grep -E 'FAULT|scan chains' $(SCAN_DIR)/swapped_trace.log; \
+	test $$status -eq 1 \
+	  && grep -q 'chain $(SCAN_BREAK_CHAIN) position $(SCAN_BREAK_POSITION) holds ' $(SCAN_DIR)/swapped_trace.log
 	@echo "scan-shift-selftest: failed as expected"
 
 # ----------------------------------------------------------------------

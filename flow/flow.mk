@@ -227,12 +227,15 @@ ECO_LOGS      := $(ECO_OUT)/logs/asap7/txg/base
 ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
 
 # The hold margin covers the difference between the stage's extraction and
-# timing and sign-off's, which was 2.2 ps on a four-lane layout (run record
-# "Hold at the inputs and the ECO stage", section 2), with sign-off's aim
-# of 5 ps of hold at every corner.
+# timing and sign-off's, with sign-off's aim of 5 ps of hold at every
+# corner. Over the 21,293 ends under 40 ps at FF of the first layout with
+# chains ordered by leaf, sign-off read hold 0.75 ps lower at the median
+# and up to 10.5 ps lower on regfile inputs, whose clock passes two more
+# buffers than their launch, and one wdata input came to 3.7 ps there
+# against 8.9 ps in the stage.
 # A delay buffer goes only on a branch with at least ECO_DELAY_SETUP of
 # setup slack (ps).
-ECO_HOLD_MARGIN   ?= 8
+ECO_HOLD_MARGIN   ?= 12
 ECO_SETUP_MARGIN  ?= 0
 ECO_SLEW_MARGIN   ?= 5
 ECO_DELAY_CELL    ?= BUFx2_ASAP7_75t_R
@@ -261,7 +264,9 @@ ECO_MAKE       = $(MAKE) --no-print-directory -C $(ECO_OUT) -f $(FLOW_HOME)/Make
                    OPENROAD_EXE=$(FLOW_PNR) \
                    NUM_CORES=$(FLOW_THREADS)
 
-$(eval $(call content_stamp,flow-eco,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/stage_report.tcl))
+# The stage's settings stand above in this file, so it is an input too.
+$(eval $(call content_stamp,flow-eco,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/stage_report.tcl \
+                                   $(FLOW_ROOT)/flow/flow.mk))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_INPUT) $(STAMP_DIR)/flow-eco.sha256 $(LIB_STAMP)
 	rm -rf $(ECO_RESULTS)

@@ -21,23 +21,36 @@ foreach lib [setting TIMING_LIBS] {
 # the model was written with, from the tool's hook for the hand-off views.
 source [file join [setting FLOW_TOOL_HOOKS] hooks_handoff.tcl]
 
-# Worst path of each port, in ps, with the common clock path credit that
-# the timer gave it. A port without a check is written as none.
-proc worst_path {side port} {
+# Worst slack of each port, in ps. A port without a check is written as
+# none.
+proc worst_slack_of {side port} {
   set direction [get_property $port direction]
   set ends [expr {$direction eq "input" ? "-from" : "-to"}]
   with_output_to_variable text {
     report_checks $ends $port -path_delay $side -format json
   }
   if {![regexp {"slack":\s*([-+0-9.eE]+)} $text]} {
-    return {none 0}
+    return none
   }
 
   # The report rounds to four digits, so the slack comes from the port.
-  set slack [get_property $port slack_$side]
-  set credit 0
-  regexp {"crpr":\s*([-+0-9.eE]+)} $text -> credit
-  list [format %.3f $slack] [format %.3f [expr {abs($credit) * 1e12}]]
+  format %.3f [get_property $port slack_$side]
+}
+
+# The common clock path credit of a port is what its worst slack loses
+# without that credit, which the model cannot carry. It can come from
+# another path than the worst one with the credit: tag_valid's worst setup
+# path had 15.7 ps of credit, and a path 0.6 ps behind it 32.6 ps.
+proc worst_path {side port} {
+  set slack [worst_slack_of $side $port]
+  if {$slack eq "none" || ![info exists ::slack_without_credit]} {
+    return [list $slack 0.000]
+  }
+  set without [dict get $::slack_without_credit [get_full_name $port] $side]
+  if {$without eq "none"} {
+    return [list $slack 0.000]
+  }
+  list $slack [format %.3f [expr {max(0.0, $slack - $without)}]]
 }
 
 proc write_slacks {file} {
@@ -79,6 +92,15 @@ if {$view eq "flat"} {
   read_spef [setting TIMING_SPEF]
   read_sdc [setting TIMING_SDC]
   set_propagated_clock [all_clocks]
+
+  sta::set_crpr_enabled 0
+  set ::slack_without_credit [dict create]
+  foreach port [get_ports *] {
+    foreach side {max min} {
+      dict set ::slack_without_credit [get_full_name $port] $side [worst_slack_of $side $port]
+    }
+  }
+  sta::set_crpr_enabled 1
 
   write_slacks $out/flat.tsv
   write_sdc -digits 4 $out/flat.sdc

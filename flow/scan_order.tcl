@@ -313,11 +313,74 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set core_ports [lsort -integer -index 1 $core_ports]
 
+# A cut leaves a chain's ends wherever the order stood, up to 240 um from
+# its ports, and the functional timing of those port paths then pulled
+# the tree apart in repair. The leaf group nearest the scan input moves to
+# the front of the chain and the one nearest the scan output to its end,
+# which keeps every group whole and the number of crossings.
+proc order_pin_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc order_groups {order} {
+  set groups {}
+  set group  {}
+  set clock  ""
+  foreach inst $order {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$net ne $clock && [llength $group] > 0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $inst
+    set clock $net
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc order_nearest_group {groups place} {
+  set best 0
+  set best_distance inf
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach inst [lindex $groups $index] {
+      set distance [order_distance [order_centre $inst] $place]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc order_ends {order chain} {
+  set groups [order_groups $order]
+  if {[llength $groups] < 3} {
+    return $order
+  }
+  set out_place [order_pin_place scan_out\[$chain\]]
+  set in_place  [order_pin_place scan_in\[$chain\]]
+
+  set last   [order_nearest_group $groups $out_place]
+  set tail   [lindex $groups $last]
+  set groups [lreplace $groups $last $last]
+  set first  [order_nearest_group $groups $in_place]
+  set head   [lindex $groups $first]
+  set groups [lreplace $groups $first $first]
+
+  set head [lindex [order_leaf $head $in_place] 0]
+  set tail [lreverse [lindex [order_leaf $tail $out_place] 0]]
+  return [concat $head {*}$groups $tail]
+}
+
 set new_chains [dict create]
 for {set piece 0} {$piece < 15} {incr piece} {
-  dict set new_chains [lindex [lindex $core_ports $piece] 0] [order_clear_end [lindex [lindex $pieces $piece] 1]]
+  set chain [lindex [lindex $core_ports $piece] 0]
+  dict set new_chains $chain [order_clear_end [order_ends [lindex [lindex $pieces $piece] 1] $chain]]
 }
-dict set new_chains 15 [order_clear_end $ring_order]
+dict set new_chains 15 [order_clear_end [order_ends $ring_order 15]]
 
 # ----------------------------------------------------------------------
 # Stitch
@@ -355,7 +418,11 @@ puts $report [format "%-6s %-9s %7s %9s  %s" chain clock flops crossings "first 
 set order_report [open $::env(REPORTS_DIR)/scan_order.rpt w]
 puts $order_report [format "%-6s %-9s %-9s %s  %s" chain position inverted "flop" "leaf clock net"]
 set crossings 0
+set farthest  0
 dict for {chain order} $new_chains {
+  set farthest [expr {max($farthest, \
+    [order_distance [order_centre [lindex $order 0]] [order_pin_place scan_in\[$chain\]]], \
+    [order_distance [order_centre [lindex $order end]] [order_pin_place scan_out\[$chain\]]])}]
   set previous [order_port_buffer_output [$block findBTerm scan_in\[$chain\]]]
   set previous_clock ""
   set chain_crossings 0
@@ -414,4 +481,6 @@ foreach net $old_nets {
   }
 }
 
-utl::info FLW 967 "scan chains ordered by leaf clock net: [dict size $::order_leaves] leaf nets, $crossings leaf crossings, $removed scan buffers removed"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+utl::info FLW 967 [format "scan chains ordered by leaf clock net: %d leaf nets, %d leaf crossings, ends within %.1f um of their ports, %d scan buffers removed" \
+  [dict size $::order_leaves] $crossings [expr {double($farthest) / $dbu}] $removed]

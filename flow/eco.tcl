@@ -86,10 +86,11 @@ utl::info FLW 960 [format "routed database: setup %.1f ps, hold %.1f ps, %d pins
 # Repair
 # ----------------------------------------------------------------------
 
-# Only a violation starts a round. Without one, the database goes out as
-# it came in, so that later steps read the same files either way.
+# Only a violation, or hold under the margin, starts a round. Without
+# one, the database goes out as it came in, so that later steps read the
+# same files either way.
 set changed 0
-if {$hold_before < 0 || $setup_before < 0 || $slew_before > 0} {
+if {$hold_before < $hold_margin || $setup_before < 0 || $slew_before > 0} {
   set changed 1
 
   # masters and places before the repair

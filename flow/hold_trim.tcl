@@ -67,13 +67,34 @@ proc hold_trim_path {inst} {
   return [lsort -unique $names]
 }
 
+# A hold buffer that drives more than one input, or a wire longer than
+# reach_um, also spares its driver that load. Taken out, it left an
+# OAI22x1 driving two RAM write data pins 46 fF away, and setup fell to
+# -106 ps on global routes, so such a buffer stays.
+proc hold_trim_isolates {inst reach_um} {
+  set net   [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set there [[[lindex $loads 0] getInst] getBBox]
+  set reach [expr {abs([[$inst getBBox] xCenter] - [$there xCenter]) + abs([[$inst getBBox] yCenter] - [$there yCenter])}]
+  return [expr {$reach > $reach_um * $dbu}]
+}
+
 proc hold_trim {margin cushion rounds} {
   set block   [ord::get_db_block]
   set removed 0
   for {set round 0} {$round < $rounds} {incr round} {
     set candidates {}
     foreach inst [$block getInsts] {
-      if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} {
+      if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch] || [hold_trim_isolates $inst 20]} {
         continue
       }
       set slack [get_property [sta::find_pin "[$inst getName]/Y"] slack_min]

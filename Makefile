@@ -165,9 +165,11 @@ routed: eco
 # The whole run, from the libraries through the final layout, with the
 # project's own checks of the same layout and the hand-off views beside
 # it. The checks run one after another while sign-off runs, each with its
-# log in build/signoff/scripts, and any failure fails the run.
+# log in build/signoff/scripts, and any failure fails the run. The power
+# by group reads sign-off's table, so it follows the run.
 # SIGNOFF_ARGS adds options such as --record.
-SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck proofs clock-report handoff
+SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck proofs clock-report handoff repair-cells shift-power
+SIGNOFF_AFTER   := power-groups
 SIGNOFF_ARGS    ?=
 
 signoff: $(SYNTH_NETLIST) eco
@@ -182,7 +184,14 @@ signoff: $(SYNTH_NETLIST) eco
 	failed=0; \
 	signoff run signoff/txg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/txg || failed=1; \
 	wait $$scripts; \
-	for step in $(SIGNOFF_SCRIPTS); do \
+	for step in $(SIGNOFF_AFTER); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/scripts/$$step.log 2>&1; then \
+	    echo pass > build/signoff/scripts/$$step.result; \
+	  else \
+	    echo FAIL > build/signoff/scripts/$$step.result; \
+	  fi; \
+	done; \
+	for step in $(SIGNOFF_SCRIPTS) $(SIGNOFF_AFTER); do \
 	  result=$$(cat build/signoff/scripts/$$step.result 2>/dev/null || echo FAIL); \
 	  echo "signoff $$step: $$result"; \
 	  test "$$result" = pass || failed=1; \
@@ -221,6 +230,7 @@ proofs:
 -include flow/flow.mk
 include model/model.mk
 -include tb/gates.mk
+-include flow/power.mk
 
 # ----------------------------------------------------------------------
 # Repair cell classes
@@ -260,7 +270,8 @@ repair-cells-selftest: gates-models
 # step that cannot run fails.
 CI_FLOW_STEPS  := check-cells-selftest synth final eco check-cells flow-check early routed \
                   equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff \
-                  handoff-selftest
+                  handoff-selftest repair-cells repair-cells-selftest power-groups-selftest \
+                  shift-power shift-power-selftest
 CI_BENCH_STEPS := signoff-ci coverage mutants
 
 .PHONY: ci

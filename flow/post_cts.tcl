@@ -88,9 +88,11 @@ proc distance {a b} {
 # loads the tap and not the tree. The tree net is chosen by trial, among
 # those whose drivers stand within reach_um, for the late arrival nearest
 # the mean of the registers. Fed straight from the tree net, the wire made
-# a whole branch of registers 50 ps late.
-set reach_um   150.0
-set trials     16
+# a whole branch of registers 50 ps late. Within 150 um and 16 trials
+# the nearest feed of one RAM came 82 ps after the mean, so the search
+# reaches further.
+set reach_um   250.0
+set trials     32
 set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set tap_master    [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
@@ -327,9 +329,24 @@ estimate_parasitics -placement
 # estimates, which read their hold 15 to 25 ps tighter than the extracted
 # layout, and four of them on one path cost 144 ps at SS. The repair keeps
 # 15 ps of setup in hand, so that hold stops short of it and global route
-# repairs the rest on better wires.
-# Ends that already meet the hold margin get no further padding.
+# repairs the rest on better wires. Ends that already meet the hold margin
+# get no further padding.
 set ::env(SETUP_SLACK_MARGIN) 15
+
+# The tree's cells stay where the tree step put them from here on. The
+# repair's cell moves took the first buffer below the gate of crossbar
+# column 2 away from it, and the gate's weaker drive then made that
+# branch's 128 registers 47 ps late.
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose

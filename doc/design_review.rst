@@ -190,6 +190,73 @@ specification but no fault in the design.
 |    | the length error was missed.                |          | set once it passes 65,535.                 |                                 |
 +----+---------------------------------------------+----------+--------------------------------------------+---------------------------------+
 
+Review of the area and power work
+=================================
+
+Rows A1 to A5 are faults of release 1.0 that its layout database and
+records showed. Rows C1 to C4 come from a review of the chain order after
+the clock tree, by a reviewer who had no part in it, against section 11 of
+the specification and the test section of the integration notes, with the
+16 chains of the release 1.1 layout traced and timed.
+
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| ID   | Failing case                                  | Severity   | Fix in the design                            | Covered by                        |
++======+===============================================+============+==============================================+===================================+
+| A1   | 10,817 of the 90,666 routed cells of release  | medium     | The chains are ordered by leaf clock net     | repair-cell classes, scan shift   |
+|      | 1.0 were hold cells, 6,941 of them on scan    |            | after the tree and before any hold repair.   | simulation, release 1.1 run       |
+|      | inputs. 5,984 of the 6,104 shift paths that   |            |                                              |                                   |
+|      | carried hold cells ran from one leaf clock    |            |                                              |                                   |
+|      | net to another, because the chains were       |            |                                              |                                   |
+|      | stitched by location before the tree existed. |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| A2   | The hold repair padded ends that already met  | medium     | Each hold repair pads only the ends under    | repair-cell classes, sign-off     |
+|      | its margin, at the tree and again on global   |            | its margin, the buffers beyond the margin    | slack, release 1.1 run            |
+|      | routes, so the completion input paths carried |            | are taken out after global route, and the    |                                   |
+|      | about twice the delay that they needed and    |            | margins are 10, 12 and 12 ps at the tree,    |                                   |
+|      | every other class ended a buffer or more past |            | global route and ECO stage.                  |                                   |
+|      | the margin.                                   |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| A3   | Power and IR drop in shift mode were never    | medium     | The shift power is estimated at SS from the  | shift power estimate, release 1.1 |
+|      | analysed, although shift opens every clock    |            | scan shift simulation's activity after every | record                            |
+|      | gate.                                         |            | chain is full.                               |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| A4   | The specification states its targets at SS,   | medium     | Sign-off takes both at SS.                   | release 1.1 sign-off power and IR |
+|      | the static IR drop among them, but sign-off   |            |                                              | checks                            |
+|      | took power and IR drop at TT.                 |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| A5   | The flow's final report printed a static IR   | medium     | The flow's report leaves the analysis out,   | integration notes (power),        |
+|      | drop of 7.16% on VDD at SS, with no record of |            | and the integration notes give what sign-    | release 1.1 record                |
+|      | its power, activity or sources, beside sign-  |            | off's analysis assumes.                      |                                   |
+|      | off's 1.58%.                                  |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| C1   | The chains started and ended where the order  | medium     | The leaf group nearest each scan port moves  | flow final report, clock report,  |
+|      | was cut, 55 to 242 um from their scan ports   |            | to that end of its chain, which keeps the    | sign-off slack                    |
+|      | against at most 117 um in release 1.0. Before |            | crossings. The ends lie within 184 um of     |                                   |
+|      | repair scan_out[10] missed functional setup   |            | their ports, and the tree's cells are locked |                                   |
+|      | by 139 ps, and the repair then pulled the     |            | before the repair.                           |                                   |
+|      | tree apart.                                   |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| C2   | The integration notes still gave the chain    | medium     | The test section now gives the chains of     | order report of the released      |
+|      | lengths, inversions and flop count of an      |            | release 1.1 and the order report that comes  | layout                            |
+|      | earlier layout and said the chains were       |            | with the hand-off views.                     |                                   |
+|      | stitched by placement.                        |            |                                              |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| C3   | Apart from the netlist, no file gave the      | low        | The ordering step writes each flop's chain,  | scan trace and its self-test      |
+|      | order of the flops on each chain.             |            | position, inversions and leaf net. The hand- |                                   |
+|      |                                               |            | off includes it, and the chain trace holds   |                                   |
+|      |                                               |            | the netlist to it.                           |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+| C4   | The figures of the ordering commit had no run | low        | The area recovery record gives each run of   | area recovery record              |
+|      | record.                                       |            | this work.                                   |                                   |
++------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
+
+The reviewer found the chains sound in length (1,148 or 1,149 flops on the
+core chains, 86 on chain 15), in crossings (663, one fewer than the leaves
+of each chain, with no leaf entered twice), at the synchronizers (no chain
+starts or ends on a first stage) and behind the 33 clock gates, whose flops
+stay together except at the 7 cuts between chains. The order was the same
+at one, two and eight threads.
+
 Planted faults
 ==============
 

@@ -407,22 +407,28 @@ Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 200 MHz. ``test_mode`` opens every clock gate. In functional use ``scan_en``
 and ``test_mode`` are tied to 0.
 
-The chain lengths of t16 are listed below. The ``SDFH`` scan flops have
-only an inverted output, so every chain inverts at each flop, and a chain
-with an odd number of flops gives its pattern back inverted.
+The chains are ordered by leaf clock net once the tree is built (*TXG
+Transmit Gather Engine Specification*, section 11), so their contents and
+the chain numbers that hold one flop more change between layouts. The
+chain lengths of the release 1.1 layout (run r7) are listed below. The
+``SDFH`` scan flops have only an inverted output, so every chain inverts at
+each flop, and a chain with an odd number of flops gives its pattern back
+inverted.
 
 =====================================  ============  ======  ==============  ===============
 Chains                                 Clock         Flops   Pattern at end  Load at 200 MHz
 =====================================  ============  ======  ==============  ===============
-0 to 2, 4 to 6, 8 to 10, 12 and 13     ``clk``       1,102   true            5.51 us
-3, 7, 11 and 14                        ``clk``       1,103   inverted        5.52 us
+0, 2, 3, 5, 6, 8, 9, 10 and 14         ``clk``       1,148   true            5.74 us
+1, 4, 7, 11, 12 and 13                 ``clk``       1,149   inverted        5.75 us
 15                                     ``ring_clk``  86      true            0.43 us
 =====================================  ============  ======  ==============  ===============
 
-The chains hold all 16,620 flops of the block, 16,534 on ``clk`` and 86 on
-``ring_clk``. They are stitched by placement, so their contents change
-between layouts, and the test program must take the chain order from the
-netlist that is handed over.
+The chains hold all 17,312 flops of the block, 17,226 on ``clk`` and 86 on
+``ring_clk``. The hand-off views include the order report
+(``txg_scan_order.rpt``), which gives each flop's chain, its position from
+the scan input, the number of inversions from the scan input to its state,
+and its leaf clock net. The test program takes the chain order from it,
+and the scan check holds the handed-over netlist to it.
 
 =====================
 10 Throughput

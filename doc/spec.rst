@@ -756,8 +756,9 @@ root, taking the nearest branch first, so that the flops of one leaf net
 nearest neighbour, and a chain passes to another leaf only where a group
 ends, most often to a sibling below the same buffer. The order is cut into
 15 core chains of equal count, which take the core scan ports by their
-centres from west to east, and no chain ends on a synchronizer's first
-stage. Launch and capture of a shift path then share their whole clock
+centres from west to east. In each chain the leaf group nearest the scan
+input moves to its front and the one nearest the scan output to its end,
+and no chain ends on a synchronizer's first stage. Launch and capture of a shift path then share their whole clock
 path on almost every flop, and the 5% OCV on the unshared part of the tree
 no longer calls for hold buffers there. The chain report is written after
 this step, and the shift simulation compares the traced chains with it.

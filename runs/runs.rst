@@ -82,4 +82,13 @@ r4 (fde2cd6)             final           +28.3   0       +12.0   -          0   
 r4 (fde2cd6)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_1_0.rst
 r5 (3946fa6)             final           +28.3   0       +12.0   -          0    36,339  release_1_0.rst
 r5 (3946fa6)             sign-off slack  +28.4   0       +11.8   -          0    36,339  release_1_0.rst
+a1 (5a8d101)             final           +34.3   0       +14.9   -          0    -       area_recovery.rst
+a4 (10edd60)             final           +24.0   0       +8.9    0          0    -       area_recovery.rst
+so2 (10edd60)            sign-off slack  +30.1   0       +3.7    -          -    -       area_recovery.rst
+a6 (eecf339)             ECO             +24.0   0       +12.2   -          0    -       area_recovery.rst
+so3 (eecf339)            sign-off slack  +30.6   0       +9.0    -          -    -       area_recovery.rst
+a7 (a83885f)             global route    -106.5  -198.1  +12.6   -          -    -       area_recovery.rst
+a8 (97ccc9d)             ECO             +28.2   0       +12.4   -          0    -       area_recovery.rst
+a9 (225bc43)             final           +23.7   0       +9.3    0 (9)      0    35,585  area_recovery.rst
+a9 (225bc43)             ECO             +23.7   0       +12.5   -          0    -       area_recovery.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

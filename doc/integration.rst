@@ -501,6 +501,9 @@ figures are estimates.
 | Cell report  | cell list check and Vt mix of the routed  | one                          |
 |              | netlist                                   |                              |
 +--------------+-------------------------------------------+------------------------------+
+| Scan order   | each flop's chain, position, inversions   | one                          |
+|              | from the scan input and leaf clock net    |                              |
++--------------+-------------------------------------------+------------------------------+
 
 Each timing model is written in a session with only its own corner's
 libraries loaded, because a session with several corners gives the fast
@@ -552,10 +555,13 @@ instance as it derates any cell. Without that the outputs read 13 to 32 ps
 optimistic at SS (h4).
 
 The difference is the model's slack minus the block's. It is allowed in the
-range below, where the credit is the common clock path credit that the flat
-path takes against the reference register. The model cannot carry that
-credit, so it may be pessimistic by it, but it may never be optimistic by
-more than the tolerance.
+range below, where the credit is what the port's worst slack in the flat
+block loses when the timer gives no common clock path credit. The model
+cannot carry that credit, so it may be pessimistic by it, but it may never
+be optimistic by more than the tolerance. The credit is not that of the
+worst path alone: on the release 1.1 layout the worst setup path to
+``tag_valid`` at SS had 15.7 ps of credit, and a path 0.6 ps behind it
+32.6 ps, which the model follows.
 
 =========  =========  =======================================
 Ports      Tolerance  Allowed difference

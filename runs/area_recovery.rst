@@ -30,10 +30,27 @@ path mostly crossed between leaves, and 5% OCV on the unshared part of a
 tree of about 375 ps called for more delay than a QN to SI path has.
 
 A path-by-path reading of the same database at FF (extracted wires,
-sign-off's derates) found the other hold classes padded beyond need. The
-completion inputs need about 50 ps of delay against a minimum input delay
-of 0 and kept a median of 30 ps of hold slack, and flop-to-flop D paths
-kept a median of 17 ps without any of their buffers. The repair pads ends
+sign-off's derates, the worst path through each chain end) found the other
+hold classes padded beyond need. The table below gives the medians in ps,
+where the need is capture less launch less the common path credit, plus
+the uncertainty and the library hold time, and the slack without is the
+slack less the delay of the path's hold buffers.
+
+============  ======  ======  =======  ======  =====  ======  ============  =====  =======
+Class         Ends    Launch  Capture  Credit  Hold   Need    Hold buffers  Slack  Without
+============  ======  ======  =======  ======  =====  ======  ============  =====  =======
+input port    1,812   192.3   227.2    0       7.6    49.6    34.6          30.3   -5.9
+flop D        194     191.4   223.4    13.0    7.9    34.6    13.9          33.2   +16.7
+logic input   166     191.9   226.5    13.7    50.0   62.4    19.0          43.8   +19.7
+macro input   238     194.9   221.6    14.7    50.0   67.2    29.5          39.4   +8.0
+output port   151     185.0   224.5    16.8    0      30.7    16.1          46.1   +30.0
+============  ======  ======  =======  ======  =====  ======  ============  =====  =======
+
+The completion inputs need about 50 ps of delay against a minimum input
+delay of 0, of which the 5% derate on two unshared tree paths of about
+200 ps makes 25 ps, and they kept a median of 30 ps of hold slack. The
+flop-to-flop D paths kept a median of 17 ps without any of their buffers.
+The macro inputs need the RAMs' and regfiles' flat 50 ps hold time. The repair pads ends
 that already meet its margin (the router reports them as RSZ-9495, 864 such
 ends on one routed database), at the tree and again on global routes. Late
 regfile clocks and gated branches were not a cause: regfile clock pins
@@ -81,7 +98,9 @@ out (``GPL_KEEP_OVERFLOW = 0``), and repair after placement and after the
 tree puts in what the placed paths need: 4,880 rebuffer cells and 2,110
 load_slew cells against 9,212 and 105. The worst setup paths are still the
 completion input registers, at +24.7 ps, so the removed buffers were not
-needed by the final timing.
+needed by the final timing. On the released layout (r6) sign-off's worst
+setup path is ``u_sched.raw_ctx[138]`` to ``u_sched.g_next[3].entry_fits``
+at +29.3 ps at SS.
 
 A lower margin alone (a3) gave more hold cells, not fewer, because the
 repair at global route padded met ends again. From a4 on each repair pads
@@ -204,8 +223,10 @@ Of the 2,575 hold cells, 1,227 start at a completion input port buffer
 (``cpl_tdata``, ``cpl_tkeep``, ``cpl_tuser``) and most of the 1,297 that
 start at logic lie behind the completion input select. These serve the
 minimum input delay of 0 against the tree, which the specification sets,
-and stay. The scan order left 663 crossings on 665 leaves, and 18 hold
-cells on crossing paths.
+and stay. The scan order left 663 crossings on 665 leaves. Of the 33 hold
+cells on scan inputs, 18 sit on crossing paths, whose launch and capture
+share the tree only above their leaf buffers, 6 on paths within one leaf,
+and the rest behind a scan input port or other buffers.
 
 7. Not run
 ----------

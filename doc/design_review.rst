@@ -197,7 +197,8 @@ Rows A1 to A5 are faults of release 1.0 that its layout database and
 records showed. Rows C1 to C4 come from a review of the chain order after
 the clock tree, by a reviewer who had no part in it, against section 11 of
 the specification and the test section of the integration notes, with the
-16 chains of the release 1.1 layout traced and timed.
+16 chains of the first layout with the new order (commit 10edd60) traced
+and timed.
 
 +------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
 | ID   | Failing case                                  | Severity   | Fix in the design                            | Covered by                        |

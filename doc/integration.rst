@@ -45,6 +45,14 @@ r4     ``make signoff`` from a clean checkout, before the hand-    fde2cd6   SIG
        off fix, with the project's checks                                    check by a listed miss
 r5     ``make signoff`` from a clean checkout, the release run,    3946fa6   SIGNOFF PASS, every
        with the project's checks and the hand-off views                      project check passed
+r5s    sign-off's power and IR checks at SS on the layout of r5,   3946fa6   power and IR drop of
+       with the limits of release 1.1                                        release 1.0 at SS
+r6     sign-off with ``--record`` on the bench, size, placement,   dcf2cf5   figures recorded,
+       routing, power, slack and exception checks of the release             power by group
+       1.1 layout
+sh11   ``make shift-power`` on the layout of release 1.1           dcf2cf5   shift power estimate
+r7     ``make signoff`` from a clean checkout, the release 1.1     cddbf1e   SIGNOFF PASS, every
+       run, with the project's checks and the hand-off views                 project check passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -140,27 +148,28 @@ Each clock enters on the north edge, where its root buffer stands 2.5 um
 from the pin, and is built as one tree inside the block. The insertion
 delays below run from the clock pin to the register clock pins, with the
 early and late arrivals averaged, at each corner of the project's clock
-report in r3. The RAM and regfile clock pins hang on the register tree,
+report in r7. The RAM and regfile clock pins hang on the register tree,
 and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       17,226 registers  364.4     375.2      387.4     23.0       58.1
-SS      ``clk``       24 macro pins     356.9     371.2      381.3     24.3       91.0
-SS      ``ring_clk``  86 registers      139.1     140.0      140.6     1.5        20.9
-TT      ``clk``       17,226 registers  259.0     268.5      274.8     15.8       45.4
-TT      ``clk``       24 macro pins     262.1     269.7      277.7     15.7       81.5
-TT      ``ring_clk``  86 registers      100.0     100.9      101.4     1.4        15.2
-FF      ``clk``       17,226 registers  198.7     207.6      214.9     16.1       40.9
-FF      ``clk``       24 macro pins     204.8     211.7      219.9     15.1       76.9
-FF      ``ring_clk``  86 registers      77.7      78.5       79.1      1.4        12.7
+SS      ``clk``       17,226 registers  339.5     353.1      364.7     25.2       62.0
+SS      ``clk``       24 macro pins     320.3     342.0      355.6     35.2       89.5
+SS      ``ring_clk``  86 registers      144.2     145.7      146.7     2.4        23.3
+TT      ``clk``       17,226 registers  242.5     251.4      261.2     18.7       41.8
+TT      ``clk``       24 macro pins     236.8     248.5      258.9     22.1       79.5
+TT      ``ring_clk``  86 registers      103.8     105.1      106.0     2.2        16.7
+FF      ``clk``       17,226 registers  186.9     194.2      203.2     16.3       32.6
+FF      ``clk``       24 macro pins     187.2     195.9      205.4     18.1       74.8
+FF      ``ring_clk``  86 registers      81.0      82.2       83.0      2.0        13.6
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The 2,086 port registers on ``clk`` lie within 10.6 ps of the mean
-arrival at SS, and the 46 on ``ring_clk`` within 0.9 ps. The macro clock pins
+The 2,088 port registers on ``clk`` lie within 11.0 ps of the mean
+arrival at SS, and the 46 on ``ring_clk`` within 1.3 ps. The macro clock pins
 take their clock from a buffer beside their pins, whose output slew is the
-largest of the tree.
+largest of the tree. The tree's cells are locked once it is built, so that
+later repairs leave it as it was balanced.
 
 The top must balance its own clock to the block's ``clk`` pin against the
 neighbours' registers with these insertion delays. The timing model takes
@@ -335,42 +344,87 @@ instance as it derates any cell.
 8.1 Power and static IR drop
 ----------------------------
 
-Power is analysed at TT (0.70 V, 25 C) with the activity of the testbench's
-sustained workload run in mode ``func``, by sign-off's power check in r3.
-The macro figures rest on the kit's typical-only SRAM and regfile models,
-with the specification's 2.5 mW for each RAM and 0.4 mW for each regfile
-added to them, so every figure in this section is an estimate.
+Power is analysed at SS (0.63 V, 100 C), the corner of the
+specification's targets, with the activity of the testbench's sustained
+workload run in mode ``func``, by sign-off's power check. The RAMs and
+regfiles have only typical models, so the analysis takes their Liberty
+power and adds the specification's 2.5 mW for each RAM and 0.4 mW for each
+regfile, and every figure in this section is an estimate. The table below
+gives the power by cell group from sign-off's instance table (``make
+power-groups``): release 1.1 in r6 and release 1.0's layout in r5s, which
+ran sign-off's power and IR checks at SS on the layout of r5.
 
-==========================================  ==========
-Group (r3, TT, workload activity)           Power (mW)
-==========================================  ==========
-clock network                               8.4
-registers                                   19.5
-logic                                       15.0
-macros (kit's models and the added figure)  135.3
-total                                       178.2
-==========================================  ==========
+==========================================  ==========  ==========
+Group (SS, workload activity, mW)           1.0 (r5s)   1.1 (r6)
+==========================================  ==========  ==========
+clock tree (buffers and gates)              6.546       6.103
+flops                                       15.523      15.760
+hold cells                                  1.119       0.562
+rebuffer and other repair cells             6.568       6.384
+port buffers                                0.465       0.462
+other logic                                 4.729       4.833
+standard cells                              34.950      34.104
+macros (Liberty)                            93.702      93.756
+macros (specification's figures)            41.600      41.600
+total                                       170.252     169.460
+==========================================  ==========  ==========
+
+The 7,945 flops that no clock gate shuts (enable registers with a
+feedback multiplexer) draw 11.2 mW, 1.41 uW each, against 4.5 mW for the
+9,367 gated flops, 0.48 uW each, in r6. The writer's 2,697 alone draw
+4.0 mW.
 
 The static IR drop takes the cells' power from the same analysis and the
-macros' power as above. It assumes an ideal source along the whole length
-of every M9 strap of the net, at 0.70 V, so it covers the block's own grid
+macros' power as above, at SS. It assumes an ideal source on each of the
+18 M9 pin shapes of the net, at 0.63 V, so it covers the block's own grid
 from its M9 pins down to the cell rails. The drop in the chip's grid above
 the pins, and in its vias onto the straps, adds to it, so the chip's budget
 must leave room for both within the specification's 3% per rail.
 
-The results of r3 are listed below against the specification's 21 mV (3%)
-per rail at TT.
+The results are listed below against the specification's 18.9 mV (3%)
+per rail at SS.
 
-=====  ===============  ===========  ========
-Net    Worst drop (mV)  Worst drop   Average
-=====  ===============  ===========  ========
-VDD    11.1             1.58%        1.09 mV
-VSS    10.9             1.56%        1.07 mV
-=====  ===============  ===========  ========
+=====  ===========================  ===========================
+Net    1.0 (r5s)                    1.1 (r7)
+=====  ===========================  ===========================
+VDD    12.3 mV (1.95%)              12.3 mV (1.95%)
+VSS    9.7 mV (1.54%)               8.8 mV (1.40%)
+=====  ===========================  ===========================
 
-Mode ``shift`` was not analysed for power or IR drop. Shift runs both
-clocks at 200 MHz with every clock gate open, so the top must not take the
-functional figures for test.
+The flow's final report no longer analyses IR drop. Up to release 1.0 it
+ran the router's static analysis at the slow corner and 0.63 V, with every
+net at the timer's default activity, the macros' Liberty power without the
+specification's figures, and sources modelled as the tool's default bump
+array on the top layer. It read 251 mW and 7.16% on VDD for release 1.0, a
+figure that rests on none of the specification's assumptions, so the
+analysis is left out and sign-off's is the block's figure.
+
+Shift mode is estimated from the scan shift simulation of the final
+netlist at 200 MHz (``make shift-power``, in r7 and, on the same layout, sh11).
+The activity is taken after every chain is full, over 1,157 shift cycles of
+both clocks, and the power at SS with the shift constraints, both test
+inputs at 1. The estimate leaves out glitches, the capture cycles, the
+macros' read data (their models in this simulation hold their outputs at
+0), the specification's macro figures, which it gives for function, and
+any activity of the functional inputs, which the tester holds idle.
+
+==========================================  ==========  ==========
+Group (SS, mW)                              Function    Shift
+==========================================  ==========  ==========
+clock tree (buffers and gates)              6.103       1.701
+flops                                       15.760      6.228
+hold cells                                  0.562       0.120
+rebuffer and other repair cells             6.384       2.984
+port buffers                                0.462       0.100
+other logic                                 4.833       2.997
+standard cells                              34.104      14.131
+macros (Liberty)                            93.756      15.526
+==========================================  ==========  ==========
+
+Shift draws 14.1 mW of standard-cell power, 41% of the workload's, and
+about 71 pJ a cycle against 24 pJ at 1.40625 GHz. With the macros it stays
+far below the functional figure, so function remains the case for the
+grid and its IR drop.
 
 8.2 Supply pins
 ---------------
@@ -753,18 +807,17 @@ stale row.
 12 Runs and estimates
 =====================
 
-The layout of t16, its DEF, its final report and its scan chain report were
-read for sections 2, 6, 8.2 and 9. The release layout (r5, commit 3946fa6)
-differs from t16 in its RTL, repair margins, frozen outline, clock root
-buffers and input port buffers, but not in its pins, straps or chains. It
-has the same content as the layout of r3 (commit baa4d55): the ECO stage's
-DEF and netlist and the synthesized netlist are equal in the builds of r3,
-r4 and r5. Sections 3.1 and 8.1 give the figures of r3, which r5 repeated.
-In r5 every sign-off check passed (SIGNOFF PASS) and so did every project
-check, the hand-off model check with no listed miss.
+The layout of t16, its DEF and its final report were read for sections 2,
+6 and 8.2. The release 1.1 layout (r7, commit cddbf1e) differs from t16 in
+its RTL, repair margins, frozen outline, clock root buffers, input port
+buffers, scan order and hold repair, but not in its pins or straps. It has
+the same content as the layout that r6 and sh11 read: the ECO stage's DEF
+and netlist are equal in both builds. Sections 3.1, 8.1 and 9 give the
+figures of that layout. In r7 every sign-off check passed (SIGNOFF PASS),
+its record check found the figures of r6 again, and every project check
+passed, the hand-off model check with no listed miss.
 
-Power and IR drop in mode ``shift`` were not analysed. The lane-rule rate
-of the workload run is 100.6 in sign-off's bench on r5 (seed 1) and 100.8
-at seed 95. Every power and IR figure, and every timing figure of a path
-through a RAM or regfile, rests on the kit's typical-only macro models and
-is an estimate.
+The lane-rule rate of the workload run is 100.6 in sign-off's bench (seed
+1) and 100.8 at seed 95; the RTL and bench are those of release 1.0. Every
+power and IR figure, and every timing figure of a path through a RAM or
+regfile, rests on the kit's typical-only macro models and is an estimate.

@@ -91,4 +91,9 @@ a7 (a83885f)             global route    -106.5  -198.1  +12.6   -          -   
 a8 (97ccc9d)             ECO             +28.2   0       +12.4   -          0    -       area_recovery.rst
 a9 (225bc43)             final           +23.7   0       +9.3    0 (9)      0    35,585  area_recovery.rst
 a9 (225bc43)             ECO             +23.7   0       +12.5   -          0    -       area_recovery.rst
+r5s (3946fa6)            sign-off power  -       -       -       -          -    -       release_1_1.rst
+r6 (dcf2cf5)             sign-off slack  +29.3   0       +6.2    -          -    35,585  release_1_1.rst
+r7 (cddbf1e)             final           +23.7   0       +9.3    0 (9)      0    35,585  release_1_1.rst
+r7 (cddbf1e)             ECO             +23.7   0       +12.5   -          0    -       release_1_1.rst
+r7 (cddbf1e)             sign-off slack  +29.3   0       +6.2    -          0    35,585  release_1_1.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -44,29 +44,37 @@ module txg_tracker (
   // Slot and queue state
   // --------------------------------------------------------------------
 
+  // picked counts the fragments of a queue that the pick has handed to
+  // the scheduler and that are not consumed yet, so the next packet of a
+  // queue can be picked while the one before it streams. A packet whose
+  // end is not in the slots is picked alone and holds the queue in
+  // long_busy until its end is consumed.
   logic [127:0]      slot_last;
   logic [127:0][1:0] slot_seq;
   logic [31:0][1:0]  head_seq;
-  logic [31:0]       busy;
+  logic [31:0][2:0]  picked;
+  logic [31:0]       long_busy;
 
   logic [127:0]      alloc_hit;
   logic [127:0]      done_hit;
   logic [127:0]      consume_hit;
   logic [31:0]       consume_queue_hit;
-  logic [1:0]        consume_count;
+  logic [2:0]        consume_count;
   logic              take;
+  logic [2:0]        pick_count;
+  logic              pick_long;
 
   logic [127:0]      valid_next;
   logic [127:0]      done_next;
   logic [127:0]      last_next;
   logic [127:0][1:0] seq_next;
   logic [31:0][1:0]  head_seq_next;
-  logic [31:0]       busy_next;
+  logic [31:0][2:0]  picked_next;
+  logic [31:0]       long_busy_next;
 
   assign take = pick_valid & pick_ready;
 
-  // Modulo 4, like the sequence numbers
-  assign consume_count = 2'(consume_mask[0]) + 2'(consume_mask[1]) + 2'(consume_mask[2]) + 2'(consume_mask[3]);
+  assign consume_count = 3'(consume_mask[0]) + 3'(consume_mask[1]) + 3'(consume_mask[2]) + 3'(consume_mask[3]);
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
@@ -88,10 +96,14 @@ module txg_tracker (
       seq_next[t] = alloc_hit[t] ? alloc_seq : slot_seq[t];
     end
     for (int q = 0; q < 32; q++) begin
-      head_seq_next[q] = consume_queue_hit[q] ? head_seq[q] + consume_count : head_seq[q];
-      busy_next[q] = busy[q] & ~(consume_queue_hit[q] & consume_pkt_end);
-      if (take & (pick_queue == 5'(q))) begin
-        busy_next[q] = 1'b1;
+      logic taken;
+      taken = take & (pick_queue == 5'(q));
+      head_seq_next[q] = consume_queue_hit[q] ? head_seq[q] + consume_count[1:0] : head_seq[q];
+      long_busy_next[q] = (long_busy[q] & ~(consume_queue_hit[q] & consume_pkt_end)) | (taken & pick_long);
+      picked_next[q] = picked[q];
+      if (~long_busy[q]) begin
+        picked_next[q] = picked[q] + (taken & ~pick_long ? pick_count : 3'd0)
+                       - (consume_queue_hit[q] ? consume_count : 3'd0);
       end
     end
   end
@@ -101,12 +113,14 @@ module txg_tracker (
       slot_valid <= '0;
       slot_done <= '0;
       head_seq <= '0;
-      busy <= '0;
+      picked <= '0;
+      long_busy <= '0;
     end else begin
       slot_valid <= valid_next;
       slot_done <= done_next;
       head_seq <= head_seq_next;
-      busy <= busy_next;
+      picked <= picked_next;
+      long_busy <= long_busy_next;
     end
   end
 
@@ -115,81 +129,115 @@ module txg_tracker (
     slot_seq <= seq_next;
   end
 
+  // A queue never has more fragments picked than it has slots, and a
+  // long packet is picked only with none before it.
+  for (genvar q = 0; q < 32; q++) begin : g_picked
+    picked_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) picked[q] <= 3'd4 && !(long_busy[q] && picked[q] != 3'd0));
+  end
+
   // --------------------------------------------------------------------
   // Eligibility
   // --------------------------------------------------------------------
 
   // Computed from the next state and registered, so the pick loop starts
-  // from flops. The done event enters at the last gates.
+  // from flops. The done event enters at the last gates. Positions count
+  // in sequence order from the head, and the first packet not picked
+  // starts at position picked.
   logic [31:0]       eligible_next;
+  logic [31:0]       waiting_next;
   logic [31:0][1:0]  head_slot_next;
+  logic [31:0][2:0]  head_count_next;
+  logic [31:0]       head_long_next;
   logic [31:0]       eligible;
+  logic [31:0]       waiting;
   logic [31:0][1:0]  head_slot;
+  logic [31:0][2:0]  head_count;
+  logic [31:0]       head_long;
 
-  // Eligibility of the packet behind the head's packet, ready for the
-  // cycle in which the head's packet ends.
+  // The packet behind it, offered in the cycle in which the first is taken
   logic [31:0]       after_ready_next;
   logic [31:0][1:0]  after_slot_next;
+  logic [31:0][2:0]  after_count_next;
   logic [31:0]       after_ready;
   logic [31:0][1:0]  after_slot;
+  logic [31:0][2:0]  after_count;
 
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      logic [3:0] at_head;
-      logic       head_done;
-      logic       has_end;
-      for (int s = 0; s < 4; s++) begin
-        at_head[s] = valid_next[4*q+s] & (seq_next[4*q+s] == head_seq_next[q]);
-      end
-      head_done = |(at_head & done_next[4*q +: 4]);
-      has_end = |(valid_next[4*q +: 4] & last_next[4*q +: 4]) | (&valid_next[4*q +: 4]);
-      eligible_next[q] = ~busy_next[q] & head_done & has_end;
-      head_slot_next[q][1] = at_head[2] | at_head[3];
-      head_slot_next[q][0] = at_head[1] | at_head[3];
-    end
-  end
+  function automatic logic [3:0] first_of(input logic [3:0] bits);
+    return bits & ~{bits[2:0] | {bits[1:0], 1'b0} | {bits[0], 2'b0}, 1'b0};
+  endfunction
 
-  // The head's packet ends at the first last fragment in sequence order.
+  function automatic logic [1:0] index_of(input logic [3:0] one_hot);
+    return {one_hot[2] | one_hot[3], one_hot[1] | one_hot[3]};
+  endfunction
+
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       logic [3:0][3:0] at_order;
+      logic [3:0][1:0] order_slot;
+      logic [3:0]      order_valid;
       logic [3:0]      order_last;
       logic [3:0]      order_done;
-      logic            found;
+      logic [3:0]      unpicked;
+      logic [3:0]      head_at;
+      logic [3:0]      head_end;
+      logic [3:0]      beyond_end;
+      logic [3:0]      after_at;
+      logic [3:0]      after_end;
+      logic            head_known;
+      logic            head_long_here;
+
       for (int k = 0; k < 4; k++) begin
         for (int s = 0; s < 4; s++) begin
           at_order[k][s] = valid_next[4*q+s] & (seq_next[4*q+s] == head_seq_next[q] + 2'(k));
         end
+        order_slot[k] = {at_order[k][2] | at_order[k][3], at_order[k][1] | at_order[k][3]};
+        order_valid[k] = |at_order[k];
         order_last[k] = |(at_order[k] & last_next[4*q +: 4]);
         order_done[k] = |(at_order[k] & done_next[4*q +: 4]);
+        unpicked[k] = picked_next[q] <= 3'(k);
+        head_at[k] = picked_next[q] == 3'(k);
       end
-      after_ready_next[q] = 1'b0;
+
+      head_end = first_of(unpicked & order_last);
+      beyond_end = {head_end[2] | head_end[1] | head_end[0], head_end[1] | head_end[0], head_end[0], 1'b0};
+      after_at = {head_end[2:0], 1'b0};
+      after_end = first_of(beyond_end & order_last);
+      head_known = |head_end;
+      head_long_here = (picked_next[q] == 3'd0) & (&order_valid) & ~(|order_last);
+
+      waiting_next[q] = ~long_busy_next[q] & (|(head_at & order_valid)) & (head_known | head_long_here);
+      eligible_next[q] = waiting_next[q] & (|(head_at & order_done));
+      head_slot_next[q] = '0;
       after_slot_next[q] = '0;
-      found = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        if (~found & order_last[k]) begin
-          after_ready_next[q] = order_done[k+1] & (|(order_last >> (k + 1)));
-          after_slot_next[q][1] = at_order[k+1][2] | at_order[k+1][3];
-          after_slot_next[q][0] = at_order[k+1][1] | at_order[k+1][3];
-        end
-        found = found | order_last[k];
+      for (int k = 0; k < 4; k++) begin
+        head_slot_next[q] = head_slot_next[q] | (head_at[k] ? order_slot[k] : 2'd0);
+        after_slot_next[q] = after_slot_next[q] | (after_at[k] ? order_slot[k] : 2'd0);
       end
+      head_count_next[q] = 3'(index_of(head_end)) - picked_next[q] + 3'd1;
+      head_long_next[q] = head_long_here;
+      after_ready_next[q] = ~long_busy_next[q] & head_known & (|(after_at & order_valid & order_done)) & (|after_end);
+      after_count_next[q] = 3'(index_of(after_end)) - 3'(index_of(after_at)) + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       eligible <= '0;
+      waiting <= '0;
       after_ready <= '0;
     end else begin
       eligible <= eligible_next;
+      waiting <= waiting_next;
       after_ready <= after_ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
     head_slot <= head_slot_next;
+    head_count <= head_count_next;
+    head_long <= head_long_next;
     after_slot <= after_slot_next;
+    after_count <= after_count_next;
   end
 
   // --------------------------------------------------------------------
@@ -207,6 +255,8 @@ module txg_tracker (
   logic        load;
   logic [4:0]  grant_queue;
   logic [1:0]  grant_slot;
+  logic [2:0]  grant_count;
+  logic        grant_long;
 
   assign candidate = eligible & ~offered;
   assign masked = candidate & above;
@@ -216,86 +266,89 @@ module txg_tracker (
   always_comb begin
     grant_queue = '0;
     grant_slot = '0;
+    grant_count = '0;
+    grant_long = 1'b0;
     for (int q = 0; q < 32; q++) begin
       if (grant[q]) begin
         grant_queue = grant_queue | 5'(q);
         grant_slot = grant_slot | head_slot[q];
+        grant_count = grant_count | head_count[q];
+        grant_long = grant_long | head_long[q];
       end
     end
   end
 
   // Direct offer on a done event
-  // When no queue is waiting, a done event that completes an otherwise
-  // eligible head is offered at once, one cycle before eligible shows it.
-  // The test uses only registered state, so it can miss a case that the
-  // normal path then takes a cycle later.
-  logic [127:0] ready_but_done;
-  logic         direct;
+  // When no queue is waiting, a done event that completes the first
+  // packet not yet picked of its queue is offered at once, one cycle
+  // before eligible shows it. The test uses only registered state, so it
+  // can miss a case that the normal path then takes a cycle later.
+  logic [4:0] done_queue;
+  logic       direct;
+
+  assign done_queue = done_tag[6:2];
+  assign direct = done_valid & waiting[done_queue] & (head_slot[done_queue] == done_tag[1:0]) & ~offered[done_queue];
+
+  // Offer of the next packet of the taken queue
+  // When no queue is waiting, the packet behind the one taken in this
+  // cycle is offered at once if it is eligible, so that the packets of
+  // one queue are picked in consecutive cycles.
+  logic [31:0] chain_grant;
+  logic        chain;
+  logic [1:0]  chain_slot;
+  logic [2:0]  chain_count;
 
   always_comb begin
-    for (int t = 0; t < 128; t++) begin
-      logic [3:0] queue_valid;
-      logic [3:0] queue_last;
-      queue_valid = slot_valid[4*(t/4) +: 4];
-      queue_last = slot_last[4*(t/4) +: 4];
-      ready_but_done[t] = slot_valid[t] & ~slot_done[t] & (slot_seq[t] == head_seq[t/4]) & ~busy[t/4] & (|(queue_valid & queue_last) | (&queue_valid));
-    end
-  end
-
-  assign direct = done_valid & ready_but_done[done_tag] & ~offered[done_tag[6:2]];
-
-  // Offer at a packet end
-  // When no queue is waiting, a queue whose packet ends in this cycle is
-  // offered at once if the packet behind it is eligible, one cycle before
-  // eligible shows it. Short packets of a few queues then follow without a
-  // gap. Allocations and done events of this cycle are left to the normal
-  // path, so the test only uses flops.
-  logic [31:0] end_grant;
-  logic        end_offer;
-  logic [1:0]  end_slot;
-
-  always_comb begin
-    end_slot = '0;
+    chain_slot = '0;
+    chain_count = '0;
     for (int q = 0; q < 32; q++) begin
-      end_grant[q] = consume_queue_hit[q] & consume_pkt_end & after_ready[q];
-      end_slot = end_slot | (end_grant[q] ? after_slot[q] : 2'd0);
+      chain_grant[q] = offered[q] & after_ready[q];
+      chain_slot = chain_slot | (chain_grant[q] ? after_slot[q] : 2'd0);
+      chain_count = chain_count | (chain_grant[q] ? after_count[q] : 3'd0);
     end
   end
 
-  assign end_offer = |end_grant;
+  assign chain = take & (|chain_grant);
 
-  // The early offer names the queue and slot that eligibility shows next.
-  end_offer_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) !end_offer || (eligible_next[consume_queue] && end_slot == head_slot_next[consume_queue]));
+  // The chained offer names the queue and slot that eligibility shows next.
+  chain_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) !chain || (eligible_next[pick_queue] && chain_slot == head_slot_next[pick_queue] && chain_count == head_count_next[pick_queue]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
       pick_queue <= '0;
       pick_slot <= '0;
+      pick_count <= '0;
+      pick_long <= 1'b0;
       above <= '0;
       offered <= '0;
     end else if (load) begin
-      pick_valid <= (|candidate) | direct | end_offer;
+      pick_valid <= (|candidate) | direct | chain;
       offered <= '0;
       if (|candidate) begin
         pick_queue <= grant_queue;
         pick_slot <= grant_slot;
+        pick_count <= grant_count;
+        pick_long <= grant_long;
         above <= below32(grant[30:0]);
         offered <= grant;
       end else if (direct) begin
-        pick_queue <= done_tag[6:2];
+        pick_queue <= done_queue;
         pick_slot <= done_tag[1:0];
+        pick_count <= head_count[done_queue];
+        pick_long <= head_long[done_queue];
         for (int q = 0; q < 32; q++) begin
-          above[q] <= 5'(q) > done_tag[6:2];
-          offered[q] <= done_tag[6:2] == 5'(q);
+          above[q] <= 5'(q) > done_queue;
+          offered[q] <= done_queue == 5'(q);
         end
-      end else if (end_offer) begin
-        pick_queue <= consume_queue;
-        pick_slot <= end_slot;
+      end else if (chain) begin
+        pick_slot <= chain_slot;
+        pick_count <= chain_count;
+        pick_long <= 1'b0;
         for (int q = 0; q < 32; q++) begin
-          above[q] <= 5'(q) > consume_queue;
+          above[q] <= 5'(q) > pick_queue;
         end
-        offered <= end_grant;
+        offered <= chain_grant;
       end
     end
   end

@@ -132,11 +132,36 @@ module txg_req_in (
     end
   end
 
+  // Tags shown just before a flush
+  // The core cannot see at which ring_clk edge the ring took the FLUSH
+  // write, so a flush keeps the bits of the tags shown in the three cycles
+  // before its pulse, which span the whole crossing. No reset, because a
+  // core reset may cut into that window.
+  logic [2:0]      recent_valid;
+  logic [2:0][6:0] recent_tag;
+  logic [127:0]    flush_clear;
+
+  always_ff @(posedge clk) begin
+    recent_valid <= {recent_valid[1:0], tag_valid};
+    recent_tag <= {recent_tag[1:0], tag_id};
+  end
+
+  always_comb begin
+    for (int t = 0; t < 128; t++) begin
+      logic recent;
+      recent = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        recent = recent | (recent_valid[k] & (recent_tag[k] == 7'(t)));
+      end
+      flush_clear[t] = flush_pulse & ~recent;
+    end
+  end
+
   // Outstanding bits
   // No reset: the host's reads outlive both resets, so only FLUSH and the
   // last beat at the port clear them. A bit is set in the cycle its tag is
   // on tag_id, so a tag that a core reset cuts off never becomes outstanding.
-  assign outstanding_next = (outstanding & ~port_clear & ~{128{flush_pulse}}) | issue_set;
+  assign outstanding_next = (outstanding & ~port_clear & ~flush_clear) | issue_set;
 
   always_ff @(posedge clk) begin
     outstanding <= outstanding_next;
@@ -164,7 +189,7 @@ module txg_req_in (
     if (rst) begin
       stale <= outstanding_next;
     end else begin
-      stale <= stale & ~discard_hit & ~{128{flush_pulse}};
+      stale <= stale & ~discard_hit & ~flush_clear;
     end
   end
 
@@ -183,7 +208,7 @@ module txg_req_in (
   logic [2:0]        group_index;
   logic [3:0]        member_index;
 
-  assign pending_add = consume_clear | (stale & discard_hit) | (stale & {128{flush_pulse}});
+  assign pending_add = consume_clear | (stale & discard_hit) | (stale & flush_clear);
 
   // Round robin over eight groups of sixteen tags. Inside a group the
   // preferred position turns every cycle on its own, because a pointer

@@ -108,7 +108,7 @@ module txg_ring (
 
   logic        flush_ack_ring;
   logic        snap_ack_ring;
-  logic        flush_want;
+  logic        flush_running;
   logic [15:0] dropped_mirror;
   logic [15:0] len_error_mirror;
   logic        status_mirror;
@@ -135,11 +135,16 @@ module txg_ring (
   assign addressed = ring_in_valid & (ring_in_hop == 4'd0);
   assign control_write = addressed & ring_in_write & (ring_in_addr == REG_CONTROL) & ring_in_data[0];
 
+  // A flush runs from the write until the acknowledge has fallen again,
+  // so a write in that time is ignored and every flush that starts raises
+  // its request at the edge that takes the write.
+  assign flush_running = flush_req | flush_ack_ring;
+
   // Register read
   always_comb begin
     case (ring_in_addr)
       REG_ID:         read_value = BLOCK_ID;
-      REG_CONTROL:    read_value = {31'd0, flush_want | flush_req};
+      REG_CONTROL:    read_value = {31'd0, flush_running};
       REG_DROPPED:    read_value = {16'd0, dropped_mirror};
       REG_LEN_ERRORS: read_value = {16'd0, len_error_mirror};
       REG_STATUS:     read_value = {31'd0, status_mirror};
@@ -173,18 +178,11 @@ module txg_ring (
   // Flush handshake
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      flush_want <= 1'b0;
       flush_req <= 1'b0;
-    end else begin
-      if (flush_want & ~flush_req & ~flush_ack_ring) begin
-        flush_req <= 1'b1;
-        flush_want <= 1'b0;
-      end else if (flush_req & flush_ack_ring) begin
-        flush_req <= 1'b0;
-      end
-      if (control_write) begin
-        flush_want <= 1'b1;
-      end
+    end else if (control_write & ~flush_running) begin
+      flush_req <= 1'b1;
+    end else if (flush_req & flush_ack_ring) begin
+      flush_req <= 1'b0;
     end
   end
 

@@ -78,15 +78,7 @@ $(SYNTH_NETLIST): $(LIB_STAMP) $(STAMP_DIR)/synth.sha256
 # Cell list check
 # ----------------------------------------------------------------------
 
-# Synthesis, every netlist that the layout flow writes, and each ECO.
-CHECK_NETLISTS += $(wildcard $(SYNTH_NETLIST))
-CHECK_NETLISTS += $(if $(FLOW_RESULTS),$(wildcard $(FLOW_RESULTS)/*.v))
-CHECK_NETLISTS += $(if $(ECO_RESULTS),$(wildcard $(ECO_RESULTS)/*.v))
-
 .PHONY: check-cells check-cells-selftest
-check-cells: $(LIB_STAMP)
-	@test -n "$(strip $(CHECK_NETLISTS))" || { echo "check-cells: no netlist under build/"; exit 1; }
-	$(PYTHON) scripts/check_cells.py --top $(TOP) --report build/check_cells/report.txt $(CHECK_NETLISTS)
 
 # The bad netlist must fail on both of its cells and on its SLVT share.
 check-cells-selftest: $(LIB_STAMP)
@@ -98,6 +90,11 @@ check-cells-selftest: $(LIB_STAMP)
 	  && grep -q 'refused DFFHQNx1_ASAP7_75t_SL' build/check_cells/selftest.txt \
 	  && grep -q 'FAIL SLVT share' build/check_cells/selftest.txt \
 	  && echo "check-cells-selftest: failed as expected"
+	$(PYTHON) scripts/check_cells.py tests/cases/bad_netlist.v build/check_cells/absent.v > build/check_cells/selftest_missing.txt; \
+	status=$$?; cat build/check_cells/selftest_missing.txt; \
+	test $$status -eq 2 \
+	  && grep -q 'build/check_cells/absent.v: no such netlist' build/check_cells/selftest_missing.txt \
+	  && echo "check-cells-selftest: missing netlist failed as expected"
 
 # ----------------------------------------------------------------------
 # Lint and testbench
@@ -231,6 +228,22 @@ proofs:
 include model/model.mk
 -include tb/gates.mk
 -include flow/power.mk
+
+# ----------------------------------------------------------------------
+# Cell list check
+# ----------------------------------------------------------------------
+
+# Synthesis, each netlist that the layout flow writes (scan, placement,
+# tree, global route, route, final) and the ECO stage's. Each one is a
+# prerequisite, so that the check makes any that is missing, and the
+# script fails on a path that it cannot read.
+CHECK_NETLISTS = $(SYNTH_NETLIST) \
+                 $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(FLOW_RESULTS)/$(stage).v) \
+                 $(ECO_RESULTS)/6_final.v
+
+check-cells: $(LIB_STAMP) $(CHECK_NETLISTS)
+	mkdir -p build/check_cells
+	$(PYTHON) scripts/check_cells.py --top $(TOP) --report build/check_cells/report.txt $(CHECK_NETLISTS)
 
 # ----------------------------------------------------------------------
 # Repair cell classes

@@ -44,41 +44,49 @@ module txg_tracker (
   // Slot and queue state
   // --------------------------------------------------------------------
 
-  // picked counts the fragments of a queue that the pick has handed to
-  // the scheduler and that are not consumed yet, so the next packet of a
-  // queue can be picked while the one before it streams. A packet whose
-  // end is not in the slots is picked alone and holds the queue in
-  // long_busy until its end is consumed.
+  // A slot is marked picked once the pick has handed its fragment to the
+  // scheduler, and pick_seq is the sequence number of the first fragment
+  // not picked, so the next packet of a queue can be picked while the one
+  // before it streams. A packet whose end is not in the slots is picked
+  // alone and holds the queue in long_busy until its end is consumed.
   logic [127:0]      slot_last;
   logic [127:0][1:0] slot_seq;
+  logic [127:0]      slot_picked;
   logic [31:0][1:0]  head_seq;
-  logic [31:0][2:0]  picked;
+  logic [31:0][1:0]  pick_seq;
   logic [31:0]       long_busy;
 
   logic [127:0]      alloc_hit;
   logic [127:0]      done_hit;
   logic [127:0]      consume_hit;
   logic [31:0]       consume_queue_hit;
-  logic [2:0]        consume_count;
+  logic [1:0]        consume_count;
   logic              take;
   logic [2:0]        pick_count;
   logic              pick_long;
+  logic [31:0]       taken;
+  logic [31:0]       long_end;
 
   logic [127:0]      valid_next;
   logic [127:0]      done_next;
   logic [127:0]      last_next;
   logic [127:0][1:0] seq_next;
+  logic [127:0]      picked_next;
   logic [31:0][1:0]  head_seq_next;
-  logic [31:0][2:0]  picked_next;
+  logic [31:0][1:0]  pick_seq_next;
+  logic [31:0][1:0]  pick_seq_load;
   logic [31:0]       long_busy_next;
 
   assign take = pick_valid & pick_ready;
 
-  assign consume_count = 3'(consume_mask[0]) + 3'(consume_mask[1]) + 3'(consume_mask[2]) + 3'(consume_mask[3]);
+  // Modulo 4, like the sequence numbers
+  assign consume_count = 2'(consume_mask[0]) + 2'(consume_mask[1]) + 2'(consume_mask[2]) + 2'(consume_mask[3]);
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       consume_queue_hit[q] = consume_valid & (consume_queue == 5'(q));
+      taken[q] = take & (pick_queue == 5'(q));
+      long_end[q] = long_busy[q] & consume_queue_hit[q] & consume_pkt_end;
     end
     for (int t = 0; t < 128; t++) begin
       alloc_hit[t] = alloc_valid & (alloc_tag == 7'(t));
@@ -90,21 +98,20 @@ module txg_tracker (
   // Next state
   always_comb begin
     for (int t = 0; t < 128; t++) begin
+      logic [1:0] from_pick;
+      from_pick = slot_seq[t] - pick_seq[t / 4];
       valid_next[t] = (slot_valid[t] & ~consume_hit[t]) | alloc_hit[t];
       done_next[t] = (slot_done[t] & ~consume_hit[t] & ~alloc_hit[t]) | done_hit[t];
       last_next[t] = alloc_hit[t] ? alloc_last : slot_last[t];
       seq_next[t] = alloc_hit[t] ? alloc_seq : slot_seq[t];
+      picked_next[t] = (slot_picked[t] & ~consume_hit[t])
+                     | (taken[t / 4] & ~pick_long & slot_valid[t] & (3'(from_pick) < pick_count));
     end
     for (int q = 0; q < 32; q++) begin
-      logic taken;
-      taken = take & (pick_queue == 5'(q));
-      head_seq_next[q] = consume_queue_hit[q] ? head_seq[q] + consume_count[1:0] : head_seq[q];
-      long_busy_next[q] = (long_busy[q] & ~(consume_queue_hit[q] & consume_pkt_end)) | (taken & pick_long);
-      picked_next[q] = picked[q];
-      if (~long_busy[q]) begin
-        picked_next[q] = picked[q] + (taken & ~pick_long ? pick_count : 3'd0)
-                       - (consume_queue_hit[q] ? consume_count : 3'd0);
-      end
+      head_seq_next[q] = consume_queue_hit[q] ? head_seq[q] + consume_count : head_seq[q];
+      long_busy_next[q] = (long_busy[q] & ~long_end[q]) | (taken[q] & pick_long);
+      pick_seq_next[q] = pick_seq[q] + ((taken[q] & ~pick_long) ? pick_count[1:0] : 2'd0);
+      pick_seq_load[q] = long_end[q] ? head_seq_next[q] : pick_seq_next[q];
     end
   end
 
@@ -112,14 +119,16 @@ module txg_tracker (
     if (rst) begin
       slot_valid <= '0;
       slot_done <= '0;
+      slot_picked <= '0;
       head_seq <= '0;
-      picked <= '0;
+      pick_seq <= '0;
       long_busy <= '0;
     end else begin
       slot_valid <= valid_next;
       slot_done <= done_next;
+      slot_picked <= picked_next;
       head_seq <= head_seq_next;
-      picked <= picked_next;
+      pick_seq <= pick_seq_load;
       long_busy <= long_busy_next;
     end
   end
@@ -129,10 +138,12 @@ module txg_tracker (
     slot_seq <= seq_next;
   end
 
-  // A queue never has more fragments picked than it has slots, and a
-  // long packet is picked only with none before it.
+  // The first fragment not picked follows the picked ones, and a long
+  // packet is picked only with none before it.
   for (genvar q = 0; q < 32; q++) begin : g_picked
-    picked_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) picked[q] <= 3'd4 && !(long_busy[q] && picked[q] != 3'd0));
+    picked_follow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      long_busy[q] ? (slot_picked[4*q +: 4] == 4'd0)
+                   : (pick_seq[q] == head_seq[q] + 2'($countones(slot_picked[4*q +: 4]))));
   end
 
   // --------------------------------------------------------------------
@@ -141,8 +152,9 @@ module txg_tracker (
 
   // Computed from the next state and registered, so the pick loop starts
   // from flops. The done event enters at the last gates. Positions count
-  // in sequence order from the head, and the first packet not picked
-  // starts at position picked.
+  // in sequence order from the first fragment not picked. In the cycle in
+  // which a long packet ends its queue is left out, so that the consume
+  // count stays off these paths.
   logic [31:0]       eligible_next;
   logic [31:0]       waiting_next;
   logic [31:0][1:0]  head_slot_next;
@@ -177,45 +189,42 @@ module txg_tracker (
       logic [3:0]      order_valid;
       logic [3:0]      order_last;
       logic [3:0]      order_done;
-      logic [3:0]      unpicked;
-      logic [3:0]      head_at;
       logic [3:0]      head_end;
       logic [3:0]      beyond_end;
       logic [3:0]      after_at;
       logic [3:0]      after_end;
+      logic            free_to_pick;
       logic            head_known;
       logic            head_long_here;
 
       for (int k = 0; k < 4; k++) begin
         for (int s = 0; s < 4; s++) begin
-          at_order[k][s] = valid_next[4*q+s] & (seq_next[4*q+s] == head_seq_next[q] + 2'(k));
+          at_order[k][s] = valid_next[4*q+s] & ~picked_next[4*q+s] & (seq_next[4*q+s] == pick_seq_next[q] + 2'(k));
         end
         order_slot[k] = {at_order[k][2] | at_order[k][3], at_order[k][1] | at_order[k][3]};
         order_valid[k] = |at_order[k];
         order_last[k] = |(at_order[k] & last_next[4*q +: 4]);
         order_done[k] = |(at_order[k] & done_next[4*q +: 4]);
-        unpicked[k] = picked_next[q] <= 3'(k);
-        head_at[k] = picked_next[q] == 3'(k);
       end
 
-      head_end = first_of(unpicked & order_last);
+      head_end = first_of(order_last);
       beyond_end = {head_end[2] | head_end[1] | head_end[0], head_end[1] | head_end[0], head_end[0], 1'b0};
       after_at = {head_end[2:0], 1'b0};
       after_end = first_of(beyond_end & order_last);
       head_known = |head_end;
-      head_long_here = (picked_next[q] == 3'd0) & (&order_valid) & ~(|order_last);
+      head_long_here = (&order_valid) & ~(|order_last);
+      free_to_pick = ~long_busy[q] & ~long_busy_next[q];
 
-      waiting_next[q] = ~long_busy_next[q] & (|(head_at & order_valid)) & (head_known | head_long_here);
-      eligible_next[q] = waiting_next[q] & (|(head_at & order_done));
-      head_slot_next[q] = '0;
+      waiting_next[q] = free_to_pick & order_valid[0] & (head_known | head_long_here);
+      eligible_next[q] = waiting_next[q] & order_done[0];
+      head_slot_next[q] = order_slot[0];
+      head_count_next[q] = 3'(index_of(head_end)) + 3'd1;
+      head_long_next[q] = head_long_here;
       after_slot_next[q] = '0;
-      for (int k = 0; k < 4; k++) begin
-        head_slot_next[q] = head_slot_next[q] | (head_at[k] ? order_slot[k] : 2'd0);
+      for (int k = 1; k < 4; k++) begin
         after_slot_next[q] = after_slot_next[q] | (after_at[k] ? order_slot[k] : 2'd0);
       end
-      head_count_next[q] = 3'(index_of(head_end)) - picked_next[q] + 3'd1;
-      head_long_next[q] = head_long_here;
-      after_ready_next[q] = ~long_busy_next[q] & head_known & (|(after_at & order_valid & order_done)) & (|after_end);
+      after_ready_next[q] = free_to_pick & head_known & (|(after_at & order_done)) & (|after_end);
       after_count_next[q] = 3'(index_of(after_end)) - 3'(index_of(after_at)) + 3'd1;
     end
   end

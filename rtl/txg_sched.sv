@@ -197,8 +197,44 @@ module txg_sched #(
   logic                  prefetch_hit;
   logic [3:0]            prefetch_mask;
 
+  // Late reads of the packets behind a late packet
+  // A packet that its late read serves alone ends its late groups at a
+  // known cycle. While such packets are in flight, the packet behind them
+  // is read straight from its contexts too, timed so that its data reaches
+  // the read register in the cycle after their last group. late_tail counts
+  // the cycles until that group is planned, and a stalled late group stops
+  // it.
+  logic                  raw_issued;
+  logic                  raw_kept;
+  logic                  raw_wait;
+  logic                  raw_relabel;
+  logic [3:0]            raw_live;
+  logic                  raw_closed;
+  logic [2:0]            raw_group_count;
+  logic [2:0]            late_pending;
+  logic [3:0]            late_tail;
+  logic                  tail_fresh;
+  logic                  fresh_one;
+  logic                  tail_ok;
+  logic                  active_closed;
+  logic [NEXT_DEPTH-1:0] next_closed;
+  logic [NEXT_DEPTH-1:0] next_late;
+  logic                  buffer_closed;
+  logic                  follow_base;
+  logic                  follow_request;
+  logic                  follow_pick;
+  logic                  follow_raw;
+  logic                  late_any;
+  logic [4:0]            late_queue;
+  logic [6:0]            late_word;
+
+  // A packet of one fragment within beat 0 takes one group
+  function automatic logic one_group(input logic [45:0] ctx);
+    return ctx[18] & ctx[19] & (ctx[17:9] < 9'd76);
+  endfunction
+
   assign pending = next_count + 3'(request_valid & request_pick) + 3'(raw_valid & raw_pick);
-  assign pick_ready = ~reread & (pending < 3'(NEXT_DEPTH));
+  assign pick_ready = ~reread & (pending < 3'(NEXT_DEPTH)) & ~raw_kept & ~(late_busy & request_valid & request_pick);
   assign pick_take = pick_valid & pick_ready;
 
   always_comb begin
@@ -220,7 +256,7 @@ module txg_sched #(
   assign prefetch = last_line_valid & ~reread & ~pick_take & ~active & (next_count == 3'd0);
   assign prefetch_hit = request_valid & request_prefetch & pick_take
                       & (pick_queue == request_queue) & (pick_slot == request_slot);
-  assign pick_fetch = pick_take & ~prefetch_hit;
+  assign pick_fetch = pick_take & ~prefetch_hit & ~raw_relabel;
 
   assign ctx_rd_en = reread | pick_fetch | prefetch;
 
@@ -267,17 +303,36 @@ module txg_sched #(
   end
 
   // Raw contexts
+  // A picked packet stays here while it waits for its late read. A pick
+  // of the queue whose contexts are held here takes them without a new
+  // read, from slots that were allocated at that read and not consumed
+  // since.
+  logic [3:0] consumed_raw;
+  logic [3:0] consumed_request;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      consumed_raw[s] = consume_valid & (consume_queue == raw_queue) & consume_mask[s];
+      consumed_request[s] = consume_valid & (consume_queue == request_queue) & consume_mask[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       raw_valid <= 1'b0;
       raw_pick <= 1'b0;
+      raw_issued <= 1'b0;
+      raw_kept <= 1'b0;
     end else begin
-      raw_valid <= request_valid & (~request_prefetch | prefetch_hit);
-      raw_pick <= request_valid & (request_pick | prefetch_hit);
+      raw_valid <= (request_valid & (~request_prefetch | prefetch_hit)) | raw_relabel | raw_wait | follow_raw;
+      raw_pick <= (request_valid & (request_pick | prefetch_hit)) | raw_relabel | raw_wait | follow_raw;
+      raw_issued <= (request_valid & (late_issue | follow_request)) | follow_pick | follow_raw;
+      raw_kept <= raw_wait;
     end
   end
 
   logic raw_clk;
+  logic label_clk;
 
   txg_clock_gate u_raw_gate (
     .clk         (clk),
@@ -286,13 +341,38 @@ module txg_sched #(
     .gated_clk   (raw_clk)
   );
 
+  txg_clock_gate u_label_gate (
+    .clk         (clk),
+    .enable      (request_valid | raw_relabel),
+    .test_enable (test_mode),
+    .gated_clk   (label_clk)
+  );
+
   always_ff @(posedge raw_clk) begin
-    raw_queue <= request_queue;
-    raw_slot <= request_slot;
-    raw_mask <= request_mask;
-    raw_done <= request_done;
-    raw_epoch <= request_epoch;
     raw_ctx <= ctx_rd_data;
+  end
+
+  always_ff @(posedge label_clk) begin
+    if (raw_relabel) begin
+      raw_slot <= pick_slot;
+      raw_mask <= raw_live & ~consumed_raw;
+      raw_done <= pick_done;
+      raw_epoch <= epoch;
+    end else begin
+      raw_queue <= request_queue;
+      raw_slot <= request_slot;
+      raw_mask <= request_mask;
+      raw_done <= request_done;
+      raw_epoch <= request_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      raw_live <= request_mask & ~consumed_request;
+    end else begin
+      raw_live <= raw_live & ~consumed_raw;
+    end
   end
 
   // --------------------------------------------------------------------
@@ -409,7 +489,7 @@ module txg_sched #(
   logic                              next_push;
   logic                              next_pop;
 
-  assign next_push = raw_valid & raw_pick;
+  assign next_push = raw_valid & raw_pick & ~raw_wait & ~follow_raw;
 
   for (genvar i = 0; i < NEXT_DEPTH; i++) begin : g_next
     logic             entry_clk;
@@ -488,15 +568,87 @@ module txg_sched #(
     end
   end
 
+  // Groups of the packet at the raw stage
+  // Its late read serves it alone when every fragment up to its last was
+  // allocated and done at the read and its last word is among the sixteen
+  // read. Each beat of k pieces then takes ceil(k / LANES) groups.
+  always_comb begin
+    logic [1:0]      head_seq;
+    logic [3:0][3:0] at_rel;
+    logic [3:0]      rel_present;
+    logic [3:0]      rel_last;
+    logic [3:0]      rel_end;
+    logic [3:0]      rel_upto;
+    logic [3:0]      in_packet;
+    logic [3:0][2:0] first_beat;
+    logic [3:0][2:0] last_beat;
+    logic [3:0][2:0] beat_pieces;
+    logic [3:0][2:0] beat_groups;
+    logic            all_done;
+    logic            last_read;
+
+    head_seq = raw_ctx[raw_slot][45:44];
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        at_rel[k][t] = raw_mask[t] & (raw_ctx[t][45:44] == head_seq + 2'(k));
+      end
+      rel_present[k] = |at_rel[k];
+      rel_last[k] = |(at_rel[k] & new_last);
+    end
+    rel_end = rel_last & ~{rel_last[2:0] | {rel_last[1:0], 1'b0} | {rel_last[0], 2'b0}, 1'b0};
+    rel_upto = {rel_end[3], rel_end[3] | rel_end[2], rel_end[3] | rel_end[2] | rel_end[1],
+                rel_end[3] | rel_end[2] | rel_end[1] | rel_end[0]};
+    in_packet = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (rel_upto[k]) begin
+        in_packet = in_packet | at_rel[k];
+      end
+    end
+    all_done = &(~in_packet | raw_done_now);
+    last_read = |(in_packet & new_within);
+
+    // Only the low bits matter for a packet within the sixteen words
+    for (int t = 0; t < 4; t++) begin
+      logic [8:0] pos;
+      logic [9:0] first_rel;
+      logic [9:0] last_rel;
+      pos = raw_ctx[t][18] ? 9'd0 : raw_ctx[t][28:20];
+      first_rel = 10'(pos) - 10'd12;
+      last_rel = 10'(pos) + 10'(raw_ctx[t][17:9]) - 10'd12;
+      first_beat[t] = first_rel[9] ? 3'd0 : first_rel[8:6];
+      last_beat[t] = last_rel[9] ? 3'd0 : last_rel[8:6];
+    end
+    raw_group_count = '0;
+    for (int j = 0; j < 4; j++) begin
+      beat_pieces[j] = '0;
+      for (int t = 0; t < 4; t++) begin
+        beat_pieces[j] = beat_pieces[j] + {2'd0, in_packet[t] & (first_beat[t] <= 3'(j)) & (3'(j) <= last_beat[t])};
+      end
+      beat_groups[j] = 3'((4'(beat_pieces[j]) + 4'(LANES - 1)) / 4'(LANES));
+      raw_group_count = raw_group_count + beat_groups[j];
+    end
+    raw_closed = (|rel_end) & ((rel_present | ~rel_upto) == 4'hf) & all_done & last_read;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NEXT_DEPTH; i++) begin
       if (next_push & (next_write == 2'(i))) begin
         next_done[i] <= raw_done_now;
-      end else begin
+      end else if (~next_late[i]) begin
         for (int s = 0; s < 4; s++) begin
           next_done[i][s] <= next_done[i][s] | slot_done[{next_queue[i], 2'(s)}];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_closed <= '0;
+      next_late <= '0;
+    end else if (next_push) begin
+      next_closed[next_write] <= raw_issued & raw_closed;
+      next_late[next_write] <= raw_issued;
     end
   end
 
@@ -630,6 +782,7 @@ module txg_sched #(
   assign issue_ok = ~pipe_stop & ~wr_urgent;
   assign walk = active & ~late_busy & issue_ok & served[0];
   assign late_walk = c2_valid & c2_late & ~pipe_hold;
+  assign late_busy = late_pending != 3'd0;
   assign step = walk | late_walk;
 
   // --------------------------------------------------------------------
@@ -703,16 +856,87 @@ module txg_sched #(
   // its context data, all sixteen RAMs from its first word, two cycles
   // before its window is loaded.
   logic       late_issue;
-  logic [6:0] late_word;
 
   assign late_issue = request_valid & (request_pick | prefetch_hit) & ~active & (next_count == 3'd0) & ~(raw_valid & raw_pick)
                     & issue_ok & ~late_busy;
-  assign late_word = ctx_rd_data[request_slot][43:37];
+
+  // A packet behind late packets only takes its late read when every
+  // packet ahead of it is served by a late read alone and their last group
+  // is planned within two cycles. It is read from the context data at its
+  // request, from the held contexts at its pick, or from the raw register
+  // where it waits; the three cannot meet in one cycle.
+  always_comb begin
+    buffer_closed = 1'b1;
+    for (int i = 0; i < NEXT_DEPTH; i++) begin
+      if (3'(i) < next_count) begin
+        buffer_closed = buffer_closed & next_closed[2'(next_read + 2'(i))];
+      end
+    end
+  end
+
+  assign tail_ok = tail_fresh ? fresh_one : (late_tail <= 4'd3);
+  assign follow_base = (~active | active_closed) & buffer_closed & tail_ok & issue_ok;
+
+  assign follow_request = request_valid & (request_pick | prefetch_hit) & ~late_issue & late_busy & follow_base
+                        & (~(raw_valid & raw_pick) | (raw_issued & fresh_one));
+
+  assign raw_relabel = pick_take & ~prefetch_hit & late_busy & ~request_valid & (raw_queue == pick_queue) & raw_live[pick_slot]
+                     & (~(raw_valid & raw_pick) | (raw_issued & fresh_one))
+                     & (~active | active_closed) & buffer_closed;
+
+  assign follow_pick = raw_relabel & follow_base;
+
+  assign follow_raw = raw_valid & raw_pick & ~raw_issued & late_busy & ~request_valid & follow_base;
+
+  // A stall ends the wait, so that picks fill the next-packet buffer for
+  // the restart.
+  assign raw_wait = raw_valid & raw_pick & ~raw_issued & late_busy & ~request_valid & ~follow_raw & ~pipe_stop
+                  & (~active | active_closed) & buffer_closed;
+
+  assign late_any = late_issue | follow_request | follow_pick | follow_raw;
+
+  always_comb begin
+    if (follow_pick) begin
+      late_queue = pick_queue;
+      late_word = raw_ctx[pick_slot][43:37];
+    end else if (follow_raw) begin
+      late_queue = raw_queue;
+      late_word = raw_ctx[raw_slot][43:37];
+    end else begin
+      late_queue = request_queue;
+      late_word = ctx_rd_data[request_slot][43:37];
+    end
+  end
+
+  // A late read's packet is at the raw stage in the next cycle, where its
+  // group count is known. Until then only a packet of one group counts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_tail <= '0;
+      tail_fresh <= 1'b0;
+      fresh_one <= 1'b0;
+    end else if (late_any) begin
+      late_tail <= '0;
+      tail_fresh <= 1'b1;
+      if (follow_pick) begin
+        fresh_one <= one_group(raw_ctx[pick_slot]);
+      end else if (follow_raw) begin
+        fresh_one <= one_group(raw_ctx[raw_slot]);
+      end else begin
+        fresh_one <= one_group(ctx_rd_data[request_slot]);
+      end
+    end else if (tail_fresh) begin
+      late_tail <= raw_closed ? 4'(raw_group_count) + 4'd1 : 4'd0;
+      tail_fresh <= 1'b0;
+    end else if ((late_tail != 4'd0) & ~(c2_valid & c2_late & pipe_hold)) begin
+      late_tail <= late_tail - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_en <= '0;
-    end else if (late_issue) begin
+    end else if (late_any) begin
       rd_en <= '1;
     end else if (walk) begin
       rd_en <= (tail[0] ? span[0] : 16'd0)
@@ -725,9 +949,9 @@ module txg_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (late_issue) begin
+    if (late_any) begin
       for (int m = 0; m < 16; m++) begin
-        rd_row[m] <= {request_queue, row_of(late_word, 4'(m))};
+        rd_row[m] <= {late_queue, row_of(late_word, 4'(m))};
       end
     end else if (walk) begin
       for (int m = 0; m < 16; m++) begin
@@ -845,7 +1069,7 @@ module txg_sched #(
     end
   end
 
-  assign chain_next = (LANES < 4) & late_walk & ~pkt_done & chain_served[0] & (late_fits | (~complete & chain_open));
+  assign chain_next = ((LANES < 4) | late_fits) & late_walk & ~pkt_done & chain_served[0] & (late_fits | (~complete & chain_open));
 
   // --------------------------------------------------------------------
   // Cursor update
@@ -864,7 +1088,8 @@ module txg_sched #(
       pay_len <= '0;
       epoch <= '0;
       held <= '0;
-      late_busy <= 1'b0;
+      late_pending <= '0;
+      active_closed <= 1'b0;
     end else begin
       if (switch_now) begin
         active <= 1'b1;
@@ -878,6 +1103,7 @@ module txg_sched #(
         pay_len <= 17'(next_pkt_len[next_read]) - 17'd12;
         epoch <= epoch + 2'd1;
         held <= next_mask[next_read];
+        active_closed <= next_closed[next_read];
       end else begin
         if (step & pkt_done) begin
           active <= 1'b0;
@@ -893,11 +1119,7 @@ module txg_sched #(
         end
         held <= (held & cur_valid) | (reread_next ? fresh_slots : 4'd0);
       end
-      if (late_issue) begin
-        late_busy <= 1'b1;
-      end else if (late_walk & ~chain_next) begin
-        late_busy <= 1'b0;
-      end
+      late_pending <= late_pending + {2'd0, late_any} - {2'd0, late_walk & ~chain_next};
     end
   end
 
@@ -1052,8 +1274,8 @@ module txg_sched #(
       b1_valid <= 1'b0;
       b1_late <= 1'b0;
     end else begin
-      c1_valid <= walk | late_issue;
-      c1_late <= late_issue;
+      c1_valid <= walk | late_any;
+      c1_late <= late_any;
       b1_valid <= c1_valid;
       b1_late <= c1_late;
     end
@@ -1093,7 +1315,9 @@ module txg_sched #(
   // which is never a held cycle. A chained group follows its late group
   // there, with no read in flight.
   read_lands_unheld: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(b1_valid && pipe_hold));
-  chain_without_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_next && (b1_valid || c1_valid)));
+  chain_without_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chain_next && b1_valid));
+  late_group_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(b1_valid && c2_valid && c2_late && !late_walk));
+  late_count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) late_pending <= 3'd3);
   always_ff @(posedge clk) begin
     if (rst) begin
       c2_valid <= 1'b0;

@@ -292,11 +292,18 @@ module txg_tracker (
   // packet not yet picked of its queue is offered at once, one cycle
   // before eligible shows it. The test uses only registered state, so it
   // can miss a case that the normal path then takes a cycle later.
-  logic [4:0] done_queue;
-  logic       direct;
+  logic [4:0]   done_queue;
+  logic [127:0] head_waiting;
+  logic         direct;
+
+  always_comb begin
+    for (int t = 0; t < 128; t++) begin
+      head_waiting[t] = waiting[t / 4] & (head_slot[t / 4] == 2'(t % 4)) & ~offered[t / 4];
+    end
+  end
 
   assign done_queue = done_tag[6:2];
-  assign direct = done_valid & waiting[done_queue] & (head_slot[done_queue] == done_tag[1:0]) & ~offered[done_queue];
+  assign direct = done_valid & head_waiting[done_tag];
 
   // Offer of the next packet of the taken queue
   // When no queue is waiting, the packet behind the one taken in this

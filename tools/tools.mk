@@ -34,6 +34,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
 SIM_EXE      ?= poppy
 SIM_SEED     ?= 1
 SIM_CMD       = $(SIM_EXE) sim --seed $(SIM_SEED) --threads 4
+SIM_DEFINE    = -D
 
 # ----------------------------------------------------------------------
 # Equivalence (eqcheck)

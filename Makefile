@@ -100,7 +100,7 @@ check-cells-selftest: $(LIB_STAMP)
 # Lint and testbench
 # ----------------------------------------------------------------------
 
-.PHONY: lint bench
+.PHONY: lint bench bench-lanes4
 lint:
 	mkdir -p build/lint
 	echo 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' > $(LINT_CELLS)
@@ -125,6 +125,25 @@ bench:
 	    echo "bench $$run: pass"; \
 	  else \
 	    echo "bench $$run: FAIL (exit $$status, $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The queue order and FLUSH runs again on a block built with four lanes.
+# The define sets the instance's LANES and the bench's lane count.
+BENCH_LANES4_RUNS := +test=queue_order +test=flush_window
+
+bench-lanes4:
+	mkdir -p build/bench
+	@failed=0; \
+	for run in $(BENCH_LANES4_RUNS); do \
+	  log=build/bench/lanes4_$${run#+test=}.log; \
+	  $(SIM_CMD) $(SIM_DEFINE) TXG_TB_LANES=4 -f tb/txg_tb.f $(BENCH_MODELS) --top txg_tb $$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -qx 'lanes 4' $$log; then \
+	    echo "bench-lanes4 $$run: pass"; \
+	  else \
+	    echo "bench-lanes4 $$run: FAIL (exit $$status, $$log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

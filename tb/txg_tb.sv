@@ -21,6 +21,14 @@ module txg_tb;
   localparam int CPL_LOW_MAX    = 4;
   localparam int RESTART_LOSS   = 3;
 
+  // A netlist has no LANES parameter, so the instance takes an override
+  // only when TXG_TB_LANES is defined.
+`ifdef TXG_TB_LANES
+  localparam int DUT_LANES      = `TXG_TB_LANES;
+`else
+  localparam int DUT_LANES      = 1;
+`endif
+
   // ----------------------------------------------------------------------
   // Ports of the block
   // ----------------------------------------------------------------------
@@ -74,7 +82,11 @@ module txg_tb;
   logic [15:0]  scan_in        = '0;
   wire  [15:0]  scan_out;
 
+`ifdef TXG_TB_LANES
+  txg #(.LANES(DUT_LANES)) dut (
+`else
   txg dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -243,6 +255,11 @@ module txg_tb;
   int           return_left        = 0;
   int           return_extra       = 0;
   int           requests_accepted  = 0;
+  int           tag_shown[TAGS];
+  bit           return_audit       = 1'b0;
+  int           early_tags[$];
+  int           early_shown[$];
+  int           early_cycles[$];
 
   // host
   host_read     host_reads[$];
@@ -288,7 +305,7 @@ module txg_tb;
     byte unsigned bytes[$];
   endclass
 
-  localparam int LANES_DEFAULT = 1;
+  localparam int LANES_DEFAULT = DUT_LANES;
 
   int           lanes              = LANES_DEFAULT;
   packet_layout layouts[QUEUES][$];
@@ -577,6 +594,8 @@ module txg_tb;
       message = model.accept(tag_due, tag);
       if (message != "")
         fail(message);
+      if (tag_due.tag >= 0)
+        tag_shown[tag_due.tag] = cycle;
       fair_request(tag_due);
       read             = new();
       read.tag         = tag_due.tag;
@@ -639,6 +658,14 @@ module txg_tb;
     model.clock(cycle);
     lowest_before = (req_valid && req_busy) ? model.lowest_free(req_current.queue) : -1;
     if (core_judge && tag_free_valid === 1'b1) begin
+      // An audited early return is noted and then taken as the block's
+      // view, so that the run goes on and names every such slot once.
+      if (return_audit && model.outstanding[tag_free_id] == OUT_SET) begin
+        early_tags.push_back(tag_free_id);
+        early_shown.push_back(tag_shown[tag_free_id]);
+        early_cycles.push_back(cycle);
+        model.outstanding[tag_free_id] = OUT_CLEAR;
+      end
       message = model.tag_free(tag_free_id);
       if (message != "")
         fail(message);
@@ -1424,6 +1451,8 @@ module txg_tb;
     void'($value$plusargs("lanes=%d", lanes));
     if (lanes < 1 || lanes > 4)
       fail($sformatf("lane count %0d outside 1 to 4", lanes));
+    if (lanes != DUT_LANES)
+      fail($sformatf("+lanes=%0d does not match the block's LANES of %0d", lanes, DUT_LANES));
   end
 
   function automatic void layout_note(int queue, int lens[$], byte unsigned bytes[$]);
@@ -1915,6 +1944,7 @@ module txg_tb;
 
     review_writes_behind_reads();
     run_slot_reuse();
+    queue_order_cases();
     final_checks();
   endtask
 
@@ -2569,6 +2599,7 @@ module txg_tb;
     end
     wait_idle();
     $display("case repeated_core_resets done");
+    flush_window_cases();
     final_checks();
   endtask
 
@@ -3477,6 +3508,481 @@ module txg_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Packets of one queue back to back
+  // ----------------------------------------------------------------------
+
+  localparam int ORDER_QUEUE      = 5;
+  localparam int ORDER_FIRST_WAIT = 80;
+
+  class order_packet;
+    txg_fragment parts[$];
+  endclass
+
+  order_packet order_packets[QUEUES][$];
+
+  // one-fragment packet with a header that no rule drops
+  task automatic order_enqueue(int queue, int length, int addr);
+    order_packet packet;
+    packet = new();
+    enqueue_packet(queue, '{length}, '{addr}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    lane_take(queue, 1, packet.parts);
+    order_packets[queue].push_back(packet);
+  endtask
+
+  // last completion beat of the fragments that a beat draws on
+  function automatic int order_ready(order_packet packet, int beat);
+    int low;
+    int high;
+    int start;
+    int ready;
+    low   = beat == 0 ? 0 : 64 * beat + HEADER_BYTES;
+    high  = 64 * beat + HEADER_BYTES + 63;
+    start = 0;
+    ready = -1;
+    foreach (packet.parts[i]) begin
+      if (start <= high && start + packet.parts[i].len - 1 >= low && lane_cpl_tag[packet.parts[i].tag] > ready)
+        ready = lane_cpl_tag[packet.parts[i].tag];
+      start += packet.parts[i].len;
+    end
+    return ready;
+  endfunction
+
+  // A logged beat counts when every completion that it draws on was
+  // accepted before the beat ahead of it left. It is then due ceil(k /
+  // lanes) cycles after that beat. After a stall the rule is counted from
+  // the first beat instead, and each beat may be up to RESTART_LOSS cycles
+  // behind it.
+  function automatic void order_judge(string name, bit restart);
+    order_packet current[QUEUES];
+    string       cycles;
+    string       miss;
+    int          misses;
+    int          previous;
+    int          rule;
+    int          late_most;
+
+    cycles    = "";
+    miss      = "";
+    misses    = 0;
+    previous  = -1;
+    rule      = -1;
+    late_most = 0;
+    foreach (lane_beat_cycle[i]) begin
+      int lens[$];
+      int queue;
+      int beat;
+      int fragments;
+      int ready;
+      queue = lane_beat_queue[i];
+      beat  = lane_beat_index[i];
+      if (beat == 0)
+        current[queue] = order_packets[queue].size() > 0 ? order_packets[queue].pop_front() : null;
+      if (current[queue] == null) begin
+        fail($sformatf("bench fault: %s: beat of an unlisted packet on queue %0d", name, queue));
+        break;
+      end
+      lens.delete();
+      foreach (current[queue].parts[f])
+        lens.push_back(current[queue].parts[f].len);
+      fragments = beat_fragments(lens, beat);
+      ready     = order_ready(current[queue], beat);
+      cycles    = {cycles, $sformatf(" %0d", lane_beat_cycle[i])};
+      if (previous < 0 || ready >= previous) begin
+        rule = lane_beat_cycle[i];
+      end else begin
+        rule = (restart ? rule : previous) + lane_cycles(fragments);
+        if (lane_beat_cycle[i] - rule > late_most)
+          late_most = lane_beat_cycle[i] - rule;
+        if (lane_beat_cycle[i] > rule + (restart ? RESTART_LOSS : 0)) begin
+          misses++;
+          if (miss == "")
+            miss = $sformatf("beat %0d of queue %0d (k = %0d) left in cycle %0d, due in cycle %0d", beat, queue,
+                             fragments, lane_beat_cycle[i], rule);
+        end
+      end
+      previous = lane_beat_cycle[i];
+    end
+
+    $display("ORDER case=%s lanes=%0d beats=%0d first_to_last=%0d most_behind=%0d cycles:%s", name, lanes,
+             lane_beat_cycle.size(), lane_beat_cycle.size() > 0 ? lane_beat_cycle[$] - lane_beat_cycle[0] : 0, late_most,
+             cycles);
+    if (lane_beat_cycle.size() == 0)
+      fail($sformatf("%s: no beat left", name));
+    if (misses > 0)
+      fail($sformatf("%s: %0d of %0d beats behind the lane rule at %0d lanes, at most %0d cycles (%0d allowed), first %s; beats left in cycles%s",
+                     name, misses, lane_beat_cycle.size(), lanes, late_most, restart ? RESTART_LOSS : 0, miss, cycles));
+    for (int q = 0; q < QUEUES; q++)
+      if (order_packets[q].size() != 0) begin
+        fail($sformatf("%s: %0d packets of queue %0d never left", name, order_packets[q].size(), q));
+        order_packets[q].delete();
+      end
+    lane_beat_cycle.delete();
+    lane_beat_queue.delete();
+    lane_beat_index.delete();
+  endfunction
+
+  // The first packet's completion is accepted last, well after the others,
+  // so every packet behind it waits on the lane rule alone.
+  task automatic order_behind_first(string name, int length, int addrs[$]);
+    txg_fragment first[$];
+    txg_fragment rest[$];
+    string       tags;
+    int          done;
+
+    wait_idle();
+    host_hold = 1'b1;
+    foreach (addrs[i])
+      order_enqueue(ORDER_QUEUE, length, addrs[i]);
+    first = order_packets[ORDER_QUEUE][0].parts;
+    for (int i = 1; i < addrs.size(); i++)
+      rest.push_back(order_packets[ORDER_QUEUE][i].parts[0]);
+    wait_requested();
+    host_hold = 1'b0;
+    tags      = $sformatf(" 0x%02h", first[0].tag);
+    foreach (rest[i])
+      tags = {tags, $sformatf(" 0x%02h", rest[i].tag)};
+
+    lane_log = 1'b1;
+    foreach (rest[i])
+      lane_release(rest[i]);
+    lane_wait_reads(rest, name);
+    tick(ORDER_FIRST_WAIT);
+    lane_release(first[0]);
+    lane_wait_reads(first, name);
+    wait_idle(3000);
+    lane_log = 1'b0;
+
+    done = lane_cpl_tag[first[0].tag];
+    $display("ORDER case=%s tags%s, completions of the others by cycle %0d, of the first in cycle %0d, first beat %0d cycles later",
+             name, tags, lane_cpl_tag[rest[rest.size() - 1].tag], done,
+             lane_beat_cycle.size() > 0 ? lane_beat_cycle[0] - done : -1);
+    if (lane_beat_cycle.size() > 0 && lane_beat_cycle[0] - done > LATENCY_LIMIT)
+      fail($sformatf("%s: first packet left in cycle %0d, %0d cycles after its completion in cycle %0d, limit %0d", name,
+                     lane_beat_cycle[0], lane_beat_cycle[0] - done, done, LATENCY_LIMIT));
+    order_judge(name, 1'b0);
+  endtask
+
+  // Four one-beat packets on each of three queues fill the output with
+  // pkt_tready low, and every completion is in before it rises.
+  task automatic order_after_stall(string name, int queues[$]);
+    wait_idle();
+    seg_ready_pct = 0;
+    foreach (queues[i])
+      for (int p = 0; p < SLOTS; p++)
+        order_enqueue(queues[i], 60, 64 * p);
+    wait_filled();
+    lane_log      = 1'b1;
+    seg_ready_pct = 100;
+    wait_idle(3000);
+    lane_log = 1'b0;
+    order_judge(name, 1'b1);
+  endtask
+
+  task automatic queue_order_cases();
+    $display("lanes %0d", lanes);
+    host_idle_pct    = 0;
+    host_latency_min = 0;
+    host_latency_max = 0;
+    seg_ready_pct    = 100;
+
+    order_behind_first("one_beat_x4", 60, '{0, 64, 128, 192});
+    order_behind_first("two_beat_x4", 100, '{0, 128, 256, 384});
+    order_behind_first("three_beat_x2", 180, '{0, 256});
+    order_after_stall("one_beat_x4_3_queues_after_stall", '{5, 6, 7});
+  endtask
+
+  task automatic run_queue_order();
+    power_up();
+    queue_order_cases();
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Tags issued while a FLUSH runs
+  // ----------------------------------------------------------------------
+
+  localparam int RACE_QUEUE = 18;
+  localparam int RACE_RESET = 10;
+
+  bit         race_capture    = 1'b0;
+  bit [511:0] race_data       = '0;
+  int         race_data_cycle = -1;
+
+  always @(negedge clk) begin : race_monitor
+    if (race_capture && pkt_tvalid === 1'b1 && pkt_tready && pkt_tuser[84:80] == RACE_QUEUE) begin
+      race_data       = pkt_tdata;
+      race_data_cycle = cycle + 1;
+      race_capture    = 1'b0;
+    end
+  end
+
+  // FLUSH written with hop 0. Returns the ring edge that samples the write
+  // and the core cycle in which that edge falls.
+  task automatic race_flush(output int write_edge, output int write_cycle);
+    ring_frame frame;
+    frame = make_frame(0, 1'b1, REG_CONTROL, 32'h1);
+    model.flush_begin();
+    ring_tx.push_back(frame);
+    while (frame.ring_drive_cycle == 0)
+      ring_tick(1);
+    @(posedge ring_clk);
+    write_edge  = frame.ring_drive_cycle + 1;
+    write_cycle = cycle + 1;
+  endtask
+
+  // A tag shown in the cycle that holds the write edge may lose its bit or
+  // keep it.
+  function automatic void race_edge_tags(int write_cycle);
+    for (int t = 0; t < TAGS; t++)
+      if (model.outstanding[t] == OUT_SET && tag_shown[t] <= write_cycle)
+        model.outstanding[t] = OUT_UNKNOWN;
+  endfunction
+
+  task automatic race_status(string name, string reads);
+    bit [31:0] status;
+    ring_tick(17);
+    ring_read(REG_STATUS, status);
+    if (status !== 32'h1)
+      fail($sformatf("%s: STATUS reads 0x%08h after CONTROL read 0, while %s in flight", name, status, reads));
+  endtask
+
+  // core reset with every slot's early return noted
+  task automatic race_reset();
+    int start;
+    early_tags.delete();
+    early_shown.delete();
+    early_cycles.delete();
+    return_audit = 1'b1;
+    core_reset(RACE_RESET);
+    start = cycle;
+    while ((!return_started || return_tracking) && cycle - start < 400)
+      tick(1);
+    tick(20);
+  endtask
+
+  function automatic void race_early(string name, int write_cycle);
+    string list;
+    list = "";
+    foreach (early_tags[i])
+      list = {list, $sformatf(" 0x%02h (shown in cycle %0d = W+%0d, returned in cycle %0d)", early_tags[i],
+                              early_shown[i], early_shown[i] - write_cycle, early_cycles[i])};
+    $display("RACE case=%s slots returned after the core reset while their reads were in flight: %0d", name,
+             early_tags.size());
+    if (early_tags.size() > 0)
+      fail($sformatf("%s: slots returned after the core reset while their reads were in flight, with W in cycle %0d:%s",
+                     name, write_cycle, list));
+    return_audit = 1'b0;
+    early_tags.delete();
+    early_shown.delete();
+    early_cycles.delete();
+  endfunction
+
+  function automatic void race_release(int tag, bit stale);
+    foreach (host_reads[i])
+      if (host_reads[i].tag == tag && host_reads[i].stale == stale && host_reads[i].hold) begin
+        host_reads[i].hold        = 1'b0;
+        host_reads[i].ready_cycle = cycle;
+      end
+  endfunction
+
+  function automatic bit race_pending(int tag, bit stale);
+    foreach (host_reads[i])
+      if (host_reads[i].tag == tag && host_reads[i].stale == stale)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One read issued just after the FLUSH write, still in flight across a
+  // core reset, must keep its slot from the request that follows.
+  task automatic race_stale_read(string name, int length);
+    txg_fragment old_read[$];
+    txg_fragment new_read[$];
+    int          write_edge;
+    int          write_cycle;
+    int          old_tag;
+    int          old_done;
+    int          start;
+    bit          old_match;
+    bit          new_match;
+
+    wait_idle();
+    host_hold = 1'b1;
+    race_flush(write_edge, write_cycle);
+    tick(2);
+    enqueue_packet(RACE_QUEUE, '{length}, '{0}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    lane_take(RACE_QUEUE, 1, old_read);
+    wait_requested();
+    old_tag = old_read[0].tag;
+    race_edge_tags(write_cycle);
+    $display("RACE case=%s write edge W in cycle %0d, tag 0x%02h shown in cycle %0d (W+%0d)", name, write_cycle,
+             old_tag, tag_shown[old_tag], tag_shown[old_tag] - write_cycle);
+    wait_flush_clear();
+    race_status(name, $sformatf("the read of tag 0x%02h, shown in cycle W+%0d, is", old_tag,
+                                tag_shown[old_tag] - write_cycle));
+
+    race_reset();
+    enqueue_packet(RACE_QUEUE, '{length}, '{0}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    lane_take(RACE_QUEUE, 1, new_read);
+    wait_requested();
+    $display("RACE case=%s request after the core reset took tag 0x%02h in cycle %0d", name, new_read[0].tag,
+             tag_shown[new_read[0].tag]);
+    if (new_read[0].tag == old_tag)
+      fail($sformatf("%s: the request after the core reset took tag 0x%02h, whose read from before the reset is still in flight",
+                     name, old_tag));
+
+    // old read first, then the new one once the old beat has settled
+    race_capture    = 1'b1;
+    race_data_cycle = -1;
+    race_release(old_tag, 1'b1);
+    start = cycle;
+    while (race_pending(old_tag, 1'b1) && cycle - start < 1000)
+      tick(1);
+    old_done = lane_cpl_tag[old_tag];
+    tick(30);
+    race_early(name, write_cycle);
+    race_release(new_read[0].tag, 1'b0);
+    wait_idle(3000);
+    race_capture = 1'b0;
+
+    if (race_data_cycle < 0) begin
+      fail($sformatf("%s: no packet left on queue %0d", name, RACE_QUEUE));
+    end else begin
+      old_match = 1'b1;
+      new_match = 1'b1;
+      for (int i = HEADER_BYTES; i < length; i++) begin
+        if (race_data[8*(i-HEADER_BYTES) +: 8] != old_read[0].data[i])
+          old_match = 1'b0;
+        if (race_data[8*(i-HEADER_BYTES) +: 8] != new_read[0].data[i])
+          new_match = 1'b0;
+      end
+      $display("RACE case=%s old read's last beat in cycle %0d, packet left in cycle %0d with the %s data", name,
+               old_done, race_data_cycle, new_match ? "new read's" : old_match ? "old read's" : "wrong");
+      if (!new_match)
+        fail($sformatf("%s: the packet left in cycle %0d with the data of %s, not of the new read (tag 0x%02h)", name,
+                       race_data_cycle, old_match ? $sformatf("the stale read (tag 0x%02h, last beat in cycle %0d)",
+                       old_tag, old_done) : "neither read", new_read[0].tag));
+    end
+  endtask
+
+  // A request in every cycle after the write edge, each read held across a
+  // core reset.
+  task automatic race_every_cycle(string name, int count);
+    int write_edge;
+    int write_cycle;
+    int start;
+    int first_shown;
+    int last_shown;
+
+    wait_idle();
+    host_hold = 1'b1;
+    race_flush(write_edge, write_cycle);
+    tick(1);
+    for (int i = 0; i < count; i++)
+      enqueue_packet(i % QUEUES, '{40}, '{0}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    wait_requested();
+    race_edge_tags(write_cycle);
+    first_shown = cycle;
+    last_shown  = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (model.state[t] == TAG_LIVE) begin
+        first_shown = tag_shown[t] < first_shown ? tag_shown[t] : first_shown;
+        last_shown  = tag_shown[t] > last_shown ? tag_shown[t] : last_shown;
+      end
+    $display("RACE case=%s write edge W in cycle %0d, %0d tags shown in cycles W+%0d to W+%0d", name, write_cycle,
+             count, first_shown - write_cycle, last_shown - write_cycle);
+    wait_flush_clear();
+    race_status(name, $sformatf("%0d reads are", count));
+
+    race_reset();
+    host_hold = 1'b0;
+    host_release();
+    start = cycle;
+    while (host_active_reads() > 0 && cycle - start < 3000)
+      tick(1);
+    tick(30);
+    race_early(name, write_cycle);
+    wait_idle(3000);
+  endtask
+
+  // A second FLUSH written while the first still runs has no effect.
+  task automatic race_second_write(string name, int gap);
+    ring_frame   frames[$];
+    txg_fragment late_read[$];
+    string       reads;
+    int          write_edge;
+    int          first_zero;
+    int          again;
+
+    wait_idle();
+    model.flush_begin();
+    frames.push_back(make_frame(0, 1'b1, REG_CONTROL, 32'h1));
+    for (int i = 1; i < gap; i++)
+      frames.push_back(make_frame(0, 1'b0, REG_CONTROL, 32'h0));
+    frames.push_back(make_frame(0, 1'b1, REG_CONTROL, 32'h1));
+    for (int i = 0; i < 14; i++)
+      frames.push_back(make_frame(0, 1'b0, REG_CONTROL, 32'h0));
+    foreach (frames[i])
+      ring_tx.push_back(frames[i]);
+
+    // a read issued once CONTROL first reads 0
+    first_zero = -1;
+    again      = -1;
+    reads      = "";
+    foreach (frames[i]) begin
+      ring_wait(frames[i]);
+      if (i == 0)
+        write_edge = frames[0].ring_drive_cycle + 1;
+      if (frames[i].write)
+        continue;
+      reads = {reads, $sformatf(" W+%0d:%0h", frames[i].ring_drive_cycle + 1 - write_edge, frames[i].result)};
+      if (first_zero < 0 && frames[i].result == 0) begin
+        first_zero = frames[i].ring_drive_cycle + 1 - write_edge;
+        host_hold  = 1'b1;
+        enqueue_packet(RACE_QUEUE, '{40}, '{0}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+        lane_take(RACE_QUEUE, 1, late_read);
+      end else if (first_zero >= 0 && again < 0 && frames[i].result != 0) begin
+        again = frames[i].ring_drive_cycle + 1 - write_edge;
+      end
+    end
+    $display("RACE case=%s second write at W+%0d, CONTROL reads%s", name, gap, reads);
+
+    if (first_zero < 0)
+      fail($sformatf("%s: CONTROL still reads 1 at W+%0d after a second write at W+%0d", name, gap + 14, gap));
+    else if (first_zero > 8)
+      fail($sformatf("%s: CONTROL bit 0 first reads 0 at W+%0d after a second write at W+%0d, expected by W+8; reads%s",
+                     name, first_zero, gap, reads));
+    if (again >= 0)
+      fail($sformatf("%s: CONTROL reads 1 again at W+%0d; reads%s", name, again, reads));
+
+    if (late_read.size() > 0) begin
+      wait_requested();
+      $display("RACE case=%s tag 0x%02h shown in cycle %0d, after CONTROL first read 0", name, late_read[0].tag,
+               tag_shown[late_read[0].tag]);
+      race_status(name, $sformatf("the read of tag 0x%02h, issued after CONTROL read 0, is", late_read[0].tag));
+    end
+    host_hold = 1'b0;
+    host_release();
+    wait_idle(3000);
+  endtask
+
+  task automatic flush_window_cases();
+    $display("lanes %0d", lanes);
+    host_idle_pct = 0;
+    seg_ready_pct = 100;
+
+    race_stale_read("stale_read_after_flush", 48);
+    race_every_cycle("tags_every_cycle_after_flush", 112);
+    for (int gap = 1; gap <= 4; gap++)
+      race_second_write($sformatf("second_write_at_w_plus_%0d", gap), gap);
+  endtask
+
+  task automatic run_flush_window();
+    power_up();
+    flush_window_cases();
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Main sequence and watchdog
   // ----------------------------------------------------------------------
 
@@ -3486,18 +3992,20 @@ module txg_tb;
       fail("reference checksum disagrees with the worked example");
     $display("run test=%s seed=%0d clk %0d+%0d ps ring_clk 10 ns", test_name, seed, high_ps, low_ps);
     case (test_name)
-      "workload":  run_workload();
-      "latency":   run_latency();
-      "review":    run_review();
-      "second":    run_second();
-      "malformed": run_malformed();
-      "ring":      run_ring();
-      "resets":    run_resets();
-      "crossing":  run_crossing();
-      "random":    run_random();
-      "lanes":     run_lanes();
-      "onelane":   run_onelane();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "review":       run_review();
+      "second":       run_second();
+      "malformed":    run_malformed();
+      "ring":         run_ring();
+      "resets":       run_resets();
+      "crossing":     run_crossing();
+      "random":       run_random();
+      "lanes":        run_lanes();
+      "onelane":      run_onelane();
+      "queue_order":  run_queue_order();
+      "flush_window": run_flush_window();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.owed_packets() != 0)
       fail("packets still owed at the end");

@@ -179,12 +179,12 @@ routed: eco
 	signoff run signoff/txg.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/txg.routed
 
 # The whole run, from the libraries through the final layout, with the
-# project's own checks of the same layout and the hand-off views beside
-# it. The checks run one after another while sign-off runs, each with its
+# project's own checks of the same layout, the hand-off views and the
+# four-lane bench runs beside it. The checks run one after another while sign-off runs, each with its
 # log in build/signoff/scripts, and any failure fails the run. The power
 # by group reads sign-off's table, so it follows the run.
 # SIGNOFF_ARGS adds options such as --record.
-SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck proofs clock-report handoff repair-cells shift-power
+SIGNOFF_SCRIPTS := check-cells equiv scan-shift xcheck proofs clock-report handoff repair-cells shift-power bench-lanes4
 SIGNOFF_AFTER   := power-groups
 SIGNOFF_ARGS    ?=
 
@@ -304,7 +304,7 @@ CI_FLOW_STEPS  := check-cells-selftest synth final eco check-cells flow-check ea
                   equiv equiv-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest handoff \
                   handoff-selftest repair-cells repair-cells-selftest power-groups-selftest \
                   shift-power shift-power-selftest
-CI_BENCH_STEPS := signoff-ci coverage mutants
+CI_BENCH_STEPS := signoff-ci bench-lanes4 coverage mutants
 
 .PHONY: ci
 ci:

@@ -115,7 +115,8 @@ the register mirrors. The core keeps running with its state.
 
 No reset clears the outstanding bits, alone or together. They are set when a
 tag is issued, cleared when the last beat of that tag is accepted at the port,
-and cleared all at once by ``CONTROL.FLUSH``. The clear from the port
+and cleared all at once by ``CONTROL.FLUSH``, except those of tags issued
+after the write. The clear from the port
 handshake uses logic that the core reset does not clear, so a last beat
 accepted in the cycle before a reset is never lost. The core side of the
 FLUSH crossing has no reset, so a FLUSH runs to its end while the core is in
@@ -169,8 +170,8 @@ Module            Function
                   outputs
 ``txg_writer``    per-tag line counter and word offset, write buffer of two to
                   four lines, RAM arbitration against reads
-``txg_tracker``   per-slot valid, done and order, per-queue head and busy bit,
-                  round-robin pick over 32 queues
+``txg_tracker``   per-slot valid, done and order, per-queue head and count of
+                  picked fragments, round-robin pick over 32 queues
 ``txg_ctx``       four ``fakeregfile_32x46``, one per slot, addressed by queue
 ``txg_rob``       sixteen ``fakeram_256x128`` and their address select
 ``txg_sched``     walks a picked packet beat by beat, forms pieces, rotate
@@ -197,24 +198,29 @@ never be freed a second time while its first return is still waiting. A 2-bit
 sequence number per queue gives each fragment its order, and the head is the
 fragment whose sequence number equals the queue's head sequence.
 
-A queue is eligible when it is not busy, its head fragment is valid and done,
-and one of its valid slots holds a last fragment or all four slots are valid.
-A started packet of up to four fragments therefore never waits for a request
-that has not been made. A packet of more than four fragments starts when it
-fills the four slots, and its fifth fragment can be requested only after the
-first slot returns, so the scheduler then waits a host round trip for each
-refill and reads no other queue meanwhile. Such packets are outside the
-throughput target.
+The tracker counts, for each queue, the fragments that the pick has handed
+to the scheduler and that are not yet consumed. The first packet of a queue
+that is not yet picked starts at that count in sequence order from the
+head. A queue is eligible when that packet's first fragment is valid and
+done and its last fragment is valid, or when nothing of the queue is picked
+and all four slots are valid. A started packet of up to four fragments
+therefore never waits for a request that has not been made, and the next
+packet of a queue is picked while the one before it streams. A packet of
+more than four fragments starts when it fills the four slots and is picked
+alone. Its queue is not eligible again until the scheduler reports its end.
+Its fifth fragment can be requested only after the first slot returns, so
+the scheduler then waits a host round trip for each refill and reads no
+other queue meanwhile. Such packets are outside the throughput target.
+
 The pick grants one queue per cycle, and each grant moves the round-robin
 pointer for the next, so it is a one-cycle loop. Eligibility is registered at
 the edge that sets a done bit, which leaves only the arbiter in the loop.
-Beside it, the tracker registers for each queue whether the packet behind the
-head's packet is eligible, and in which slot it starts. When no queue is
-waiting, a queue whose packet ends is offered in the cycle of that consume
-report, one cycle before its eligibility shows it. The next packet of one
-queue then starts reading six cycles after the last read of the packet before
-it, so packets of several short queues follow without an idle cycle as long
-as five cycles of other reads are waiting.
+Beside it, the tracker registers for each queue whether the packet behind
+its first unpicked packet is eligible, and in which slot it starts. When no
+other queue is waiting, that packet is offered in the cycle in which the
+packet before it is taken, so the packets of one queue are picked in
+consecutive cycles. A done event that completes the first unpicked packet
+of a queue is offered in its own cycle when no queue is waiting.
 
 The scheduler reads the four contexts of the picked queue, orders them by
 sequence number and walks the packet, waiting on any fragment that is not yet
@@ -222,7 +228,8 @@ done. A fragment whose last byte has been read is reported consumed. The
 tracker then clears its slot and request intake puts its tag into the pending
 free set. For a packet of more than four fragments the scheduler re-reads the
 queue's contexts as slots are refilled. The next packet is picked while the
-current one streams, so packets of different queues follow without a gap.
+current one streams, so packets follow without a gap, also behind a packet
+read straight from its contexts (section 3.5).
 Back-pressure on ``pkt_tready`` stalls the read pipeline and never drops
 data. The stall holds the scheduler and every stage from the lanes to the
 output, but never the read register. A read is issued only in a cycle after
@@ -347,6 +354,24 @@ one. The first normal read after such a chain reaches the lanes three
 cycles after the chain's last group, so a chain that cannot reach the
 packet's end stops inside beat 0.
 
+A packet that its late read serves alone has every fragment allocated and
+done at that read and its last word among the sixteen read. Its group count
+is known when it enters the next-packet buffer, one group for each beat of
+up to ``LANES`` pieces, and a counter then runs to its last group, halting
+while a stall holds a late group. Every packet behind such packets takes a
+late read of its own, timed so that its data enters the read register in the
+cycle after their last group, so it follows them at the lane rule. That read
+is issued at the packet's context request, at its pick when the contexts of
+its queue are still in the raw register from an earlier read, or from the
+raw register, where the packet waits with further picks held back. A stall
+ends the wait and the packet goes the normal way, so the next-packet buffer
+fills for the restart. A late entry keeps the done bits of its read, so its
+late groups never take a fragment written after the read. With two or more
+lanes, the count is known one cycle before the push only for a packet of one
+fragment in beat 0, so a packet behind a one-beat packet of several
+fragments that was read late one cycle before it follows one cycle later
+than the lane rule.
+
 When a later fragment completes last, the packet is already in the window
 and its remaining pieces take one normal read cycle each. The table below
 gives the first-beat latency that the ``lanes`` run of the testbench
@@ -382,8 +407,15 @@ Specification*, section 5.
 The ring node registers every frame for one ``ring_clk`` cycle and serves the
 five registers of *TXG Interface Specification*, section 6. FLUSH crosses to
 the core as a four-phase request and acknowledge through two-flop
-synchronizers, and the core clears every outstanding bit in one cycle when the
-request arrives. The read-only registers are mirrors. The ring raises a
+synchronizers. The request rises at the ``ring_clk`` edge that takes the
+write, and ``CONTROL`` bit 0 reads 1 until the acknowledge has fallen again,
+so a write in that time starts no second flush. The core clears the
+outstanding bits in one cycle when the request arrives, and keeps those of
+the tags shown on ``tag_*`` in the three cycles before. The request reaches
+the core two or three ``clk`` edges after the write, so those cycles hold
+every tag issued after the write edge. They can also hold the tags of at
+most one cycle before it, which then stay outstanding. The read-only
+registers are mirrors. The ring raises a
 snapshot request, the core captures its counters and status into a hold
 register that no reset clears and raises its acknowledge, and the ring copies
 the hold register into the mirrors when the acknowledge arrives. The core
@@ -797,19 +829,30 @@ Run             Content
                 eight fragments behind a slow host, and packets of 128, 129,
                 130 and 257 fragments of 512 bytes
 ``review``      the directed cases of the design review (deadlock sequence,
-                header at offset 504, drop rules, length error), and a burst of
-                reads of the RAMs that the first lines of fresh fragments need
+                header at offset 504, drop rules, length error), a burst of
+                reads of the RAMs that the first lines of fresh fragments need,
+                and series of one queue whose first completion comes last
+                (four one-beat, four two-beat and two three-beat packets) and
+                of three queues behind a stall, each beat held to the lane
+                rule
 ``resets``      each reset alone in mid-traffic, both together, at their
                 minimum lengths, from a random start, in each phase of the
                 ring crossings, with stale completions, FLUSH, and an access in
                 the first cycle after each reset, a core reset asserted at the
                 edge that takes a request answered at once, core resets that
-                land while lines wait behind reads, and stale slots reused in
-                the cycle of their return
+                land while lines wait behind reads, stale slots reused in
+                the cycle of their return, tags issued after the ring edge
+                that takes a FLUSH write, held across a core reset, and a
+                second FLUSH write while one runs
 ==============  ===============================================================
 
 Every run also checks that ``cpl_tready`` is never low for more than four
-cycles in a row outside a reset. Each window that starts after ``pkt_tready``
+cycles in a row outside a reset. The series of one queue and the FLUSH cases
+also run alone (``queue_order`` and ``flush_window``), and ``make
+bench-lanes4`` runs those two on a block built with four lanes, which the
+sign-off bench cannot build because it overrides no parameter.
+
+Each window that starts after ``pkt_tready``
 has filled the output, in the workload, review and second runs, is held to
 the restart allowance of *TXG Interface Specification*, section 5.1. Counted
 from the window's first beat, no beat may leave more than three cycles later

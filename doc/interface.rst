@@ -321,7 +321,8 @@ The read-only registers are mirrors of the core's state. A read returns a
 value that the core held at most 16 ``ring_clk`` cycles earlier, except
 during a core reset, when the mirrors keep the values taken before it. A write of
 ``CONTROL`` with bit 0 set starts a flush, unless one is already running,
-and a write with bit 0 clear has no effect. The outstanding bits are
+and a write with bit 0 clear has no effect. A flush runs while bit 0 reads 1,
+so a second write in that time is ignored. The outstanding bits are
 cleared, and bit 0 reads 0 again, within 8 ``ring_clk`` cycles of the write,
 also while the core is in reset.
 
@@ -422,8 +423,10 @@ It is neither allocated nor free. Beats of that tag are accepted and
 discarded, and when the bit clears the slot is returned on ``tag_free_*``.
 The stale read can thus never write into a fragment requested after the reset.
 
-FLUSH clears every bit at once and returns the slots that they held. It must
-be written only when the host has no read for the block in flight. A bit that
+FLUSH clears at once the bits of the tags issued before the ``ring_clk``
+edge that samples the write, and returns the slots that they held. A tag
+issued later keeps its bit (section 9). FLUSH must be written only when the
+host has no read for the block in flight. A bit that
 FLUSH clears while its read is still in flight no longer protects that read
 against a later core reset.
 
@@ -468,8 +471,11 @@ two requests meet on one address or resource.
 |                                     | the first refresh after it. A FLUSH written     |
 |                                     | then clears the outstanding bits as usual.      |
 +-------------------------------------+-------------------------------------------------+
-| A FLUSH and a tag issue in one      | The issue wins, and the issued tag stays        |
-| cycle                               | outstanding.                                    |
+| A FLUSH and a tag issue             | A tag shown on ``tag_*`` in the ``clk`` cycle   |
+|                                     | in which the ``ring_clk`` edge that samples the |
+|                                     | write falls, or later, stays outstanding. A tag |
+|                                     | shown in the cycle before may stay outstanding  |
+|                                     | as well.                                        |
 +-------------------------------------+-------------------------------------------------+
 | A FLUSH and the last beat of a tag  | The bit is clear.                               |
 | in one cycle                        |                                                 |

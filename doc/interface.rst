@@ -143,7 +143,8 @@ next packet of a queue may follow before the current packet has left.
 For a request accepted in cycle t, ``tag_valid`` is high in cycle t + 1 with
 ``tag_id`` = ``{req_queue, slot}``. The slot is the lowest-numbered free slot
 of the queue. Every accepted request gets exactly one tag. If a core reset
-begins in cycle t + 1, no tag is shown and the request is lost with its slot.
+holds the outputs low in cycle t + 1, no tag is shown and the request is lost
+with its slot.
 A tag is issued in the cycle in which it is shown on ``tag_*``.
 
 4.3 Credits and returned tags
@@ -161,16 +162,21 @@ request without a credit is not defined.
 A slot is returned once its fragment has been consumed, which happens when
 its last byte has been read into the output pipeline or its packet has been
 dropped. A return can therefore come before the packet's last beat leaves on
-``pkt_*``. A slot held by a read from before a core reset is returned when
-its outstanding bit clears (section 8). Returns leave one per cycle. The tags
-form eight groups of sixteen, and group g holds the tags of queues 4g to
-4g + 3. The groups take turns. After a return from group g, the next return
-comes from the first of groups g + 1 to 7 and then 0 to g that has a slot
-waiting in the cycle before that return. The order inside a group is free. A
-slot waits from shortly after its fragment is consumed, and at the latest
-from the cycle in which the last beat of its packet leaves, until its tag is
-shown. After a core reset every slot due is waiting from the first cycle
-after the reset.
+``pkt_*``. A slot waits from shortly after its fragment is consumed, and at
+the latest from the cycle in which the last beat of its packet leaves, until
+its tag is shown. A slot held by a read from before a core reset is returned
+when its outstanding bit clears (section 8). Such a slot waits from the third
+cycle after the last beat of its read is accepted, and at the latest from the
+sixth, unless a core reset holds the outputs low before then. After a core
+reset every slot due is waiting from the first cycle after the reset.
+
+Returns leave one per cycle. A return leaves in every cycle that follows a
+cycle in which a slot waits, unless a core reset holds the outputs low in
+either of the two cycles. The tags form eight groups of sixteen, and group g
+holds the tags of queues 4g to 4g + 3. The groups take turns. After a return
+from group g, the next return comes from the first of groups g + 1 to 7 and
+then 0 to g that has a slot waiting in the cycle before that return. The
+order inside a group is free.
 
 After a core reset the ring engine starts with no credits. The block returns
 every slot whose tag is not outstanding, one per cycle, from no later than the
@@ -211,11 +217,13 @@ queues is free.
 The block is built with one fragment lane. An output beat that draws on k
 fragments takes ceil(k / ``LANES``) cycles, which is k cycles with one lane,
 where k counts the fragments with bytes in packet bytes 0 to 75 for beat 0
-and in packet bytes 64j + 12 to 64j + 75 for beat j. With ``pkt_tready``
-high and every needed completion already accepted, beats leave at that rate,
-except that the first beats after ``pkt_tready`` rises again can lose up to
-three cycles in all, and the first beat of a fragment whose last completion beat arrives with
-nothing else in flight leaves within 14 cycles of that beat.
+and in packet bytes 64j + 12 to 64j + 75 for beat j. A dropped packet takes
+the read cycles of its beats by this rule, although it sends none. With
+``pkt_tready`` high and every needed completion already accepted, beats
+leave at that rate, except that the first beats after ``pkt_tready`` rises
+again can lose up to three cycles in all, and the first beat of a fragment
+whose last completion beat arrives with nothing else in flight leaves within
+14 cycles of that beat.
 
 5.2 Sideband fields
 -------------------
@@ -310,16 +318,21 @@ Index  Name            Access  Reset       Meaning
                                            has done so, other bits read 0
 2      ``DROPPED``     RO      0           bits [15:0] count packets dropped by the
                                            header check since the core reset, and
-                                           wrap
+                                           wrap, other bits read 0
 3      ``LEN_ERRORS``  RO      0           bits [15:0] count packets sent with the
-                                           error bit since the core reset, and wrap
+                                           error bit since the core reset, and
+                                           wrap, other bits read 0
 4      ``STATUS``      RO      0           bit 0 is set while some tag is
-                                           outstanding
+                                           outstanding, other bits read 0
 =====  ==============  ======  ==========  ========================================
 
 The read-only registers are mirrors of the core's state. A read returns a
 value that the core held at most 16 ``ring_clk`` cycles earlier, except
-during a core reset, when the mirrors keep the values taken before it. A write of
+during a core reset, when the mirrors keep the values taken before it. The
+age counts back from the ``ring_clk`` edge that samples the read frame. The
+core counts a dropped packet when its first beat reaches the header check,
+before the first beat of any later packet is valid on ``pkt_*``, and a length
+error before the last beat of its packet is valid. A write of
 ``CONTROL`` with bit 0 set starts a flush, unless one is already running,
 and a write with bit 0 clear has no effect. A flush runs while bit 0 reads 1,
 so a second write in that time is ignored. The outstanding bits are
@@ -349,18 +362,24 @@ below gives what each clears.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``ring_rst_n`` for
 at least 4 ``ring_clk`` cycles. The derivation of both lengths is given in
-*TXG Transmit Gather Engine Specification*, section 2.3. Each reset reaches
-the logic two or three edges of its clock after the port falls, and leaves it
-two or three edges after the port rises. Transfers in the cycles before the
-logic enters reset are ordinary transfers.
+*TXG Transmit Gather Engine Specification*, section 2.3. Counted from the
+first edge of its clock after the port changes, the valid and ready outputs
+of the core are low from the second ``clk`` edge after ``rst_n`` falls, and
+the first cycle after the reset begins at the third edge after ``rst_n``
+rises. The ring node drops every frame sampled from the third ``ring_clk``
+edge after ``ring_rst_n`` falls, and serves the frame sampled at the third
+edge after it rises. A port change within the setup time of an edge can move
+each of these by one edge. Transfers in the cycles before the outputs go low
+are ordinary transfers.
 
-While the core is in reset, ``cpl_tready``, ``req_ready``, ``pkt_tvalid``,
-``tag_valid`` and ``tag_free_valid`` are low, from the first cycle in which
-the logic is in reset, so no transfer is accepted. The data outputs of
-``pkt_*``, ``tag_*`` and ``tag_free_*`` carry no meaning while their valid is
-low. The ring keeps serving frames, as section 9 describes. While the ring
-node is in reset, ``ring_out_valid`` and every other ``ring_out_*`` bit are
-low, frames on ``ring_in_*`` are dropped, and the core runs on.
+The valid and ready outputs of the core are ``cpl_tready``, ``req_ready``,
+``pkt_tvalid``, ``tag_valid`` and ``tag_free_valid``. They stay low until
+the first cycle after the reset, so no transfer is accepted while the core
+is in reset. The data outputs of ``pkt_*``, ``tag_*`` and ``tag_free_*``
+carry no meaning while their valid is low. The ring keeps serving frames, as
+section 9 describes. While the ring node is in reset, ``ring_out_valid`` and
+every other ``ring_out_*`` bit are low, frames on ``ring_in_*`` are dropped,
+and the core runs on.
 
 The first cycle after a core reset is the first cycle in which ``req_ready``
 is high. ``cpl_tready`` is high in that cycle too, and a completion beat or a
@@ -368,7 +387,8 @@ request presented then is accepted. Returns of free slots begin as section 4.3
 gives, and ``pkt_tvalid`` stays low until a packet is ready. After a ring
 reset, a frame presented in the first ``ring_clk`` cycle is served.
 ``CONTROL`` reads 0, and the read-only registers read 0 until their first
-refresh, at most 16 ``ring_clk`` cycles after the reset.
+refresh, at most 16 ``ring_clk`` cycles after the reset or, while the core is
+in reset, after the core reset ends.
 
 7.1 Start-up
 ------------
@@ -508,6 +528,12 @@ The ring engine must meet these rules:
 
 * It presents a request only for a queue with a credit, and keeps its
   credits as section 4.3 gives.
+* It never lets a request that waits for a credit hold up a request of
+  another queue. A packet of more than four fragments can start before its
+  fifth fragment is requested (section 5.1), and it then holds ``pkt_*``
+  until that fragment is read. If the engine holds back that request while
+  it waits for the credit of a queue whose four slots hold complete packets
+  queued behind the started one, the block stops for good.
 * It presents only legal requests, as section 4.1 gives.
 * It takes every tag and every returned tag in the cycle in which it is
   shown.
@@ -520,6 +546,7 @@ ended, after any event that cancels reads for issued tags, such as a reset of
 the ring engine that drops tags or a reset of the PCIe controller. It must
 never write FLUSH while reads are in flight.
 
-The host must send completions only for issued tags, as section 3 gives. The
-segmentation block shares ``rst_n`` with the block and may hold ``pkt_tready``
-low for any number of cycles.
+The host must send completions only for issued tags, as section 3 gives.
+The first beat of a tag comes no earlier than the cycle after the tag is
+shown on ``tag_*``. The segmentation block shares ``rst_n`` with the block
+and may hold ``pkt_tready`` low for any number of cycles.

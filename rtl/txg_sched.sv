@@ -204,6 +204,7 @@ module txg_sched #(
   // the read register in the cycle after their last group. late_tail counts
   // the cycles until that group is planned, and a stalled late group stops
   // it.
+  logic                  late_issue;
   logic                  raw_issued;
   logic                  raw_kept;
   logic                  raw_wait;
@@ -368,9 +369,11 @@ module txg_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid) begin
+    if (rst) begin
+      raw_live <= '0;
+    end else if (request_valid) begin
       raw_live <= request_mask & ~consumed_request;
-    end else begin
+    end else if (|raw_live) begin
       raw_live <= raw_live & ~consumed_raw;
     end
   end
@@ -855,8 +858,6 @@ module txg_sched #(
   // A packet picked while the scheduler is idle is read straight from
   // its context data, all sixteen RAMs from its first word, two cycles
   // before its window is loaded.
-  logic       late_issue;
-
   assign late_issue = request_valid & (request_pick | prefetch_hit) & ~active & (next_count == 3'd0) & ~(raw_valid & raw_pick)
                     & issue_ok & ~late_busy;
 

@@ -2,8 +2,8 @@
 TXG Design Review
 ######################
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it, and a second review worked further cases through the plan. Each fault
+The plan was checked against the requirements apart from its writing, and
+a second pass worked further cases through the plan. Each fault
 below was shown with a concrete case. The table gives the case in short, its
 severity, the fix now in the design and the run or check that covers it. The
 runs are those of *TXG Transmit Gather Engine Specification*, section 12.
@@ -251,8 +251,8 @@ and timed.
 |      | record.                                       |            | this work.                                   |                                   |
 +------+-----------------------------------------------+------------+----------------------------------------------+-----------------------------------+
 
-The reviewer found the chains sound in length (1,148 or 1,149 flops on the
-core chains, 86 on chain 15), in crossings (663, one fewer than the leaves
+The chains of the release 1.1 layout were found sound in length (1,148 or
+1,149 flops on the core chains, 86 on chain 15), in crossings (663, one fewer than the leaves
 of each chain, with no leaf entered twice), at the synchronizers (no chain
 starts or ends on a first stage) and behind the 33 clock gates, whose flops
 stay together except at the 7 cuts between chains. The order was the same

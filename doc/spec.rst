@@ -776,7 +776,7 @@ holds.
 =========
 
 Scan is full, with 16 chains. Chains 0 to 14 run on ``clk`` and hold
-1,148 or 1,149 flops each. Chain 15 runs on ``ring_clk`` and holds the 86
+1,181 or 1,182 flops each. Chain 15 runs on ``ring_clk`` and holds the 85
 flops of the ring clock domain. Flops are swapped to scan flops after the
 floorplan and stitched by location after the first global placement, and
 ``scan_out`` is tied low in the RTL until then.
@@ -798,7 +798,7 @@ this step, and the shift simulation compares the traced chains with it.
 The ``SDFH`` cells have only a QN output, so every chain inverts at each
 flop, and the shift simulation expects that. Clock gates take
 ``test_mode`` on their SE pin, so every gate is open in test. Shift runs at
-200 MHz on both clocks, and a 1,149-flop chain loads in 5.7 us. The shift
+200 MHz on both clocks, and a 1,182-flop chain loads in 5.9 us. The shift
 simulation flushes a pattern through every chain.
 
 =================

@@ -1889,6 +1889,56 @@ module txg_tb;
     seg_ready_pct = 100;
   endtask
 
+
+  // ----------------------------------------------------------------------
+  // A long packet behind a packet that waits for its last fragment
+  // ----------------------------------------------------------------------
+
+  // On each queue in turn a two-fragment packet is picked and its first
+  // fragment read while its last one is held by the host. A five-fragment
+  // packet is then requested into the three other slots. It has no end in
+  // the slots but the waiting fragment, which belongs to the packet ahead,
+  // so it must not start before that fragment is read and its own fourth
+  // is requested.
+  task automatic review_long_behind_waiting();
+    wait_idle();
+    seg_ready_pct = 100;
+    for (int q = 0; q < QUEUES; q++) begin
+      txg_fragment single[$];
+      txg_fragment ahead[$];
+      txg_fragment behind[$];
+      int          waited;
+
+      host_hold = 1'b1;
+      enqueue_packet(q, '{60}, '{0}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+      lane_take(q, 1, single);
+      enqueue_packet(q, '{40, 40}, '{0, 64}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+      lane_take(q, 2, ahead);
+      wait_requested();
+      lane_release(single[0]);
+      lane_release(ahead[0]);
+      tick(60);
+
+      enqueue_packet(q, '{40, 40, 40, 40, 40}, '{0, 64, 128, 192, 256}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+      lane_take(q, 5, behind);
+      waited = 0;
+      while (!(lane_read_open(behind[0]) && lane_read_open(behind[1]) && lane_read_open(behind[2])) && waited < 500) begin
+        tick(1);
+        waited++;
+      end
+      if (waited >= 500)
+        fail($sformatf("r12 queue %0d: the first three fragments of the long packet were never requested", q));
+      host_hold = 1'b0;
+      for (int i = 0; i < 3; i++)
+        lane_release(behind[i]);
+      tick(60);
+
+      lane_release(ahead[1]);
+      wait_idle();
+    end
+    $display("case r13_long_packet_behind_waiting_fragment done");
+  endtask
+
   task automatic run_review();
     int lens[$];
     int addrs[$];
@@ -1944,6 +1994,7 @@ module txg_tb;
 
     review_writes_behind_reads();
     run_slot_reuse();
+    review_long_behind_waiting();
     queue_order_cases();
     final_checks();
   endtask

@@ -53,6 +53,9 @@ r6     sign-off with ``--record`` on the bench, size, placement,   dcf2cf5   fig
 sh11   ``make shift-power`` on the layout of release 1.1           dcf2cf5   shift power estimate
 r7     ``make signoff`` from a clean checkout, the release 1.1     cddbf1e   SIGNOFF PASS, every
        run, with the project's checks and the hand-off views                 project check passed
+r8     ``make signoff`` with ``--record`` from a clean checkout,   a3cd4a4   mutant check failed,
+       the release 1.2 run, with the project's checks and the                27 checks and every
+       hand-off views                                                        project check passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -148,25 +151,27 @@ Each clock enters on the north edge, where its root buffer stands 2.5 um
 from the pin, and is built as one tree inside the block. The insertion
 delays below run from the clock pin to the register clock pins, with the
 early and late arrivals averaged, at each corner of the project's clock
-report in r7. The RAM and regfile clock pins hang on the register tree,
+report in r8. The RAM and regfile clock pins hang on the register tree,
 and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       17,226 registers  339.5     353.1      364.7     25.2       62.0
-SS      ``clk``       24 macro pins     320.3     342.0      355.6     35.2       89.5
-SS      ``ring_clk``  86 registers      144.2     145.7      146.7     2.4        23.3
-TT      ``clk``       17,226 registers  242.5     251.4      261.2     18.7       41.8
-TT      ``clk``       24 macro pins     236.8     248.5      258.9     22.1       79.5
-TT      ``ring_clk``  86 registers      103.8     105.1      106.0     2.2        16.7
-FF      ``clk``       17,226 registers  186.9     194.2      203.2     16.3       32.6
-FF      ``clk``       24 macro pins     187.2     195.9      205.4     18.1       74.8
-FF      ``ring_clk``  86 registers      81.0      82.2       83.0      2.0        13.6
+SS      ``clk``       17,725 registers  362.1     379.2      394.8     32.6       62.1
+SS      ``clk``       24 macro pins     348.0     372.9      387.2     39.2       89.6
+SS      ``ring_clk``  85 registers      170.5     171.8      173.0     2.5        27.6
+TT      ``clk``       17,725 registers  254.7     267.9      279.5     24.8       43.7
+TT      ``clk``       24 macro pins     251.5     267.5      274.0     22.4       79.7
+TT      ``ring_clk``  85 registers      122.2     123.2      123.8     1.6        18.9
+FF      ``clk``       17,725 registers  194.4     205.3      216.4     21.9       36.2
+FF      ``clk``       24 macro pins     196.9     208.1      215.5     18.5       75.0
+FF      ``ring_clk``  85 registers      94.2      95.2       95.9      1.6        14.7
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The 2,088 port registers on ``clk`` lie within 11.0 ps of the mean
-arrival at SS, and the 46 on ``ring_clk`` within 1.3 ps. The macro clock pins
+The 2,087 port registers on ``clk`` lie within 11.3 ps of the mean
+arrival at SS, and the 46 on ``ring_clk`` within 1.3 ps. The register skew
+at SS is 32.6 ps against the tree's aim of about 30 ps, which the tree step
+read as 30.8 ps on its estimated wires. The macro clock pins
 take their clock from a buffer beside their pins, whose output slew is the
 largest of the tree. The tree's cells are locked once it is built, so that
 later repairs leave it as it was balanced.
@@ -351,28 +356,28 @@ regfiles have only typical models, so the analysis takes their Liberty
 power and adds the specification's 2.5 mW for each RAM and 0.4 mW for each
 regfile, and every figure in this section is an estimate. The table below
 gives the power by cell group from sign-off's instance table (``make
-power-groups``): release 1.1 in r6 and release 1.0's layout in r5s, which
-ran sign-off's power and IR checks at SS on the layout of r5.
+power-groups``): release 1.2 in r8 and release 1.1 in r6.
 
 ==========================================  ==========  ==========
-Group (SS, workload activity, mW)           1.0 (r5s)   1.1 (r6)
+Group (SS, workload activity, mW)           1.1 (r6)    1.2 (r8)
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.546       6.103
-flops                                       15.523      15.760
-hold cells                                  1.119       0.562
-rebuffer and other repair cells             6.568       6.384
-port buffers                                0.465       0.462
-other logic                                 4.729       4.833
-standard cells                              34.950      34.104
-macros (Liberty)                            93.702      93.756
+clock tree (buffers and gates)              6.103       6.197
+flops                                       15.760      16.687
+hold cells                                  0.562       0.732
+rebuffer and other repair cells             6.384       6.850
+port buffers                                0.462       0.418
+other logic                                 4.833       5.038
+standard cells                              34.104      35.922
+macros (Liberty)                            93.756      93.775
 macros (specification's figures)            41.600      41.600
-total                                       170.252     169.460
+total                                       169.460     171.297
 ==========================================  ==========  ==========
 
-The 7,945 flops that no clock gate shuts (enable registers with a
-feedback multiplexer) draw 11.2 mW, 1.41 uW each, against 4.5 mW for the
-9,367 gated flops, 0.48 uW each, in r6. The writer's 2,697 alone draw
-4.0 mW.
+In release 1.1 (r6) the 7,945 flops that no clock gate shuts (enable
+registers with a feedback multiplexer) drew 11.2 mW, 1.41 uW each, against
+4.5 mW for the 9,367 gated flops, 0.48 uW each, and the writer's 2,697
+alone drew 4.0 mW. Release 1.2 adds 498 flops to the scheduler and tracker,
+and its standard cells draw 1.8 mW more.
 
 The static IR drop takes the cells' power from the same analysis and the
 macros' power as above, at SS. It assumes an ideal source on each of the
@@ -385,10 +390,10 @@ The results are listed below against the specification's 18.9 mV (3%)
 per rail at SS.
 
 =====  ===========================  ===========================
-Net    1.0 (r5s)                    1.1 (r7)
+Net    1.1 (r7)                     1.2 (r8)
 =====  ===========================  ===========================
 VDD    12.3 mV (1.95%)              12.3 mV (1.95%)
-VSS    9.7 mV (1.54%)               8.8 mV (1.40%)
+VSS    8.8 mV (1.40%)               10.1 mV (1.61%)
 =====  ===========================  ===========================
 
 The flow's final report no longer analyses IR drop. Up to release 1.0 it
@@ -400,8 +405,8 @@ figure that rests on none of the specification's assumptions, so the
 analysis is left out and sign-off's is the block's figure.
 
 Shift mode is estimated from the scan shift simulation of the final
-netlist at 200 MHz (``make shift-power``, in r7 and, on the same layout, sh11).
-The activity is taken after every chain is full, over 1,157 shift cycles of
+netlist at 200 MHz (``make shift-power``, in r8).
+The activity is taken after every chain is full, over 1,190 shift cycles of
 both clocks, and the power at SS with the shift constraints, both test
 inputs at 1. The estimate leaves out glitches, the capture cycles, the
 macros' read data (their models in this simulation hold their outputs at
@@ -411,18 +416,18 @@ any activity of the functional inputs, which the tester holds idle.
 ==========================================  ==========  ==========
 Group (SS, mW)                              Function    Shift
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.103       1.701
-flops                                       15.760      6.228
-hold cells                                  0.562       0.120
-rebuffer and other repair cells             6.384       2.984
-port buffers                                0.462       0.100
-other logic                                 4.833       2.997
-standard cells                              34.104      14.131
-macros (Liberty)                            93.756      15.526
+clock tree (buffers and gates)              6.197       1.686
+flops                                       16.687      6.496
+hold cells                                  0.732       0.151
+rebuffer and other repair cells             6.850       3.236
+port buffers                                0.418       0.089
+other logic                                 5.038       3.280
+standard cells                              35.922      14.939
+macros (Liberty)                            93.775      15.527
 ==========================================  ==========  ==========
 
-Shift draws 14.1 mW of standard-cell power, 41% of the workload's, and
-about 71 pJ a cycle against 24 pJ at 1.40625 GHz. With the macros it stays
+Shift draws 14.9 mW of standard-cell power, 42% of the workload's, and
+about 75 pJ a cycle against 26 pJ at 1.40625 GHz. With the macros it stays
 far below the functional figure, so function remains the case for the
 grid and its IR drop.
 
@@ -464,7 +469,7 @@ and ``test_mode`` are tied to 0.
 The chains are ordered by leaf clock net once the tree is built (*TXG
 Transmit Gather Engine Specification*, section 11), so their contents and
 the chain numbers that hold one flop more change between layouts. The
-chain lengths of the release 1.1 layout (run r7) are listed below. The
+chain lengths of the release 1.2 layout (run r8) are listed below. The
 ``SDFH`` scan flops have only an inverted output, so every chain inverts at
 each flop, and a chain with an odd number of flops gives its pattern back
 inverted.
@@ -472,12 +477,12 @@ inverted.
 =====================================  ============  ======  ==============  ===============
 Chains                                 Clock         Flops   Pattern at end  Load at 200 MHz
 =====================================  ============  ======  ==============  ===============
-0, 2, 3, 5, 6, 8, 9, 10 and 14         ``clk``       1,148   true            5.74 us
-1, 4, 7, 11, 12 and 13                 ``clk``       1,149   inverted        5.75 us
-15                                     ``ring_clk``  86      true            0.43 us
+0, 1, 4, 5, 8, 9, 10, 11, 13 and 14    ``clk``       1,182   true            5.91 us
+2, 3, 6, 7 and 12                      ``clk``       1,181   inverted        5.91 us
+15                                     ``ring_clk``  85      inverted        0.43 us
 =====================================  ============  ======  ==============  ===============
 
-The chains hold all 17,312 flops of the block, 17,226 on ``clk`` and 86 on
+The chains hold all 17,810 flops of the block, 17,725 on ``clk`` and 85 on
 ``ring_clk``. The hand-off views include the order report
 (``txg_scan_order.rpt``), which gives each flop's chain, its position from
 the scan input, the number of inversions from the scan input to its state,
@@ -808,16 +813,15 @@ stale row.
 =====================
 
 The layout of t16, its DEF and its final report were read for sections 2,
-6 and 8.2. The release 1.1 layout (r7, commit cddbf1e) differs from t16 in
+6 and 8.2. The release 1.2 layout (r8, commit a3cd4a4) differs from t16 in
 its RTL, repair margins, frozen outline, clock root buffers, input port
-buffers, scan order and hold repair, but not in its pins or straps. It has
-the same content as the layout that r6 and sh11 read: the ECO stage's DEF
-and netlist are equal in both builds. Sections 3.1, 8.1 and 9 give the
-figures of that layout. In r7 every sign-off check passed (SIGNOFF PASS),
-its record check found the figures of r6 again, and every project check
-passed, the hand-off model check with no listed miss.
+buffers, scan order and hold repair, but not in its pins or straps.
+Sections 3.1, 8.1 and 9 give the figures of that layout. In r8 every
+sign-off check that had ended by these notes passed but the mutant check,
+which caught 25 of 30 mutants where 26 are required, and every project
+check passed, the hand-off model check with no listed miss.
 
-The lane-rule rate of the workload run is 100.6 in sign-off's bench (seed
-1) and 100.8 at seed 95; the RTL and bench are those of release 1.0. Every
+The lane-rule rate of the workload run is 100.5 in sign-off's bench (seed
+1) and 100.8 at seed 95, in r8. Every
 power and IR figure, and every timing figure of a path through a RAM or
 regfile, rests on the kit's typical-only macro models and is an estimate.

@@ -889,22 +889,21 @@ connects to the mesh. A four-state simulation shows that no control output is
 unknown after reset.
 
 Sign-off draws 30 mutants over all modules and 20 more in the control logic,
-and the testbench must catch 26 and 14 of them. The draw of the released
-RTL (sign-off's mutant check in the whole run of commit 12ef33c) caught 26
-of 30 and 19 of 20. The survivors are listed below by their numbers in that
-draw, together with the context write-enable mutant of an earlier draw
-(109), which ``make proofs`` still proves. A survivor marked equivalent has
-a proof, which ``make proofs`` runs together with a broken copy that must
-fail. The others are open, with the reason that no run catches them. Each of
-the five open changes was applied by hand to a copy of the RTL of faa2e0b,
-and every bench run was repeated in the project's simulator with the changed
-copy beside the design, on the same inputs. Every output port was compared
-in every cycle, the data outputs of ``tag_*``, ``tag_free_*`` and ``pkt_*``
-also while their valid was low. For 21, 25, 26 and 27 no port differed in
-any cycle of any run. Only 101 changed an output, and only its timing.
-Sign-off's mutant check on the bench of cb32910, with the restart check,
-drew the same mutants and again caught 26 of 30 and 19 of 20, with the same
-five survivors.
+and the testbench must catch 26 and 14 of them. The draw of the current RTL
+(sign-off's mutant check in the release run of commit a3cd4a4) caught 25 of
+30 and 19 of 20, and set aside one change of a RAM's idle pins. The
+survivors are listed below by their numbers in that draw, together with the
+context write-enable mutant of an earlier draw (109), which ``make proofs``
+still proves. Survivor 24 is caught by the review run's case of a long
+packet behind a waiting fragment, added after that run. A survivor marked
+equivalent has a proof, which ``make proofs`` runs together with a broken
+copy that must fail. The others are open, with the reason that no run
+catches them. The same four open changes survived the draw of the RTL of
+faa2e0b, where each was applied by hand to a copy of the RTL and every bench
+run was repeated in the project's simulator with the changed copy beside
+the design, on the same inputs, every output port compared in every cycle.
+No port differed for 22, 27, 28 and 29, and 101 changed only the timing of
+the restart. That comparison was not repeated on the current RTL.
 
 ======  ================================  ==========================================  =====================
 Mutant  Change                            Reason                                      Status
@@ -914,7 +913,7 @@ Mutant  Change                            Reason                                
         ``ctx_wr_data``                   ``ctx_wr_en``, and with the data compared
                                           only under that enable every output of the
                                           request intake agrees by induction.
-21      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open, not visible
+22      ``txg_req_in``, ``req_ready``     In the one cycle in which ``port_hold``     open, not visible
         stuck at 1 in ``queue_hit``       leads the logic's reset, a request that is  at a port
                                           offered allocates a slot, which the reset
                                           clears a cycle later. A request offered in
@@ -923,7 +922,7 @@ Mutant  Change                            Reason                                
                                           low, where *TXG Interface Specification*,
                                           section 7, gives it no meaning. Nothing
                                           else reads the slot in that cycle.
-26      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open, not visible
+28      ``txg_sched``, reset value of     ``b1_valid`` is high through the reset and  open, not visible
         ``b1_valid`` inverted             in the first cycle after it, so one group   at a port
                                           that the scheduler did not plan enters
                                           stages 3 and 4. Its fields are those of
@@ -931,20 +930,23 @@ Mutant  Change                            Reason                                
                                           served and no beat end, so no lane loads
                                           and no beat closes, and the first group of
                                           the next packet starts its beat afresh.
-27      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open, not visible
+29      ``txg_sched``, ``head + 1``       With one lane ``run_last[1]`` feeds only    open, not visible
         taken as ``head`` for             ``have_last``, which then misses a last     at a port
         ``run_last[1]``                   fragment one place behind the head, and
                                           the contexts of fresh slots are read once
                                           more, which can delay one pick by a
                                           cycle. Every run gave the same output,
                                           cycle for cycle, as the design.
-25      ``txg_sched``, ``consumed[3]``    Window entry 2 loses its readiness at a     open, not visible
+27      ``txg_sched``, ``consumed[3]``    Window entry 2 loses its readiness at a     open, not visible
         stuck at 1 where a step clears    step while the head is entry 3. With one    at a port
         ``win_ready`` of entry 2          lane a walk reads only the head and a
                                           chain only the entry after it, and the
                                           entry takes its readiness back in the
                                           cycle after the head first moves, one
                                           move before a chain could read it.
+24      ``txg_tracker``, picked flag of   A picked slot that is still unread counts   caught by the review
+        slot 66 stuck at 0                as the end of the packet behind it, which   run in the simulator
+                                          is then sent with that fragment.
 101     ``txg_pkt_out``, ``count_stay     The output stages are never held in a       open, timing only
         >= 3`` stuck at 0 in              cycle in which a beat leaves, so beats
         ``hold_pop``                      move into the buffer and ``pipe_stop``

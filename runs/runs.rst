@@ -96,4 +96,14 @@ r6 (dcf2cf5)             sign-off slack  +29.3   0       +6.2    -          -   
 r7 (cddbf1e)             final           +23.7   0       +9.3    0 (9)      0    35,585  release_1_1.rst
 r7 (cddbf1e)             ECO             +23.7   0       +12.5   -          0    -       release_1_1.rst
 r7 (cddbf1e)             sign-off slack  +29.3   0       +6.2    -          0    35,585  release_1_1.rst
+f1 (339ae6c)             ECO             +3.3    0       +12.2   -          0    -       release_1_2.rst
+f2 (3c61044)             ECO             +28.4   0       +12.2   -          0    -       release_1_2.rst
+f3 (uncommitted)         ECO             +9.8    0       +12.0   -          0    -       release_1_2.rst
+f4 (uncommitted)         ECO             +20.3   0       +12.2   -          0    -       release_1_2.rst
+f5 (4aa7d96)             ECO             +4.2    0       +12.7   -          0    -       release_1_2.rst
+so5 (4aa7d96)            sign-off slack  +5.5    0       +7.9    -          -    -       release_1_2.rst
+f6 (98ba447)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
+r8 (a3cd4a4)             final           +23.0   0       +10.5   0 (57)     0    -       release_1_2.rst
+r8 (a3cd4a4)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
+r8 (a3cd4a4)             sign-off        +29.9   0       +8.9    -          0    -       release_1_2.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

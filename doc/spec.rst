@@ -895,7 +895,9 @@ and the testbench must catch 26 and 14 of them. The draw of the current RTL
 survivors are listed below by their numbers in that draw, together with the
 context write-enable mutant of an earlier draw (109), which ``make proofs``
 still proves. Survivor 24 is caught by the review run's case of a long
-packet behind a waiting fragment, added after that run. A survivor marked
+packet behind a waiting fragment, added after that run, and sign-off's
+mutant check of commit d3f8434 with that case caught 26 of 30 and 19 of
+20. A survivor marked
 equivalent has a proof, which ``make proofs`` runs together with a broken
 copy that must fail. The others are open, with the reason that no run
 catches them. The same four open changes survived the draw of the RTL of
@@ -945,7 +947,7 @@ Mutant  Change                            Reason                                
                                           cycle after the head first moves, one
                                           move before a chain could read it.
 24      ``txg_tracker``, picked flag of   A picked slot that is still unread counts   caught by the review
-        slot 66 stuck at 0                as the end of the packet behind it, which   run in the simulator
+        slot 66 stuck at 0                as the end of the packet behind it, which   run since d3f8434
                                           is then sent with that fragment.
 101     ``txg_pkt_out``, ``count_stay     The output stages are never held in a       open, timing only
         >= 3`` stuck at 0 in              cycle in which a beat leaves, so beats

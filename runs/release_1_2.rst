@@ -181,7 +181,12 @@ The mutant check drew the same changes that survived the draw of release
 the picked flag of queue 16's slot 2 at 0. Commit d3f8434 adds the review
 run's case of a long packet behind a waiting fragment, which fails with that
 change and passes without it in the project's simulator. Sign-off's mutant
-check of d3f8434 had not ended when this record was written.
+check of d3f8434 (``signoff run --only mutants``, run m2) drew the same
+mutants and passed::
+
+  PASS  mutants      2 of 2 items passed, 3308 s
+
+with 26 of 30 and 19 of 20 caught, the survivors 22, 27, 28, 29 and 101.
 
 6. Project checks
 -----------------

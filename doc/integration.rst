@@ -54,7 +54,7 @@ sh11   ``make shift-power`` on the layout of release 1.1           dcf2cf5   shi
 r7     ``make signoff`` from a clean checkout, the release 1.1     cddbf1e   SIGNOFF PASS, every
        run, with the project's checks and the hand-off views                 project check passed
 r8     ``make signoff`` with ``--record`` from a clean checkout,   a3cd4a4   mutant check failed,
-       the release 1.2 run, with the project's checks and the                27 checks and every
+       the release 1.2 run, with the project's checks and the                28 checks and every
        hand-off views                                                        project check passed
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
@@ -817,9 +817,9 @@ The layout of t16, its DEF and its final report were read for sections 2,
 its RTL, repair margins, frozen outline, clock root buffers, input port
 buffers, scan order and hold repair, but not in its pins or straps.
 Sections 3.1, 8.1 and 9 give the figures of that layout. In r8 every
-sign-off check that had ended by these notes passed but the mutant check,
-which caught 25 of 30 mutants where 26 are required, and every project
-check passed, the hand-off model check with no listed miss.
+sign-off check passed but the mutant check, which caught 25 of 30 mutants
+where 26 are required (SIGNOFF FAIL), and every project check passed, the
+hand-off model check with no listed miss.
 
 The lane-rule rate of the workload run is 100.5 in sign-off's bench (seed
 1) and 100.8 at seed 95, in r8. Every

@@ -133,8 +133,8 @@ layout and the ECO stage, ran the whole sign-off with the project's scripts
 beside it, and recorded its figures in ``runs/signoff.csv``, which a later
 commit holds. No earlier run of this layout recorded them, so its record
 check had nothing to compare. The synthesized netlist, the ECO stage's DEF
-and its netlist equal those of f6. When this record was written, 2 hours 31 minutes in, its planted-fault
-and record checks were still running and it had printed the lines below.
+and its netlist equal those of f6. It ran for 5 hours 8 minutes and ended in SIGNOFF FAIL, with the lines
+below.
 
 ::
 
@@ -168,6 +168,13 @@ and record checks were still running and it had printed the lines below.
   FAIL  mutants      1 of 2 items passed, 8105 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
   PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 9836 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL txg (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every project check beside it passed (check-cells, equiv, scan-shift,
+xcheck, proofs, clock-report, handoff, repair-cells, shift-power,
+bench-lanes4 and power-groups).
 
 Sign-off's timing reports of r8 give setup at SS of +29.9 ps, from
 ``pkt_tready`` to the clock gate of output buffer slot 0, and hold at FF of
@@ -228,7 +235,7 @@ the clock figures come from the project's clock report at SS.
 ==================================  ==================  ==================
 Figure                              1.1 (r6, r7)        1.2 (r8)
 ==================================  ==================  ==================
-Synthesized cells                   68,590              70,998
+Synthesized cells                   68,590              71,211
 Flops                               17,312              17,810
 Placed cells (sizing rule)          76,630              80,018
 Routed standard cells               80,511              84,856
@@ -253,7 +260,7 @@ Static IR drop at SS, VSS           1.40% (8.8 mV)      1.61% (10.1 mV)
 SLVT share                          10.80%              15.14%
 ==================================  ==================  ==================
 
-The scheduler's read-ahead and the tracker's picked flags add 2,400
+The scheduler's read-ahead and the tracker's picked flags add 2,600
 synthesized cells and 498 flops, and placement, the tree and repair add
 their share, so the placed count is 2.6% over 78,000 where it was 1.8%
 under. The worst setup end in sign-off is the clock gate enable of an

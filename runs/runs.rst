@@ -105,5 +105,5 @@ so5 (4aa7d96)            sign-off slack  +5.5    0       +7.9    -          -   
 f6 (98ba447)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
 r8 (a3cd4a4)             final           +23.0   0       +10.5   0 (57)     0    -       release_1_2.rst
 r8 (a3cd4a4)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
-r8 (a3cd4a4)             sign-off        +29.9   0       +8.9    -          0    -       release_1_2.rst
+r8 (a3cd4a4)             sign-off        +29.9   0       +8.9    -          0    36,181  release_1_2.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -4037,30 +4037,137 @@ module txg_tb;
   // Main sequence and watchdog
   // ----------------------------------------------------------------------
 
+  // Each test runs in a process of its own, started once the common
+  // preamble is done. The simulator of sign-off inlines every task into
+  // the process that calls it; one process that held every sequence became
+  // one C++ function that took about 50 minutes to compile, where thirteen
+  // take under two.
+  bit test_go = 1'b0;
+
+  task automatic end_test();
+    if (model.owed_packets() != 0)
+      fail("packets still owed at the end");
+    finish_run();
+  endtask
+
   initial begin
     tick(1);
     if (checksum_self_test() != 0)
       fail("reference checksum disagrees with the worked example");
     $display("run test=%s seed=%0d clk %0d+%0d ps ring_clk 10 ns", test_name, seed, high_ps, low_ps);
     case (test_name)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "review":       run_review();
-      "second":       run_second();
-      "malformed":    run_malformed();
-      "ring":         run_ring();
-      "resets":       run_resets();
-      "crossing":     run_crossing();
-      "random":       run_random();
-      "lanes":        run_lanes();
-      "onelane":      run_onelane();
-      "queue_order":  run_queue_order();
-      "flush_window": run_flush_window();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload", "latency", "review", "second", "malformed", "ring", "resets", "crossing", "random",
+      "lanes", "onelane", "queue_order", "flush_window":
+        test_go = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    if (model.owed_packets() != 0)
-      fail("packets still owed at the end");
-    finish_run();
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      run_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "latency") begin
+      run_latency();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "review") begin
+      run_review();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "second") begin
+      run_second();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "malformed") begin
+      run_malformed();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ring") begin
+      run_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      run_resets();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "crossing") begin
+      run_crossing();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      run_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "lanes") begin
+      run_lanes();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "onelane") begin
+      run_onelane();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "queue_order") begin
+      run_queue_order();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "flush_window") begin
+      run_flush_window();
+      end_test();
+    end
   end
 
   initial begin

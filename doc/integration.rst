@@ -54,8 +54,11 @@ sh11   ``make shift-power`` on the layout of release 1.1           dcf2cf5   shi
 r7     ``make signoff`` from a clean checkout, the release 1.1     cddbf1e   SIGNOFF PASS, every
        run, with the project's checks and the hand-off views                 project check passed
 r8     ``make signoff`` with ``--record`` from a clean checkout,   a3cd4a4   mutant check failed,
-       the release 1.2 run, with the project's checks and the                28 checks and every
-       hand-off views                                                        project check passed
+       the first release 1.2 candidate, with the project's checks            28 checks and every
+       and the hand-off views                                                project check passed
+r9     ``make signoff`` with ``--record`` from a clean checkout,   5b5d4a5   SIGNOFF PASS, every
+       the release 1.2 run, with the project's checks and the                project check passed;
+       hand-off views                                                        layout equal to r8's
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -813,15 +816,15 @@ stale row.
 =====================
 
 The layout of t16, its DEF and its final report were read for sections 2,
-6 and 8.2. The release 1.2 layout (r8, commit a3cd4a4) differs from t16 in
+6 and 8.2. The release 1.2 layout (r9, commit 5b5d4a5) differs from t16 in
 its RTL, repair margins, frozen outline, clock root buffers, input port
 buffers, scan order and hold repair, but not in its pins or straps.
-Sections 3.1, 8.1 and 9 give the figures of that layout. In r8 every
-sign-off check passed but the mutant check, which caught 25 of 30 mutants
-where 26 are required (SIGNOFF FAIL), and every project check passed, the
-hand-off model check with no listed miss.
+Sections 3.1, 8.1 and 9 give the figures of that layout, which r8 (commit
+a3cd4a4) built the same. r9 ended in SIGNOFF PASS, and every project check
+passed, the hand-off model check with no listed miss; r8 had failed the
+mutant check alone, with 25 of 30 mutants caught where 26 are required.
 
 The lane-rule rate of the workload run is 100.5 in sign-off's bench (seed
-1) and 100.8 at seed 95, in r8. Every
+1) and 100.8 at seed 95, in r8 and r9. Every
 power and IR figure, and every timing figure of a path through a RAM or
 regfile, rests on the kit's typical-only macro models and is an estimate.

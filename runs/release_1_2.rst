@@ -123,8 +123,11 @@ delay of 0, and their setup margin moves by 20 ps between placements of
 nearly the same netlist. Sign-off read +5.5 ps of setup and +7.9 ps of
 hold on f5 (run so5).
 
-5. Release run
---------------
+5. Release runs
+---------------
+
+First candidate (r8)
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_JOBS=10 FLOW_THREADS=8 SIGNOFF_ARGS=--record`` ran
 from a clean clone of a3cd4a4 with an empty build folder and the lock
@@ -195,8 +198,80 @@ mutants and passed::
 
 with 26 of 30 and 19 of 20 caught, the survivors 22, 27, 28, 29 and 101.
 
+CI on the first candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI ran on ff631d1, which holds d3f8434 and the records above, and failed:
+25 of its 26 steps passed, and sign-off's coverage check stopped with an
+error after 3,620 s, its compile of the bench not finished within the
+check's limit of 60 minutes (20 minutes times the patience of 3). In r8 the
+same compiles had taken 47 minutes (bench) and 51 minutes (coverage), and
+most of the faults check's 9,836 s went to its thirteen.
+
+The cause was the bench's one main process, which called every test
+sequence. Sign-off's simulator inlines each task into the process that
+calls it, so that process became one C++ function of 290,000 lines in a
+file of 22 MB, and the compiler's time grows faster than the function's
+length. Commit 5b5d4a5 runs each test in a process of its own, started
+when the common preamble is done; an unknown test name still fails. The
+largest function is then 56,000 lines, and the coverage build compiled in
+1 minute 37 seconds at four jobs on an idle machine. Every run of the
+design file and the queue_order and flush_window runs print the same
+lines as before in the project's simulator, and the twelve runs of the
+design file print the same lines as r8's bench in sign-off's simulator,
+beside the review case of d3f8434.
+
+Release run (r9)
+~~~~~~~~~~~~~~~~
+
+The same command ran from a clean clone of 5b5d4a5 with an empty build
+folder (run r9). It took 1 hour 15 minutes and ended in SIGNOFF PASS::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  design       14 of 14 items passed, 58 s
+  PASS  structure    6 of 6 items passed, 63 s
+  PASS  placement    4 of 4 items passed, 201 s
+  PASS  grid         7 of 7 items passed, 208 s
+  PASS  crossings    7 of 7 items passed, 210 s
+  PASS  lvs          7 of 7 items passed, 377 s
+  PASS  bench        16 of 16 items passed, 430 s
+  PASS  parasitics   3 of 3 items passed, 436 s
+  PASS  electrical   13 of 13 items passed, 437 s
+  PASS  slack        36 of 36 items passed, 441 s
+  PASS  corners      17 of 17 items passed, 442 s
+  PASS  coverage     3 of 3 items passed, 824 s
+  PASS  equiv        6 of 6 items passed, 932 s
+  PASS  rtl          7 of 7 items passed, 1046 s
+  PASS  power        4 of 4 items passed, 1127 s
+  PASS  routing      6 of 6 items passed, 1197 s
+  PASS  macros       11 of 11 items passed, 1240 s
+  PASS  gatesim      24 of 24 items passed, 1245 s
+  PASS  ir           2 of 2 items passed, 1478 s
+  PASS  drc          3 of 3 items passed, 1680 s
+          note: the deck ran on 120 of the die's 600 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 1785 s
+  PASS  clocks       16 of 16 items passed, 2893 s
+  PASS  exceptions   3 of 3 items passed, 2893 s
+  PASS  constrained  19 of 19 items passed, 2893 s
+  PASS  sdc          21 of 21 items passed, 2895 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 1304 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS txg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The mutant check drew the mutants of r8 and caught 26 of 30 and 19 of 20,
+the survivors 22, 27, 28, 29 and 101. Coverage read 99.86% of lines (1,429
+of 1,431) and 99.75% of branches (398 of 399); the branch not reached is in
+the scheduler at line 1058, as in r8. The synthesized netlist, the ECO
+stage's DEF and netlist, the 17 figures written to ``runs/signoff.csv``
+and the logs of the eleven project checks equal r8's, so the layout
+figures of r8 above are r9's too.
+
 6. Project checks
 -----------------
+
+The project's checks ran beside sign-off in r8 and in r9, with equal logs.
 
 ==================  ======  ==================================================
 Check               Result  Figure
@@ -286,6 +361,8 @@ First-beat bound                           14 cycles        12; 14 for a four-pi
 Lane-rule rate of the workload             at least 100     100.5 and 100.8
 Die area (frozen outline)                  at most 58,790   58,789.2 um2
 Placed cells (sizing rule)                 about 78,000     80,018
+Mutants caught (all, control)              85% and 70%      26 of 30, 19 of 20 (r9)
+Whole sign-off from a clean checkout       SIGNOFF PASS     SIGNOFF PASS (r9)
 =========================================  ===============  =================================
 
 9. Not run
@@ -294,9 +371,11 @@ Placed cells (sizing rule)                 about 78,000     80,018
 ``signoff run --release`` was not run, because one row stays open in the
 pending list: the restart loss of 3 cycles in windows of one-fragment beats,
 whose cause is the next-packet buffer's refill after a stall, which this
-release does not change. CI was not run by hand on the release commit; the
-layout, sign-off and project steps of r8 cover its steps, and it runs on
-landing. The four-lane runs use the simulator alone; sign-off's bench runs
-the block as built, with one lane. No timed gate-level simulation was run.
-The shift power is an estimate of the shift cycles alone, on the flow's
-parasitics, without glitches.
+release does not change. The four-lane runs use the simulator alone;
+sign-off's bench runs the block as built, with one lane. No timed
+gate-level simulation was run.
+
+CI (``bash .ci/run``) ran by hand on a clean clone of 5b5d4a5 with an
+empty ``HOME`` (run c9), beside r9 for its first 40 minutes, and passed
+all 26 steps in 68 minutes; its coverage check compiled and ran the bench
+within its limit, and its mutant check passed.

@@ -106,4 +106,7 @@ f6 (98ba447)             ECO             +23.0   0       +12.1   -          0   
 r8 (a3cd4a4)             final           +23.0   0       +10.5   0 (57)     0    -       release_1_2.rst
 r8 (a3cd4a4)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
 r8 (a3cd4a4)             sign-off        +29.9   0       +8.9    -          0    36,181  release_1_2.rst
+r9 (5b5d4a5)             final           +23.0   0       +10.5   0 (57)     0    -       release_1_2.rst
+r9 (5b5d4a5)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
+r9 (5b5d4a5)             sign-off        +29.9   0       +8.9    -          0    36,181  release_1_2.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

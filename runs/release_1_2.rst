@@ -378,4 +378,7 @@ gate-level simulation was run.
 CI (``bash .ci/run``) ran by hand on a clean clone of 5b5d4a5 with an
 empty ``HOME`` (run c9), beside r9 for its first 40 minutes, and passed
 all 26 steps in 68 minutes; its coverage check compiled and ran the bench
-within its limit, and its mutant check passed.
+within its limit, and its mutant check passed. CI ran again by hand on a
+clean clone of 4561eb9, which changes only the README and the records
+after 5b5d4a5, with an empty ``HOME`` and nothing beside it (run c10), and
+passed all 26 steps in 67 minutes.

@@ -443,10 +443,9 @@ It is neither allocated nor free. Beats of that tag are accepted and
 discarded, and when the bit clears the slot is returned on ``tag_free_*``.
 The stale read can thus never write into a fragment requested after the reset.
 
-FLUSH clears at once the bits of the tags issued before the ``ring_clk``
-edge that samples the write, and returns the slots that they held. A tag
-issued later keeps its bit (section 9). FLUSH must be written only when the
-host has no read for the block in flight. A bit that
+FLUSH clears at once the outstanding bits of the tags issued before it, as
+section 9 gives, and returns the slots that they held. FLUSH must be written
+only when the host has no read for the block in flight. A bit that
 FLUSH clears while its read is still in flight no longer protects that read
 against a later core reset.
 

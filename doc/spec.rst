@@ -115,8 +115,9 @@ the register mirrors. The core keeps running with its state.
 
 No reset clears the outstanding bits, alone or together. They are set when a
 tag is issued, cleared when the last beat of that tag is accepted at the port,
-and cleared all at once by ``CONTROL.FLUSH``, except those of tags issued
-after the write. The clear from the port
+and cleared all at once by ``CONTROL.FLUSH``, except those that *TXG
+Interface Specification*, section 9, keeps (row "A FLUSH and a tag issue").
+The clear from the port
 handshake uses logic that the core reset does not clear, so a last beat
 accepted in the cycle before a reset is never lost. The core side of the
 FLUSH crossing has no reset, so a FLUSH runs to its end while the core is in
@@ -413,9 +414,9 @@ so a write in that time starts no second flush. The core clears the
 outstanding bits in one cycle when the request arrives, and keeps those of
 the tags shown on ``tag_*`` in the three cycles before. The request reaches
 the core two or three ``clk`` edges after the write, so those cycles hold
-every tag issued after the write edge. They can also hold the tags of at
-most one cycle before it, which then stay outstanding. The read-only
-registers are mirrors. The ring raises a
+every tag shown in the ``clk`` cycle in which the write edge falls or later.
+They can also hold the tags of at most one cycle before it, which then stay
+outstanding. The read-only registers are mirrors. The ring raises a
 snapshot request, the core captures its counters and status into a hold
 register that no reset clears and raises its acknowledge, and the ring copies
 the hold register into the mirrors when the acknowledge arrives. The core
@@ -841,7 +842,7 @@ Run             Content
                 the first cycle after each reset, a core reset asserted at the
                 edge that takes a request answered at once, core resets that
                 land while lines wait behind reads, stale slots reused in
-                the cycle of their return, tags issued after the ring edge
+                the cycle of their return, tags shown around the ring edge
                 that takes a FLUSH write, held across a core reset, and a
                 second FLUSH write while one runs
 ==============  ===============================================================

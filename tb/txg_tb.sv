@@ -265,6 +265,8 @@ module txg_tb;
   host_read     host_reads[$];
   host_read     host_current       = null;
   bit           host_hold          = 1'b0;
+  int           host_hold_next     = 0;
+  bit           host_in_order      = 1'b0;
   bit           host_lose          = 1'b0;
   int           host_latency_min   = 2;
   int           host_latency_max   = 20;
@@ -604,7 +606,9 @@ module txg_tb;
       read.line        = tag_due.addr / 64;
       read.last_line   = (tag_due.addr + tag_due.len - 1) / 64;
       read.ready_cycle = cycle + rng.range(host_latency_min, host_latency_max);
-      read.hold        = host_hold;
+      read.hold        = host_hold || host_hold_next > 0;
+      if (host_hold_next > 0)
+        host_hold_next--;
       read.lost        = host_lose;
       read.stale       = 1'b0;
       read.data        = tag_due.data;
@@ -749,6 +753,8 @@ module txg_tb;
       count = host_reads.size();
       if (count > 0 && !rng.chance(host_idle_pct)) begin
         start = rng.range(0, count - 1);
+        if (host_in_order)
+          start = 0;
         for (int k = 0; k < count; k++) begin
           host_read candidate;
           candidate = host_reads[(start + k) % count];
@@ -3571,13 +3577,17 @@ module txg_tb;
 
   order_packet order_packets[QUEUES][$];
 
-  // one-fragment packet with a header that no rule drops
-  task automatic order_enqueue(int queue, int length, int addr);
+  // packet with a header that no rule drops
+  task automatic order_enqueue_fragments(int queue, int lens[$], int addrs[$]);
     order_packet packet;
     packet = new();
-    enqueue_packet(queue, '{length}, '{addr}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
-    lane_take(queue, 1, packet.parts);
+    enqueue_packet(queue, lens, addrs, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    lane_take(queue, lens.size(), packet.parts);
     order_packets[queue].push_back(packet);
+  endtask
+
+  task automatic order_enqueue(int queue, int length, int addr);
+    order_enqueue_fragments(queue, '{length}, '{addr});
   endtask
 
   // last completion beat of the fragments that a beat draws on
@@ -3729,6 +3739,257 @@ module txg_tb;
     order_judge(name, 1'b1);
   endtask
 
+  // ----------------------------------------------------------------------
+  // Packets behind a late head of several fragments
+  // ----------------------------------------------------------------------
+
+  localparam int LATE_QUEUE = 16;
+  localparam int LATE_GAP   = 61;
+
+  // One-beat packets, counts giving the fragments of each in turn and lens
+  // and addrs every fragment in request order. The host answers two cycles
+  // after each tag, but the head packet's first fragment comes LATE_GAP
+  // cycles after the last of the others.
+  task automatic order_late_head(string name, int counts[$], int lens[$], int addrs[$]);
+    txg_fragment first[$];
+    txg_fragment rest[$];
+    string       due;
+    int          index;
+    int          others;
+    int          done;
+    int          beat_due;
+
+    wait_idle();
+    host_latency_min = 2;
+    host_latency_max = 2;
+    host_hold_next   = 1;
+    lane_log         = 1'b1;
+
+    // packets in request order
+    index = 0;
+    foreach (counts[p]) begin
+      int packet_lens[$];
+      int packet_addrs[$];
+      for (int f = 0; f < counts[p]; f++) begin
+        packet_lens.push_back(lens[index]);
+        packet_addrs.push_back(addrs[index]);
+        index++;
+      end
+      order_enqueue_fragments(LATE_QUEUE, packet_lens, packet_addrs);
+    end
+    foreach (order_packets[LATE_QUEUE][p])
+      foreach (order_packets[LATE_QUEUE][p].parts[f])
+        if (p == 0 && f == 0)
+          first.push_back(order_packets[LATE_QUEUE][p].parts[f]);
+        else
+          rest.push_back(order_packets[LATE_QUEUE][p].parts[f]);
+
+    // every other completion
+    wait_requested();
+    lane_wait_reads(rest, name);
+    others = -1;
+    foreach (rest[i])
+      if (lane_cpl_tag[rest[i].tag] > others)
+        others = lane_cpl_tag[rest[i].tag];
+
+    // Release the held read two cycles early, because its beat is
+    // accepted two cycles after the release.
+    while (cycle < others + LATE_GAP - 2)
+      tick(1);
+    lane_release(first[0]);
+    lane_wait_reads(first, name);
+    wait_idle(3000);
+    lane_log         = 1'b0;
+    host_latency_min = 0;
+    host_latency_max = 0;
+
+    // lane rule counted from the first beat
+    due      = "";
+    beat_due = lane_beat_cycle.size() > 0 ? lane_beat_cycle[0] : 0;
+    index    = 0;
+    foreach (counts[p]) begin
+      int packet_lens[$];
+      for (int f = 0; f < counts[p]; f++)
+        packet_lens.push_back(lens[index + f]);
+      index += counts[p];
+      if (p > 0)
+        beat_due += lane_cycles(beat_fragments(packet_lens, 0));
+      due = {due, $sformatf(" %0d", beat_due)};
+    end
+
+    done = lane_cpl_tag[first[0].tag];
+    $display("ORDER case=%s tags shown from cycle %0d, completions of the others by cycle %0d, of the first in cycle %0d, first beat %0d cycles later, beats due in cycles%s",
+             name, tag_shown[first[0].tag], others, done, lane_beat_cycle.size() > 0 ? lane_beat_cycle[0] - done : -1, due);
+    if (lane_beat_cycle.size() > 0 && lane_beat_cycle[0] - done > LATENCY_LIMIT)
+      fail($sformatf("%s: first packet left in cycle %0d, %0d cycles after its completion in cycle %0d, limit %0d", name,
+                     lane_beat_cycle[0], lane_beat_cycle[0] - done, done, LATENCY_LIMIT));
+    order_judge(name, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Slots refilled while the scheduler reads ahead
+  // ----------------------------------------------------------------------
+
+  localparam int REUSE_QUEUE   = 0;
+  localparam int REUSE_ROUNDS  = 30;
+  localparam int REUSE_PACKETS = 40;
+  localparam int REUSE_TIMEOUT = 5000;
+
+  bit         reuse_log = 1'b0;
+  bit [63:0]  reuse_keep[$];
+  bit         reuse_last[$];
+  int         reuse_cycle[$];
+
+  // beats of REUSE_QUEUE
+  always @(negedge clk) begin : reuse_monitor
+    if (reuse_log && pkt_tvalid === 1'b1 && pkt_tready && pkt_tuser[84:80] == REUSE_QUEUE) begin
+      reuse_keep.push_back(pkt_tkeep);
+      reuse_last.push_back(pkt_tlast);
+      reuse_cycle.push_back(cycle + 1);
+    end
+  end
+
+  // shape of each one-fragment packet
+  function automatic void reuse_judge(string name, int lens[$]);
+    int beat;
+    beat = 0;
+    foreach (lens[p]) begin
+      int payload;
+      int beats;
+      payload = lens[p] - HEADER_BYTES;
+      beats   = (payload + 63) / 64;
+      for (int b = 0; b < beats; b++) begin
+        bit [63:0] keep;
+        bit        last;
+        last = b == beats - 1;
+        keep = last ? (64'h1 << (payload - 64 * b)) - 64'h1 : '1;
+        if (last && payload - 64 * b == 64)
+          keep = '1;
+        if (beat >= reuse_keep.size()) begin
+          fail($sformatf("%s: %0d of %0d packets of queue %0d left", name, p, lens.size(), REUSE_QUEUE));
+          return;
+        end
+        if (reuse_keep[beat] !== keep || reuse_last[beat] !== last) begin
+          fail($sformatf("%s: packet %0d (req_len %0d, %0d payload bytes) beat %0d left in cycle %0d with pkt_tkeep %h and pkt_tlast %b, expected %h and %b",
+                         name, p, lens[p], payload, b, reuse_cycle[beat], reuse_keep[beat], reuse_last[beat], keep, last));
+          return;
+        end
+        beat++;
+      end
+    end
+    if (beat != reuse_keep.size())
+      fail($sformatf("%s: %0d beats of queue %0d beyond its %0d packets", name, reuse_keep.size() - beat, REUSE_QUEUE,
+                     lens.size()));
+  endfunction
+
+  // Four packets take the four slots in four cycles in a row, and the host
+  // answers each read in order from the cycle after its tag. Each later
+  // packet takes a slot in the cycle in which it is returned. The first
+  // slot's fragment is consumed while the scheduler reads the queue's
+  // contexts ahead, and its new packet must not take the old context.
+  task automatic reuse_after_read_ahead(string name);
+    int lens[$];
+    int addrs[$];
+
+    // four packets, then four refills
+    lens  = '{122, 134, 99, 89, 64, 123, 122, 100};
+    addrs = '{390, 93, 413, 127, 130, 389, 0, 410};
+
+    // word pointers and pick from reset
+    wait_idle();
+    core_reset(CORE_RESET_MIN);
+    wait_idle(2000);
+
+    host_in_order  = 1'b1;
+    same_cycle_pct = 100;
+    reuse_keep.delete();
+    reuse_last.delete();
+    reuse_cycle.delete();
+    reuse_log = 1'b1;
+    foreach (lens[i])
+      enqueue_packet(REUSE_QUEUE, '{lens[i]}, '{addrs[i]}, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    wait_idle(3000);
+    reuse_log      = 1'b0;
+    host_in_order  = 1'b0;
+    same_cycle_pct = 0;
+
+    $display("REUSE case=%s beats=%0d first_beat_cycle=%0d", name, reuse_keep.size(),
+             reuse_cycle.size() > 0 ? reuse_cycle[0] : -1);
+    reuse_judge(name, lens);
+  endtask
+
+  // Short packets on one to three queues, with a host that answers within
+  // a few cycles. One round in four holds the host to one latency, and one
+  // mixes packets of up to three fragments on one queue. The case stops
+  // after its first round with a wrong packet.
+  task automatic reuse_random(string name);
+    int    errors_start;
+    int    round;
+    int    packets;
+    int    start;
+    string shape;
+
+    errors_start = errors;
+    packets      = 0;
+    shape        = "";
+    for (round = 0; round < REUSE_ROUNDS && errors == errors_start; round++) begin
+      int queues[$];
+      int count;
+      int kind;
+
+      // round shape
+      wait_idle();
+      kind             = round % 4;
+      count            = (kind == 3 || rng.chance(70)) ? 1 : rng.range(2, 3);
+      host_latency_min = kind == 1 ? rng.range(0, 3) : 0;
+      host_latency_max = kind == 1 ? host_latency_min : rng.range(0, 3);
+      same_cycle_pct   = 100;
+      while (queues.size() < count) begin
+        int queue;
+        queue = rng.range(0, QUEUES - 1);
+        if (!(queue inside {queues}))
+          queues.push_back(queue);
+      end
+      shape = $sformatf("%0d queue%s, host latency %0d to %0d%s", count, count > 1 ? "s" : "", host_latency_min,
+                        host_latency_max, kind == 3 ? ", mixed packets" : "");
+
+      // packets
+      start = cycle;
+      foreach (queues[i])
+        repeat (REUSE_PACKETS) begin
+          int length;
+          length = rng.range(60, 200);
+          if (kind == 3)
+            enqueue_random(queues[i], rng.range(1, 3), 2 * length, 0);
+          else
+            enqueue_packet(queues[i], '{length}, '{-1}, random_header(length - HEADER_BYTES), -1, 0);
+          packets++;
+        end
+
+      // A wrong packet can leave its queue waiting for good, so a core
+      // reset ends the round after it.
+      while (errors == errors_start && cycle - start < REUSE_TIMEOUT &&
+             !(pending_requests() == 0 && host_active_reads() == 0 && model.owed_packets() == 0 && !seg_busy &&
+               model.total_free() == TAGS))
+        tick(1);
+      if (errors == errors_start && cycle - start >= REUSE_TIMEOUT)
+        fail($sformatf("%s: round %0d not done after %0d cycles (%s)", name, round, REUSE_TIMEOUT, shape));
+      if (errors != errors_start) begin
+        foreach (queues[i])
+          req_lists[queues[i]].delete();
+        core_reset(CORE_RESET_MIN);
+      end
+      wait_idle();
+    end
+    same_cycle_pct   = 0;
+    host_latency_min = 0;
+    host_latency_max = 0;
+
+    $display("REUSE case=%s rounds=%0d packets=%0d", name, round, packets);
+    if (errors != errors_start)
+      fail($sformatf("%s: stopped after round %0d of %0d (%s)", name, round - 1, REUSE_ROUNDS, shape));
+  endtask
+
   task automatic queue_order_cases();
     $display("lanes %0d", lanes);
     host_idle_pct    = 0;
@@ -3740,6 +4001,14 @@ module txg_tb;
     order_behind_first("two_beat_x4", 100, '{0, 128, 256, 384});
     order_behind_first("three_beat_x2", 180, '{0, 256});
     order_after_stall("one_beat_x4_3_queues_after_stall", '{5, 6, 7});
+
+    order_late_head("late_two_fragment_then_one_one", '{2, 1, 1}, '{9, 55, 24, 38}, '{373, 2, 488, 332});
+    order_late_head("late_header_fragment_then_one_one", '{2, 1, 1}, '{12, 52, 40, 70}, '{500, 60, 100, 200});
+    order_late_head("late_two_fragment_then_two", '{2, 2}, '{12, 40, 20, 30}, '{0, 100, 250, 300});
+    order_late_head("late_three_fragment_then_one", '{3, 1}, '{12, 30, 20, 50}, '{40, 130, 250, 300});
+    order_late_head("late_one_then_two_fragment_then_one", '{1, 2, 1}, '{60, 20, 40, 30}, '{10, 200, 300, 400});
+    reuse_after_read_ahead("slot_reuse_after_read_ahead");
+    reuse_random("slot_reuse_short_packets_random");
   endtask
 
   task automatic run_queue_order();

@@ -367,11 +367,12 @@ its queue are still in the raw register from an earlier read, or from the
 raw register, where the packet waits with further picks held back. A stall
 ends the wait and the packet goes the normal way, so the next-packet buffer
 fills for the restart. A late entry keeps the done bits of its read, so its
-late groups never take a fragment written after the read. With two or more
-lanes, the count is known one cycle before the push only for a packet of one
-fragment in beat 0, so a packet behind a one-beat packet of several
-fragments that was read late one cycle before it follows one cycle later
-than the lane rule.
+late groups never take a fragment written after the read. Whether a
+packet takes one group is found one cycle before its push from the contexts
+of its read, its mask and its done bits, so the packet behind it can follow
+in the next cycle at any lane count. A read's mask leaves out a slot
+consumed in the cycle of the read, because such a slot can be returned and
+reused while its old context is still held in the raw register.
 
 When a later fragment completes last, the packet is already in the window
 and its remaining pieces take one normal read cycle each. The table below
@@ -833,9 +834,13 @@ Run             Content
                 header at offset 504, drop rules, length error), a burst of
                 reads of the RAMs that the first lines of fresh fragments need,
                 and series of one queue whose first completion comes last
-                (four one-beat, four two-beat and two three-beat packets) and
-                of three queues behind a stall, each beat held to the lane
-                rule
+                (four one-beat, four two-beat and two three-beat packets,
+                and one-beat packets of one to three fragments behind a
+                head of two or three fragments) and of three queues behind
+                a stall, each beat held to the lane rule, slots returned and
+                refilled while the scheduler reads their queue ahead, and
+                random short packets on one to three queues with a host
+                that answers within three cycles
 ``resets``      each reset alone in mid-traffic, both together, at their
                 minimum lengths, from a random start, in each phase of the
                 ring crossings, with stale completions, FLUSH, and an access in

@@ -229,20 +229,60 @@ module txg_sched #(
   logic [4:0]            late_queue;
   logic [6:0]            late_word;
 
-  // A packet of one fragment within beat 0 takes one group
-  function automatic logic one_group(input logic [45:0] ctx);
-    return ctx[18] & ctx[19] & (ctx[17:9] < 9'd76);
+  // A packet read late takes one group when its head and up to LANES - 1
+  // fragments behind it are in the mask, done and within beat 0, and the
+  // last of them ends within the sixteen words read. It gives the raw
+  // stage's count one cycle early, and never one group where that stage
+  // counts more or finds the packet open.
+  function automatic logic one_group(input logic [3:0][45:0] ctx, input logic [1:0] head,
+                                     input logic [3:0] mask, input logic [3:0] done);
+    logic [1:0] head_seq;
+    logic [3:0] last;
+    logic [3:0] in_beat;
+    logic [3:0] in_read;
+    logic       run;
+
+    head_seq = ctx[head][45:44];
+    for (int t = 0; t < 4; t++) begin
+      logic [8:0] pos;
+      logic [9:0] last_rel;
+      logic [9:0] last_offset;
+      logic [6:0] distance;
+      pos = ctx[t][18] ? 9'd0 : ctx[t][28:20];
+      last_rel = 10'(pos) + 10'(ctx[t][17:9]) - 10'd12;
+      last[t] = ctx[t][19];
+      in_beat[t] = last_rel[9] | (last_rel[8:6] == 3'd0);
+      last_offset = 10'(ctx[t][3:0]) + 10'(ctx[t][17:9]);
+      distance = ctx[t][43:37] + 7'(last_offset[9:4]) - ctx[head][43:37];
+      in_read[t] = distance[6:4] == 3'd0;
+    end
+
+    one_group = ctx[head][18] & ctx[head][19] & (ctx[head][17:9] < 9'd76);
+    run = mask[head] & done[head] & in_beat[head] & ~last[head];
+    for (int k = 1; k < LANES; k++) begin
+      logic [3:0] at;
+      for (int t = 0; t < 4; t++) begin
+        at[t] = mask[t] & (ctx[t][45:44] == head_seq + 2'(k));
+      end
+      one_group = one_group | (run & (|(at & done & in_beat & last & in_read)));
+      run = run & (|(at & done & in_beat)) & ~(|(at & last));
+    end
   endfunction
 
   assign pending = next_count + 3'(request_valid & request_pick) + 3'(raw_valid & raw_pick);
   assign pick_ready = ~reread & (pending < 3'(NEXT_DEPTH)) & ~raw_kept & ~(late_busy & request_valid & request_pick);
   assign pick_take = pick_valid & pick_ready;
 
+  // A slot consumed in the cycle of a read still shows valid, and may be
+  // returned and reused while its old context is held, so it is left out
+  // of the read's mask.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      pick_mask[s] = slot_valid[{pick_queue, 2'(s)}];
+      pick_mask[s] = slot_valid[{pick_queue, 2'(s)}]
+                   & ~(consume_valid & (consume_queue == pick_queue) & consume_mask[s]);
       pick_done[s] = slot_done[{pick_queue, 2'(s)}];
-      prefetch_mask[s] = slot_valid[{last_line_tag[6:2], 2'(s)}];
+      prefetch_mask[s] = slot_valid[{last_line_tag[6:2], 2'(s)}]
+                       & ~(consume_valid & (consume_queue == last_line_tag[6:2]) & consume_mask[s]);
     end
   end
 
@@ -564,10 +604,12 @@ module txg_sched #(
   // A late read takes the RAMs at the edge that pushes its packet, so
   // done bits as of that cycle name exactly the fragments that it holds.
   logic [3:0] raw_done_now;
+  logic [3:0] request_done_now;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       raw_done_now[s] = raw_done[s] | (raw_mask[s] & slot_done[{raw_queue, 2'(s)}]);
+      request_done_now[s] = request_done[s] | (request_mask[s] & slot_done[{request_queue, 2'(s)}]);
     end
   end
 
@@ -920,11 +962,11 @@ module txg_sched #(
       late_tail <= '0;
       tail_fresh <= 1'b1;
       if (follow_pick) begin
-        fresh_one <= one_group(raw_ctx[pick_slot]);
+        fresh_one <= one_group(raw_ctx, pick_slot, raw_live & ~consumed_raw, pick_done);
       end else if (follow_raw) begin
-        fresh_one <= one_group(raw_ctx[raw_slot]);
+        fresh_one <= one_group(raw_ctx, raw_slot, raw_mask, raw_done_now);
       end else begin
-        fresh_one <= one_group(ctx_rd_data[request_slot]);
+        fresh_one <= one_group(ctx_rd_data, request_slot, request_mask, request_done_now);
       end
     end else if (tail_fresh) begin
       late_tail <= raw_closed ? 4'(raw_group_count) + 4'd1 : 4'd0;

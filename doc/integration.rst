@@ -59,6 +59,9 @@ r8     ``make signoff`` with ``--record`` from a clean checkout,   a3cd4a4   mut
 r9     ``make signoff`` with ``--record`` from a clean checkout,   5b5d4a5   SIGNOFF PASS, every
        the release 1.2 run, with the project's checks and the                project check passed;
        hand-off views                                                        layout equal to r8's
+r10    ``make signoff`` with ``--record`` from a clean checkout,   0517052   SIGNOFF PASS, every
+       the release 1.3 run, with the project's checks and the                project check passed
+       hand-off views
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -154,27 +157,27 @@ Each clock enters on the north edge, where its root buffer stands 2.5 um
 from the pin, and is built as one tree inside the block. The insertion
 delays below run from the clock pin to the register clock pins, with the
 early and late arrivals averaged, at each corner of the project's clock
-report in r8. The RAM and regfile clock pins hang on the register tree,
+report in r10. The RAM and regfile clock pins hang on the register tree,
 and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       17,725 registers  362.1     379.2      394.8     32.6       62.1
-SS      ``clk``       24 macro pins     348.0     372.9      387.2     39.2       89.6
-SS      ``ring_clk``  85 registers      170.5     171.8      173.0     2.5        27.6
-TT      ``clk``       17,725 registers  254.7     267.9      279.5     24.8       43.7
-TT      ``clk``       24 macro pins     251.5     267.5      274.0     22.4       79.7
-TT      ``ring_clk``  85 registers      122.2     123.2      123.8     1.6        18.9
-FF      ``clk``       17,725 registers  194.4     205.3      216.4     21.9       36.2
-FF      ``clk``       24 macro pins     196.9     208.1      215.5     18.5       75.0
-FF      ``ring_clk``  85 registers      94.2      95.2       95.9      1.6        14.7
+SS      ``clk``       17,725 registers  339.1     353.6      370.3     31.3       63.1
+SS      ``clk``       24 macro pins     323.9     347.4      360.0     36.1       90.5
+SS      ``ring_clk``  85 registers      159.2     160.6      161.8     2.7        21.8
+TT      ``clk``       17,725 registers  241.9     252.9      264.4     22.5       44.5
+TT      ``clk``       24 macro pins     237.1     252.4      261.3     24.1       80.3
+TT      ``ring_clk``  85 registers      114.2     114.7      115.2     1.0        15.6
+FF      ``clk``       17,725 registers  185.0     195.4      205.9     20.9       37.3
+FF      ``clk``       24 macro pins     187.5     198.0      209.4     21.9       75.5
+FF      ``ring_clk``  85 registers      87.4      88.5       89.6      2.2        12.7
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The 2,087 port registers on ``clk`` lie within 11.3 ps of the mean
-arrival at SS, and the 46 on ``ring_clk`` within 1.3 ps. The register skew
-at SS is 32.6 ps against the tree's aim of about 30 ps, which the tree step
-read as 30.8 ps on its estimated wires. The macro clock pins
+The 2,089 port registers on ``clk`` lie within 15.9 ps of the mean
+arrival at SS, and the 48 on ``ring_clk`` within 1.4 ps. The register skew
+at SS is 31.3 ps against the tree's aim of about 30 ps, which the tree step
+read as 28.1 ps on its estimated wires. The macro clock pins
 take their clock from a buffer beside their pins, whose output slew is the
 largest of the tree. The tree's cells are locked once it is built, so that
 later repairs leave it as it was balanced.
@@ -257,6 +260,9 @@ The block has 1,454 signal pins and the two supply pins of section 8.2.
 Every signal pin is a rectangle on the die edge, on M4 and M6 on the west
 and east edges and on M5 and M7 on the north edge. The pin map of t16 is
 listed below, with positions along the edge from the die origin in R0.
+Later layouts keep each interface on its edge, but the pin placer sets the
+order and extent of its pins anew, so the abstract of the layout handed
+over gives each pin's position.
 
 =====  ======================================  =====  ===============  ====================  ========
 Edge   Ports                                   Pins   Layers           Extent (um)           Pitch
@@ -359,28 +365,30 @@ regfiles have only typical models, so the analysis takes their Liberty
 power and adds the specification's 2.5 mW for each RAM and 0.4 mW for each
 regfile, and every figure in this section is an estimate. The table below
 gives the power by cell group from sign-off's instance table (``make
-power-groups``): release 1.2 in r8 and release 1.1 in r6.
+power-groups``): release 1.2 in r8 and release 1.3 in r10.
 
 ==========================================  ==========  ==========
-Group (SS, workload activity, mW)           1.1 (r6)    1.2 (r8)
+Group (SS, workload activity, mW)           1.2 (r8)    1.3 (r10)
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.103       6.197
-flops                                       15.760      16.687
-hold cells                                  0.562       0.732
-rebuffer and other repair cells             6.384       6.850
-port buffers                                0.462       0.418
-other logic                                 4.833       5.038
-standard cells                              34.104      35.922
-macros (Liberty)                            93.756      93.775
+clock tree (buffers and gates)              6.197       6.243
+flops                                       16.687      16.566
+hold cells                                  0.732       0.684
+rebuffer and other repair cells             6.850       6.812
+port buffers                                0.418       0.407
+other logic                                 5.038       5.010
+standard cells                              35.922      35.722
+macros (Liberty)                            93.775      93.753
 macros (specification's figures)            41.600      41.600
-total                                       169.460     171.297
+total                                       171.297     171.075
 ==========================================  ==========  ==========
 
 In release 1.1 (r6) the 7,945 flops that no clock gate shuts (enable
 registers with a feedback multiplexer) drew 11.2 mW, 1.41 uW each, against
 4.5 mW for the 9,367 gated flops, 0.48 uW each, and the writer's 2,697
-alone drew 4.0 mW. Release 1.2 adds 498 flops to the scheduler and tracker,
-and its standard cells draw 1.8 mW more.
+alone drew 4.0 mW. Release 1.2 added 498 flops to the scheduler and tracker,
+and its standard cells drew 1.8 mW more than the 34.1 mW of release 1.1
+(r6). Release 1.3 keeps the 17,810 flops of release 1.2, and its standard
+cells draw 0.2 mW less, of which the flops account for 0.12 mW.
 
 The static IR drop takes the cells' power from the same analysis and the
 macros' power as above, at SS. It assumes an ideal source on each of the
@@ -393,10 +401,10 @@ The results are listed below against the specification's 18.9 mV (3%)
 per rail at SS.
 
 =====  ===========================  ===========================
-Net    1.1 (r7)                     1.2 (r8)
+Net    1.2 (r8)                     1.3 (r10)
 =====  ===========================  ===========================
 VDD    12.3 mV (1.95%)              12.3 mV (1.95%)
-VSS    8.8 mV (1.40%)               10.1 mV (1.61%)
+VSS    10.1 mV (1.61%)              8.7 mV (1.39%)
 =====  ===========================  ===========================
 
 The flow's final report no longer analyses IR drop. Up to release 1.0 it
@@ -408,7 +416,7 @@ figure that rests on none of the specification's assumptions, so the
 analysis is left out and sign-off's is the block's figure.
 
 Shift mode is estimated from the scan shift simulation of the final
-netlist at 200 MHz (``make shift-power``, in r8).
+netlist at 200 MHz (``make shift-power``, in r10).
 The activity is taken after every chain is full, over 1,190 shift cycles of
 both clocks, and the power at SS with the shift constraints, both test
 inputs at 1. The estimate leaves out glitches, the capture cycles, the
@@ -419,18 +427,18 @@ any activity of the functional inputs, which the tester holds idle.
 ==========================================  ==========  ==========
 Group (SS, mW)                              Function    Shift
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.197       1.686
-flops                                       16.687      6.496
-hold cells                                  0.732       0.151
-rebuffer and other repair cells             6.850       3.236
-port buffers                                0.418       0.089
-other logic                                 5.038       3.280
-standard cells                              35.922      14.939
-macros (Liberty)                            93.775      15.527
+clock tree (buffers and gates)              6.243       1.688
+flops                                       16.566      6.451
+hold cells                                  0.684       0.141
+rebuffer and other repair cells             6.812       3.196
+port buffers                                0.407       0.086
+other logic                                 5.010       3.199
+standard cells                              35.722      14.762
+macros (Liberty)                            93.753      15.527
 ==========================================  ==========  ==========
 
-Shift draws 14.9 mW of standard-cell power, 42% of the workload's, and
-about 75 pJ a cycle against 26 pJ at 1.40625 GHz. With the macros it stays
+Shift draws 14.8 mW of standard-cell power, 41% of the workload's, and
+about 74 pJ a cycle against 25 pJ at 1.40625 GHz. With the macros it stays
 far below the functional figure, so function remains the case for the
 grid and its IR drop.
 
@@ -472,7 +480,7 @@ and ``test_mode`` are tied to 0.
 The chains are ordered by leaf clock net once the tree is built (*TXG
 Transmit Gather Engine Specification*, section 11), so their contents and
 the chain numbers that hold one flop more change between layouts. The
-chain lengths of the release 1.2 layout (run r8) are listed below. The
+chain lengths of the release 1.3 layout (run r10) are listed below. The
 ``SDFH`` scan flops have only an inverted output, so every chain inverts at
 each flop, and a chain with an odd number of flops gives its pattern back
 inverted.
@@ -480,8 +488,8 @@ inverted.
 =====================================  ============  ======  ==============  ===============
 Chains                                 Clock         Flops   Pattern at end  Load at 200 MHz
 =====================================  ============  ======  ==============  ===============
-0, 1, 4, 5, 8, 9, 10, 11, 13 and 14    ``clk``       1,182   true            5.91 us
-2, 3, 6, 7 and 12                      ``clk``       1,181   inverted        5.91 us
+0, 1, 2, 4, 6, 8, 9, 10, 13 and 14     ``clk``       1,182   true            5.91 us
+3, 5, 7, 11 and 12                     ``clk``       1,181   inverted        5.91 us
 15                                     ``ring_clk``  85      inverted        0.43 us
 =====================================  ============  ======  ==============  ===============
 
@@ -816,15 +824,20 @@ stale row.
 =====================
 
 The layout of t16, its DEF and its final report were read for sections 2,
-6 and 8.2. The release 1.2 layout (r9, commit 5b5d4a5) differs from t16 in
+6 and 8.2. The release 1.3 layout (r10, commit 0517052) differs from t16 in
 its RTL, repair margins, frozen outline, clock root buffers, input port
-buffers, scan order and hold repair, but not in its pins or straps.
-Sections 3.1, 8.1 and 9 give the figures of that layout, which r8 (commit
-a3cd4a4) built the same. r9 ended in SIGNOFF PASS, and every project check
-passed, the hand-off model check with no listed miss; r8 had failed the
-mutant check alone, with 25 of 30 mutants caught where 26 are required.
+buffers, scan order and hold repair, but not in the edges of its pins or in
+its straps. The pin placer orders the request, tag, ring and control pins
+within their regions anew in each layout, so the chip must take their
+positions from the abstract rather than from section 6. Sections 3.1, 8.1
+and 9 give the figures of the release 1.3 layout, and the tables of section
+8.1 compare them with those of the release 1.2 layout (r9, commit 5b5d4a5),
+which r8 (commit a3cd4a4) built the same. r10 ended in SIGNOFF PASS, and
+every project check passed, the hand-off model check with no listed miss,
+as in r9. r8 had failed the mutant check alone, with 25 of 30 mutants caught
+where 26 are required.
 
 The lane-rule rate of the workload run is 100.5 in sign-off's bench (seed
-1) and 100.8 at seed 95, in r8 and r9. Every
+1) and 100.8 at seed 95, in r8, r9 and r10. Every
 power and IR figure, and every timing figure of a path through a RAM or
 regfile, rests on the kit's typical-only macro models and is an estimate.

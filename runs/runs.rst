@@ -109,4 +109,9 @@ r8 (a3cd4a4)             sign-off        +29.9   0       +8.9    -          0   
 r9 (5b5d4a5)             final           +23.0   0       +10.5   0 (57)     0    -       release_1_2.rst
 r9 (5b5d4a5)             ECO             +23.0   0       +12.1   -          0    -       release_1_2.rst
 r9 (5b5d4a5)             sign-off        +29.9   0       +8.9    -          0    36,181  release_1_2.rst
+t1 (0517052)             final           +6.7    0       +7.1    0 (60)     0    -       release_1_3.rst
+t1 (0517052)             ECO             +6.7    0       +12.4   -          0    -       release_1_3.rst
+r10 (0517052)            final           +6.7    0       +7.1    0 (60)     0    -       release_1_3.rst
+r10 (0517052)            ECO             +6.7    0       +12.4   -          0    -       release_1_3.rst
+r10 (0517052)            sign-off        +11.6   0       +7.1    -          0    36,105  release_1_3.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

@@ -3129,6 +3129,138 @@ module txg_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Late fragment opening the last pieces of a later beat
+  // ----------------------------------------------------------------------
+
+  // pieces of a beat from one fragment to the end of the beat
+  function automatic int beat_fragments_from(int lens[$], int beat, int from);
+    int low;
+    int high;
+    int start;
+    int count;
+    low   = beat == 0 ? 0 : 64 * beat + HEADER_BYTES;
+    high  = 64 * beat + HEADER_BYTES + 63;
+    start = 0;
+    count = 0;
+    foreach (lens[i]) begin
+      if (i >= from && lens[i] > 0 && start <= high && start + lens[i] - 1 >= low)
+        count++;
+      start += lens[i];
+    end
+    return count;
+  endfunction
+
+  // Every read but the late fragment's is answered once it is issued,
+  // refills included, so the beats ahead of the late fragment's beat leave
+  // first. The late completion then arrives with nothing else in flight,
+  // and the next beat on pkt_* must be the one that holds its first byte.
+  task automatic lane_later_beat(string name, int queue, int lens[$], int addrs[$], int late);
+    txg_fragment fragments[$];
+    int          position;
+    int          beat;
+    int          pieces;
+    int          from_late;
+    int          sent;
+    int          start;
+    int          cycles;
+
+    // beat of the late fragment's first byte
+    position = 0;
+    for (int i = 0; i < late; i++)
+      position += lens[i];
+    beat      = position < 64 + HEADER_BYTES ? 0 : (position - HEADER_BYTES) / 64;
+    pieces    = beat_fragments(lens, beat);
+    from_late = beat_fragments_from(lens, beat, late);
+    if (late == 0 || beat == 0)
+      fail($sformatf("bench fault: %s: fragment %0d opens beat %0d, expected a later fragment in a later beat", name,
+                     late, beat));
+
+    wait_idle();
+    host_hold = 1'b1;
+    enqueue_packet(queue, lens, addrs, make_header(0, 0, 0, 0, 0, 0), -1, 0);
+    lane_take(queue, lens.size(), fragments);
+    sent = lane_out_count[queue];
+
+    // every other read answered
+    start = cycle;
+    forever begin
+      bit open;
+      open = host_busy;
+      foreach (host_reads[i])
+        if (model.live[host_reads[i].tag] != fragments[late]) begin
+          if (host_reads[i].hold) begin
+            host_reads[i].hold        = 1'b0;
+            host_reads[i].ready_cycle = cycle;
+          end
+          open = 1'b1;
+        end
+      if (pending_requests() == 0 && !open)
+        break;
+      tick(1);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: requests or completions ahead of the late fragment never done", name));
+        finish_run();
+      end
+    end
+    host_hold = 1'b0;
+    tick(40);
+    if (model.owed_packets() != 1 || lane_out_count[queue] != sent)
+      fail($sformatf("%s: packet left before its late fragment was complete", name));
+    else if (lane_out_beat != beat)
+      fail($sformatf("%s: %0d beats left ahead of the late fragment's completion, expected %0d", name, lane_out_beat,
+                     beat));
+
+    // late completion to the beat that holds its first byte
+    lane_beat_cycle.delete();
+    lane_beat_queue.delete();
+    lane_beat_index.delete();
+    lane_log      = 1'b1;
+    latency_cpl   = -1;
+    latency_valid = -1;
+    latency_armed = 1'b1;
+    lane_release(fragments[late]);
+    for (int t = 0; t < 300 && latency_valid < 0; t++)
+      tick(1);
+    latency_armed = 1'b0;
+    if (latency_valid < 0) begin
+      fail($sformatf("%s: no output beat after the late fragment", name));
+    end else begin
+      cycles = latency_valid - latency_cpl;
+      $display("LATENCY_LATER_BEAT case=%s late=%0d beat=%0d pieces=%0d pieces_from_late=%0d cycles=%0d", name, late,
+               beat, pieces, from_late, cycles);
+      if (lane_beat_cycle.size() == 0 || lane_beat_cycle[0] != latency_valid || lane_beat_queue[0] != queue ||
+          lane_beat_index[0] != beat)
+        fail($sformatf("%s: the beat valid in cycle %0d is not beat %0d of queue %0d", name, latency_valid, beat, queue));
+      if (cycles > LATENCY_LIMIT)
+        fail($sformatf("%s: beat %0d left %0d cycles after the late fragment's last completion beat, limit %0d", name,
+                       beat, cycles, LATENCY_LIMIT));
+    end
+    wait_idle();
+    lane_log = 1'b0;
+    lane_beat_cycle.delete();
+    lane_beat_queue.delete();
+    lane_beat_index.delete();
+  endtask
+
+  task automatic lane_fault_later_beat();
+    // The fifth fragment takes the first fragment's slot after beat 0.
+    for (int late = 1; late < 5; late++)
+      lane_later_beat($sformatf("later_beat_76_10_10_10_34_late_%0d", late), 10, '{76, 10, 10, 10, 34},
+                      '{0, 100, 200, 300, 50}, late);
+
+    // beat 1 with the head fragment's tail
+    for (int late = 1; late < 4; late++)
+      lane_later_beat($sformatf("later_beat_80_20_20_20_late_%0d", late), 10, '{80, 20, 20, 20}, '{0, 100, 200, 300},
+                      late);
+
+    // beat 2 of eight fragments, four of them refills
+    for (int late = 4; late < 8; late++)
+      lane_later_beat($sformatf("later_beat_eight_fragments_late_%0d", late), 10, '{132, 28, 1, 1, 1, 1, 1, 25},
+                      '{242, 40, 457, 305, 383, 13, 0, 483}, late);
+    $display("case later_beat_latency done");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Beats of a packet with a 12-byte fragment at packet bytes 64 to 75
   // ----------------------------------------------------------------------
 
@@ -3561,6 +3693,7 @@ module txg_tb;
     lane_fault_stall();
     lane_fault_long_packet();
     lane_fault_length();
+    lane_fault_later_beat();
     final_checks();
   endtask
 
@@ -4009,6 +4142,7 @@ module txg_tb;
     order_late_head("late_one_then_two_fragment_then_one", '{1, 2, 1}, '{60, 20, 40, 30}, '{10, 200, 300, 400});
     reuse_after_read_ahead("slot_reuse_after_read_ahead");
     reuse_random("slot_reuse_short_packets_random");
+    lane_fault_later_beat();
   endtask
 
   task automatic run_queue_order();

@@ -374,21 +374,30 @@ in the next cycle at any lane count. A read's mask leaves out a slot
 consumed in the cycle of the read, because such a slot can be returned and
 reused while its old context is still held in the raw register.
 
-When a later fragment completes last, the packet is already in the window
-and its remaining pieces take one normal read cycle each. The table below
-gives the first-beat latency that the ``lanes`` run of the testbench
-measures (simulator, seed 1) for k fragments of 76 / k bytes, rounded
-down, at offsets 60 and 63. The ``onelane`` run gives the same figures for its late-fragment
-cases. The four-piece beats with the first or second fragment late meet
-the bound and miss the target by one cycle.
+When a later fragment completes last, the packet is already in the window.
+The readiness of a window entry is loaded from the writer's done event, at
+the edge that sets the done bit, because the fragment's last line is in the
+RAMs from that edge. The walk then reads the fragment in the next cycle, as
+the late read of a head does. If R pieces of the beat remain from that
+fragment to the beat's end, they take ceil(R / ``LANES``) read cycles, and
+the beat leaves 10 + ceil(R / ``LANES``) cycles after the late completion
+beat. A queue holds four fragments, so R is at most 4, in a later beat of a
+longer packet too. The table below gives the first-beat latency that the
+``lanes`` run of the testbench measures (simulator, seed 1) for k fragments
+of 76 / k bytes, rounded down, at offsets 60 and 63. The ``onelane`` run
+gives the same figures for its late-fragment cases, and 10 + R cycles for a
+late fragment that opens the last R pieces of beat 1 or beat 2. The
+four-piece beat with the first fragment late, and a later beat whose last
+four pieces wait for a late fragment, meet the bound and miss the target by
+one cycle.
 
 ======  ====================  ====================  ====================  ====================
 Pieces  First fragment late   Second fragment late  Third fragment late   Fourth fragment late
 ======  ====================  ====================  ====================  ====================
 1       11
-2       12                    12
-3       13                    13                    12
-4       14                    14                    13                    12
+2       12                    11
+3       13                    12                    11
+4       14                    13                    12                    11
 ======  ====================  ====================  ====================  ====================
 
 3.6 Header check and checksum
@@ -826,7 +835,8 @@ Run             Content
                 each held to its latency limit, beats after a 12-byte
                 fragment at packet bytes 64 to 75, each due by the lane rule
                 or 14 cycles after the last completion beat of its fragments,
-                whichever is later, stalls in every cycle of a beat while
+                whichever is later, a late fragment that opens the last one to
+                four pieces of beat 1 or beat 2, each due within 14 cycles, stalls in every cycle of a beat while
                 other queues write the RAMs, split last beats, a packet of
                 eight fragments behind a slow host, and packets of 128, 129,
                 130 and 257 fragments of 512 bytes
@@ -840,7 +850,8 @@ Run             Content
                 a stall, each beat held to the lane rule, slots returned and
                 refilled while the scheduler reads their queue ahead, and
                 random short packets on one to three queues with a host
-                that answers within three cycles
+                that answers within three cycles, and the later-beat cases of
+                ``onelane``
 ``resets``      each reset alone in mid-traffic, both together, at their
                 minimum lengths, from a random start, in each phase of the
                 ring crossings, with stale completions, FLUSH, and an access in

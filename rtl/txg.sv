@@ -344,6 +344,8 @@ module txg #(
     .pick_ready      (pick_ready),
     .slot_valid      (slot_valid),
     .slot_done       (slot_done),
+    .done_valid      (done_valid),
+    .done_tag        (done_tag),
     .last_line_valid (last_line_valid),
     .last_line_tag   (done_tag),
     .consume_valid   (consume_valid),

@@ -16,6 +16,8 @@ module txg_sched #(
 
   input  logic [127:0]                 slot_valid,
   input  logic [127:0]                 slot_done,
+  input  logic                         done_valid,
+  input  logic [6:0]                   done_tag,
 
   input  logic                         last_line_valid,
   input  logic [6:0]                   last_line_tag,
@@ -111,13 +113,25 @@ module txg_sched #(
 
   logic [3:0] cur_valid;
   logic [3:0] cur_done;
+  logic [3:0] cur_done_next;
   logic [3:0] fresh_slots;
+
+  // A fragment's last line is in the RAMs at the edge that sets its done
+  // bit, so readiness registers are loaded from the done event itself.
+  // Loading them from the done bit would hold every late fragment back
+  // by one cycle.
+  function automatic logic [3:0] done_event(input logic [4:0] event_queue);
+    for (int s = 0; s < 4; s++) begin
+      done_event[s] = done_valid & (done_tag == {event_queue, 2'(s)});
+    end
+  endfunction
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       cur_valid[s] = slot_valid[{queue, 2'(s)}];
       cur_done[s] = slot_done[{queue, 2'(s)}];
     end
+    cur_done_next = cur_done | done_event(queue);
   end
 
   // Contexts are read as soon as a slot is allocated; done is tracked
@@ -675,17 +689,30 @@ module txg_sched #(
     raw_closed = (|rel_end) & ((rel_present | ~rel_upto) == 4'hf) & all_done & last_read;
   end
 
+  // Done events of the waiting packets
+  logic [NEXT_DEPTH-1:0][3:0] next_event;
+  logic [3:0]                 switch_done;
+
+  always_comb begin
+    for (int i = 0; i < NEXT_DEPTH; i++) begin
+      next_event[i] = done_event(next_queue[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NEXT_DEPTH; i++) begin
       if (next_push & (next_write == 2'(i))) begin
-        next_done[i] <= raw_done_now;
+        next_done[i] <= raw_done_now | (raw_issued ? 4'd0 : raw_mask & done_event(raw_queue));
       end else if (~next_late[i]) begin
         for (int s = 0; s < 4; s++) begin
-          next_done[i][s] <= next_done[i][s] | slot_done[{next_queue[i], 2'(s)}];
+          next_done[i][s] <= next_done[i][s] | slot_done[{next_queue[i], 2'(s)}] | next_event[i][s];
         end
       end
     end
   end
+
+  // A late entry keeps the done bits of its read
+  assign switch_done = next_done[next_read] | (next_late[next_read] ? 4'd0 : next_event[next_read]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1177,7 +1204,7 @@ module txg_sched #(
     end else begin
       for (int e = 0; e < 4; e++) begin
         if (switch_now) begin
-          win_ready[e] <= |(next_pick_hit[e] & next_done[next_read]);
+          win_ready[e] <= |(next_pick_hit[e] & switch_done);
         end else if (step & pkt_done) begin
           win_ready[e] <= 1'b0;
         end else if (late_busy & ~late_walk) begin
@@ -1190,11 +1217,11 @@ module txg_sched #(
         end else if (chain_next) begin
           win_ready[e] <= win_ready[e] & ~consumed[2'(2'(e) - head)];
         end else if (extra_load & (|extra_hit[e])) begin
-          win_ready[e] <= |(extra_hit[e] & cur_done);
+          win_ready[e] <= |(extra_hit[e] & cur_done_next);
         end else if (step & consumed[2'(2'(e) - head)]) begin
           win_ready[e] <= 1'b0;
         end else begin
-          win_ready[e] <= win_loaded[e] & cur_done[win_slot[e]];
+          win_ready[e] <= win_loaded[e] & cur_done_next[win_slot[e]];
         end
       end
     end

@@ -116,6 +116,27 @@ if {$hold_before < $hold_margin || $setup_before < 0 || $slew_before > 0} {
   }
   global_route -start_incremental
 
+  # A clock gate sits early in the tree, so an enable from an input port
+  # has little time. A gate whose enable is short of the margin takes the
+  # low-Vt flavour of its size, whose setup time at the slow corner is
+  # about 15 ps shorter, on the same footprint and pins.
+  set gates 0
+  foreach end [sta::find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $::env(ECO_GATE_MARGIN)] {
+    set pin_name [get_full_name [$end pin]]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL" || ![regexp {^(ICG.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+      continue
+    }
+    set low [[ord::get_db] findMaster ${stem}L]
+    if {$low eq "NULL"} {
+      utl::error FLW 965 "no low-Vt master for [$inst getName]"
+    }
+    $inst swapMaster $low
+    incr gates
+  }
+  utl::info FLW 966 "$gates clock gates take the low-Vt flavour"
+
   # Extracted wires can take a net over a slew limit that the estimates of
   # the flow met, such as an inverter that drives two RAM pins apart.
   if {$slew_before > 0} {

@@ -234,10 +234,13 @@ ECO_MACROS     = $(foreach macro,fakeram_256x128 fakeregfile_32x46,$(FLOW_PLATFO
 # buffers than their launch, and one wdata input came to 3.7 ps there
 # against 8.9 ps in the stage.
 # A delay buffer goes only on a branch with at least ECO_DELAY_SETUP of
-# setup slack (ps).
+# setup slack (ps). A clock gate whose enable has less than ECO_GATE_MARGIN
+# of setup slack takes the low-Vt flavour, the margin covering the 5 ps by
+# which the stage and sign-off have differed.
 ECO_HOLD_MARGIN   ?= 12
 ECO_SETUP_MARGIN  ?= 0
 ECO_SLEW_MARGIN   ?= 5
+ECO_GATE_MARGIN   ?= 10
 ECO_DELAY_CELL    ?= BUFx2_ASAP7_75t_R
 ECO_DELAY_ROUNDS  ?= 6
 ECO_DELAY_SETUP   ?= 40
@@ -249,7 +252,7 @@ ECO_RUN        = FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(abspath $(FLOW_SDC)) \
                  ECO_SLOW_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_SS_nldm_*.lib) $(ECO_MACROS)" \
                  ECO_FAST_LIBS="$$(ls $(FLOW_ROOT)/build/libs/*_FF_nldm_*.lib) $(ECO_MACROS)" \
                  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-                 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+                 ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_GATE_MARGIN=$(ECO_GATE_MARGIN) \
                  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_ROUNDS=$(ECO_DELAY_ROUNDS) \
                  ECO_DELAY_SETUP=$(ECO_DELAY_SETUP) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
                  $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/eco.tcl

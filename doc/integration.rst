@@ -62,6 +62,11 @@ r9     ``make signoff`` with ``--record`` from a clean checkout,   5b5d4a5   SIG
 r10    ``make signoff`` with ``--record`` from a clean checkout,   0517052   SIGNOFF PASS, every
        the release 1.3 run, with the project's checks and the                project check passed
        hand-off views
+r11    ``make signoff`` with ``--record`` from a clean checkout,   db1a544   SIGNOFF PASS, every
+       the release 1.4 run, with the project's checks and the                project check passed
+       hand-off views
+r11c   the project's clock report on the ECO stage's layout of     db1a544   insertion delay, skew
+       r11 at SS, TT and FF, with extracted parasitics
 d1     whole sign-off run of the one-lane RTL on the floorplan     a638336   stopped before power,
        before the one-lane floorplan change                                  no report
 h4     hand-off views of the four-lane layout and their checks     b87b2b6   model and abstract
@@ -157,30 +162,35 @@ Each clock enters on the north edge, where its root buffer stands 2.5 um
 from the pin, and is built as one tree inside the block. The insertion
 delays below run from the clock pin to the register clock pins, with the
 early and late arrivals averaged, at each corner of the project's clock
-report in r10. The RAM and regfile clock pins hang on the register tree,
+report in r11c. The RAM and regfile clock pins hang on the register tree,
 and their arrivals are listed apart. The slew is the largest at any sink.
 
 ======  ============  ================  ========  =========  ========  =========  =========
 Corner  Clock         Sinks             Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Slew (ps)
 ======  ============  ================  ========  =========  ========  =========  =========
-SS      ``clk``       17,725 registers  339.1     353.6      370.3     31.3       63.1
-SS      ``clk``       24 macro pins     323.9     347.4      360.0     36.1       90.5
-SS      ``ring_clk``  85 registers      159.2     160.6      161.8     2.7        21.8
-TT      ``clk``       17,725 registers  241.9     252.9      264.4     22.5       44.5
-TT      ``clk``       24 macro pins     237.1     252.4      261.3     24.1       80.3
-TT      ``ring_clk``  85 registers      114.2     114.7      115.2     1.0        15.6
-FF      ``clk``       17,725 registers  185.0     195.4      205.9     20.9       37.3
-FF      ``clk``       24 macro pins     187.5     198.0      209.4     21.9       75.5
-FF      ``ring_clk``  85 registers      87.4      88.5       89.6      2.2        12.7
+SS      ``clk``       17,725 registers  351.9     367.5      383.0     31.1       64.1
+SS      ``clk``       24 macro pins     334.9     358.9      381.5     46.6       90.8
+SS      ``ring_clk``  85 registers      144.3     145.5      147.8     3.5        30.4
+TT      ``clk``       17,725 registers  252.7     265.8      276.0     23.3       44.6
+TT      ``clk``       24 macro pins     247.2     264.2      275.1     27.9       80.2
+TT      ``ring_clk``  85 registers      100.2     102.2      104.6     4.3        21.3
+FF      ``clk``       17,725 registers  195.7     207.9      217.8     22.1       37.5
+FF      ``clk``       24 macro pins     196.6     210.0      218.0     21.4       75.2
+FF      ``ring_clk``  85 registers      75.3      77.7       80.1      4.8        16.5
 ======  ============  ================  ========  =========  ========  =========  =========
 
-The 2,089 port registers on ``clk`` lie within 15.9 ps of the mean
-arrival at SS, and the 48 on ``ring_clk`` within 1.4 ps. The register skew
-at SS is 31.3 ps against the tree's aim of about 30 ps, which the tree step
-read as 28.1 ps on its estimated wires. The macro clock pins
-take their clock from a buffer beside their pins, whose output slew is the
+These figures come from the report script run on the ECO stage's layout,
+which is the one handed over. ``make clock-report`` reads the flow's layout
+from before the ECO stage gives three clock gates the LVT flavour of their
+size (section 12), and there the register skew at SS is 27.1 ps (r11). The
+2,088 port registers on ``clk`` lie within 13.9 ps of the mean arrival at
+SS, and the 48 on ``ring_clk`` within 1.8 ps (r11c). The register skew at
+SS is 31.1 ps against the tree's aim of about 30 ps, which the tree step
+read as 26.6 ps on its estimated wires (r11). The macro clock pins take
+their clock from a buffer beside their pins, whose output slew is the
 largest of the tree. The tree's cells are locked once it is built, so that
-later repairs leave it as it was balanced.
+later repairs leave it as it was balanced, and the ECO stage changes only
+the flavour of those clock gates.
 
 The top must balance its own clock to the block's ``clk`` pin against the
 neighbours' registers with these insertion delays. The timing model takes
@@ -365,21 +375,21 @@ regfiles have only typical models, so the analysis takes their Liberty
 power and adds the specification's 2.5 mW for each RAM and 0.4 mW for each
 regfile, and every figure in this section is an estimate. The table below
 gives the power by cell group from sign-off's instance table (``make
-power-groups``): release 1.2 in r8 and release 1.3 in r10.
+power-groups``): release 1.3 in r10 and release 1.4 in r11.
 
 ==========================================  ==========  ==========
-Group (SS, workload activity, mW)           1.2 (r8)    1.3 (r10)
+Group (SS, workload activity, mW)           1.3 (r10)   1.4 (r11)
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.197       6.243
-flops                                       16.687      16.566
-hold cells                                  0.732       0.684
-rebuffer and other repair cells             6.850       6.812
-port buffers                                0.418       0.407
-other logic                                 5.038       5.010
-standard cells                              35.922      35.722
-macros (Liberty)                            93.775      93.753
+clock tree (buffers and gates)              6.243       6.453
+flops                                       16.566      16.441
+hold cells                                  0.684       0.798
+rebuffer and other repair cells             6.812       7.183
+port buffers                                0.407       0.372
+other logic                                 5.010       4.839
+standard cells                              35.722      36.086
+macros (Liberty)                            93.753      93.744
 macros (specification's figures)            41.600      41.600
-total                                       171.297     171.075
+total                                       171.075     171.430
 ==========================================  ==========  ==========
 
 In release 1.1 (r6) the 7,945 flops that no clock gate shuts (enable
@@ -387,8 +397,11 @@ registers with a feedback multiplexer) drew 11.2 mW, 1.41 uW each, against
 4.5 mW for the 9,367 gated flops, 0.48 uW each, and the writer's 2,697
 alone drew 4.0 mW. Release 1.2 added 498 flops to the scheduler and tracker,
 and its standard cells drew 1.8 mW more than the 34.1 mW of release 1.1
-(r6). Release 1.3 keeps the 17,810 flops of release 1.2, and its standard
-cells draw 0.2 mW less, of which the flops account for 0.12 mW.
+(r6). Release 1.3 kept the 17,810 flops of release 1.2, and its standard
+cells drew 0.2 mW less than the 35.9 mW of release 1.2 (r8), of which the
+flops accounted for 0.12 mW. Release 1.4 keeps the same flops, and its
+standard cells draw 0.36 mW more than those of release 1.3. Its layout has
+2,690 more hold, rebuffer and repair cells, which draw 0.48 mW more.
 
 The static IR drop takes the cells' power from the same analysis and the
 macros' power as above, at SS. It assumes an ideal source on each of the
@@ -401,10 +414,10 @@ The results are listed below against the specification's 18.9 mV (3%)
 per rail at SS.
 
 =====  ===========================  ===========================
-Net    1.2 (r8)                     1.3 (r10)
+Net    1.3 (r10)                    1.4 (r11)
 =====  ===========================  ===========================
 VDD    12.3 mV (1.95%)              12.3 mV (1.95%)
-VSS    10.1 mV (1.61%)              8.7 mV (1.39%)
+VSS    8.7 mV (1.39%)               10.5 mV (1.66%)
 =====  ===========================  ===========================
 
 The flow's final report no longer analyses IR drop. Up to release 1.0 it
@@ -416,7 +429,7 @@ figure that rests on none of the specification's assumptions, so the
 analysis is left out and sign-off's is the block's figure.
 
 Shift mode is estimated from the scan shift simulation of the final
-netlist at 200 MHz (``make shift-power``, in r10).
+netlist at 200 MHz (``make shift-power``, in r11).
 The activity is taken after every chain is full, over 1,190 shift cycles of
 both clocks, and the power at SS with the shift constraints, both test
 inputs at 1. The estimate leaves out glitches, the capture cycles, the
@@ -427,18 +440,18 @@ any activity of the functional inputs, which the tester holds idle.
 ==========================================  ==========  ==========
 Group (SS, mW)                              Function    Shift
 ==========================================  ==========  ==========
-clock tree (buffers and gates)              6.243       1.688
-flops                                       16.566      6.451
-hold cells                                  0.684       0.141
-rebuffer and other repair cells             6.812       3.196
-port buffers                                0.407       0.086
-other logic                                 5.010       3.199
-standard cells                              35.722      14.762
-macros (Liberty)                            93.753      15.527
+clock tree (buffers and gates)              6.453       1.758
+flops                                       16.441      6.412
+hold cells                                  0.798       0.166
+rebuffer and other repair cells             7.183       3.512
+port buffers                                0.372       0.082
+other logic                                 4.839       3.313
+standard cells                              36.086      15.243
+macros (Liberty)                            93.744      15.526
 ==========================================  ==========  ==========
 
-Shift draws 14.8 mW of standard-cell power, 41% of the workload's, and
-about 74 pJ a cycle against 25 pJ at 1.40625 GHz. With the macros it stays
+Shift draws 15.2 mW of standard-cell power, 42% of the workload's, and
+about 76 pJ a cycle against 26 pJ at 1.40625 GHz. With the macros it stays
 far below the functional figure, so function remains the case for the
 grid and its IR drop.
 
@@ -480,7 +493,7 @@ and ``test_mode`` are tied to 0.
 The chains are ordered by leaf clock net once the tree is built (*TXG
 Transmit Gather Engine Specification*, section 11), so their contents and
 the chain numbers that hold one flop more change between layouts. The
-chain lengths of the release 1.3 layout (run r10) are listed below. The
+chain lengths of the release 1.4 layout (run r11) are listed below. The
 ``SDFH`` scan flops have only an inverted output, so every chain inverts at
 each flop, and a chain with an odd number of flops gives its pattern back
 inverted.
@@ -488,8 +501,8 @@ inverted.
 =====================================  ============  ======  ==============  ===============
 Chains                                 Clock         Flops   Pattern at end  Load at 200 MHz
 =====================================  ============  ======  ==============  ===============
-0, 1, 2, 4, 6, 8, 9, 10, 13 and 14     ``clk``       1,182   true            5.91 us
-3, 5, 7, 11 and 12                     ``clk``       1,181   inverted        5.91 us
+1, 2, 4, 5, 6, 8, 9, 12, 13 and 14     ``clk``       1,182   true            5.91 us
+0, 3, 7, 10 and 11                     ``clk``       1,181   inverted        5.91 us
 15                                     ``ring_clk``  85      inverted        0.43 us
 =====================================  ============  ======  ==============  ===============
 
@@ -824,20 +837,27 @@ stale row.
 =====================
 
 The layout of t16, its DEF and its final report were read for sections 2,
-6 and 8.2. The release 1.3 layout (r10, commit 0517052) differs from t16 in
+6 and 8.2. The release 1.4 layout (r11, commit db1a544) differs from t16 in
 its RTL, repair margins, frozen outline, clock root buffers, input port
-buffers, scan order and hold repair, but not in the edges of its pins or in
-its straps. The pin placer orders the request, tag, ring and control pins
-within their regions anew in each layout, so the chip must take their
-positions from the abstract rather than from section 6. Sections 3.1, 8.1
-and 9 give the figures of the release 1.3 layout, and the tables of section
-8.1 compare them with those of the release 1.2 layout (r9, commit 5b5d4a5),
-which r8 (commit a3cd4a4) built the same. r10 ended in SIGNOFF PASS, and
-every project check passed, the hand-off model check with no listed miss,
-as in r9. r8 had failed the mutant check alone, with 25 of 30 mutants caught
-where 26 are required.
+buffers, scan order and hold repair, and in the flavour of some clock
+gates, but not in the edges of its pins or in its straps. The ECO stage
+gives each clock gate whose enable has less than 10 ps of setup slack the
+LVT flavour of its size, and in r11 it swapped three of the output slots'
+clock gates in ``u_pkt_out``. The pin placer orders the request, tag, ring
+and control pins within their regions anew in each layout, so the chip must
+take their positions from the abstract rather than from section 6.
 
-The lane-rule rate of the workload run is 100.5 in sign-off's bench (seed
-1) and 100.8 at seed 95, in r8, r9 and r10. Every
-power and IR figure, and every timing figure of a path through a RAM or
-regfile, rests on the kit's typical-only macro models and is an estimate.
+In release 1.4 the scheduler loads window readiness from the writer's done
+event instead of the done bit. This change of the RTL made the flow build
+the layout anew, and synthesis gave 72,283 cells in r11 against 70,702 in
+r10, with the same 17,810 flops. Sections 3.1, 8.1 and 9 give the figures
+of the release 1.4 layout, and the tables of section 8.1 compare them with
+those of the release 1.3 layout (r10, commit 0517052). r11 ended in SIGNOFF
+PASS, and every project check passed, the hand-off model check with no
+listed miss, as in r10.
+
+The lane-rule rate of the workload run is 100.6 in sign-off's bench (seed
+1) and 100.9 at seed 95 in r11, against 100.5 and 100.8 in r8, r9 and r10.
+Every power and IR figure, and every timing figure of a path through a RAM
+or regfile, rests on the kit's typical-only macro models and is an
+estimate.

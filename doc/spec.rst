@@ -780,7 +780,10 @@ register edge stay within the same bound and the read budget of section 5.2
 holds. The ring clock enters beside it and drives a small tree of about 220
 flops in the ring node. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``txg_clock_gate``, on the idle lanes and on the stage registers that a stall
-holds.
+holds. A gate sits early in the tree, so an enable from an input port has
+little time, and the ECO stage gives each gate whose enable has under 10 ps
+of setup slack the LVT cell of the same size, whose setup time at SS is
+about 15 ps shorter.
 
 =========
 11 Test

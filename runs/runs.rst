@@ -114,4 +114,12 @@ t1 (0517052)             ECO             +6.7    0       +12.4   -          0   
 r10 (0517052)            final           +6.7    0       +7.1    0 (60)     0    -       release_1_3.rst
 r10 (0517052)            ECO             +6.7    0       +12.4   -          0    -       release_1_3.rst
 r10 (0517052)            sign-off        +11.6   0       +7.1    -          0    36,105  release_1_3.rst
+t2 (450e417)             final           -2.6    -2.6    +7.7    0 (11)     0    -       release_1_4.rst
+t2 (450e417)             ECO             -2.3    -       +12.2   -          0    -       release_1_4.rst
+t2 (450e417)             sign-off slack  -2.9    -2.9    +9.1    -          -    -       release_1_4.rst
+t3 (db1a544)             ECO             +3.7    0       +12.2   -          0    -       release_1_4.rst
+t3 (db1a544)             sign-off slack  +8.9    0       +9.1    -          -    -       release_1_4.rst
+r11 (db1a544)            final           -2.6    -2.6    +7.7    0 (11)     0    -       release_1_4.rst
+r11 (db1a544)            ECO             +3.7    0       +12.2   -          0    -       release_1_4.rst
+r11 (db1a544)            sign-off        +8.9    0       +9.1    -          0    36,350  release_1_4.rst
 =======================  ==============  ======  ======  ======  =========  ===  ======  ========================

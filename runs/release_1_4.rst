@@ -48,21 +48,21 @@ fragment's first byte from its last completion beat. The table below
 gives the cycles (simulator, seed 1) on the RTL of release 1.3 (0517052)
 and on 450e417, built with one to four lanes.
 
-===============================================  ====  ==  ===========================  ==========================
-Case                                             Beat  R   0517052, lanes 1 / 2 / 3 / 4  450e417, lanes 1 / 2 / 3 / 4
-===============================================  ====  ==  ===========================  ==========================
-``later_beat_76_10_10_10_34_late_1``             1     4   **15** / 13 / 13 / 12         14 / 12 / 12 / 11
-``later_beat_76_10_10_10_34_late_2``             1     3   14 / 13 / 12 / 12             13 / 12 / 11 / 11
-``later_beat_76_10_10_10_34_late_3``             1     2   13 / 12 / 12 / 12             12 / 11 / 11 / 11
-``later_beat_76_10_10_10_34_late_4``             1     1   12 / 12 / 12 / 12             11 / 11 / 11 / 11
-``later_beat_80_20_20_20_late_1``                1     3   14 / 13 / 12 / 12             13 / 12 / 11 / 11
-``later_beat_80_20_20_20_late_2``                1     2   13 / 12 / 12 / 12             12 / 11 / 11 / 11
-``later_beat_80_20_20_20_late_3``                1     1   12 / 12 / 12 / 12             11 / 11 / 11 / 11
-``later_beat_eight_fragments_late_4``            2     4   **15** / 13 / 13 / 12         14 / 12 / 12 / 11
-``later_beat_eight_fragments_late_5``            2     3   14 / 13 / 12 / 12             13 / 12 / 11 / 11
-``later_beat_eight_fragments_late_6``            2     2   13 / 12 / 12 / 12             12 / 11 / 11 / 11
-``later_beat_eight_fragments_late_7``            2     1   12 / 12 / 12 / 12             11 / 11 / 11 / 11
-===============================================  ====  ==  ===========================  ==========================
+=====================================  ====  =  ============================  ============================
+Case                                   Beat  R  0517052, lanes 1 / 2 / 3 / 4  450e417, lanes 1 / 2 / 3 / 4
+=====================================  ====  =  ============================  ============================
+``later_beat_76_10_10_10_34_late_1``   1     4  **15** / 13 / 13 / 12         14 / 12 / 12 / 11
+``later_beat_76_10_10_10_34_late_2``   1     3  14 / 13 / 12 / 12             13 / 12 / 11 / 11
+``later_beat_76_10_10_10_34_late_3``   1     2  13 / 12 / 12 / 12             12 / 11 / 11 / 11
+``later_beat_76_10_10_10_34_late_4``   1     1  12 / 12 / 12 / 12             11 / 11 / 11 / 11
+``later_beat_80_20_20_20_late_1``      1     3  14 / 13 / 12 / 12             13 / 12 / 11 / 11
+``later_beat_80_20_20_20_late_2``      1     2  13 / 12 / 12 / 12             12 / 11 / 11 / 11
+``later_beat_80_20_20_20_late_3``      1     1  12 / 12 / 12 / 12             11 / 11 / 11 / 11
+``later_beat_eight_fragments_late_4``  2     4  **15** / 13 / 13 / 12         14 / 12 / 12 / 11
+``later_beat_eight_fragments_late_5``  2     3  14 / 13 / 12 / 12             13 / 12 / 11 / 11
+``later_beat_eight_fragments_late_6``  2     2  13 / 12 / 12 / 12             12 / 11 / 11 / 11
+``later_beat_eight_fragments_late_7``  2     1  12 / 12 / 12 / 12             11 / 11 / 11 / 11
+=====================================  ====  =  ============================  ============================
 
 The first case is the five-fragment packet whose fragment 2 completes last
 (``late`` counts from 0), and the eighth the packet of eight fragments whose
@@ -269,3 +269,8 @@ layout was built anew by the flow, and the ECO stage's gate swap is part of
 ``make eco``, so no separate ECO script or patch is kept for this release.
 The synthesis was not steered back toward release 1.3's cell count, since
 its aim follows its own estimate of the worst path.
+
+CI (``bash .ci/run``) ran by hand on a clean clone of db1a544 with an
+empty ``HOME`` and nothing beside it (run c12), and passed all 26 steps in
+61 minutes, the four-lane bench with the new cases, coverage and mutants
+among them.
